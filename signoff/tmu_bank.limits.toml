@@ -1,0 +1,32 @@
+# Sokoto-TMU match bank partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# planned 20000 cells; ceiling at twice that
+cells = 40000
+
+[limits]
+# 3% static drop shared out: 2% at the top, 1% inside a partition
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power, an estimate
+[power]
+macro_mw.fakeram_256x128 = 2.0
+
+# clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0667
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
