@@ -37,6 +37,11 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x28.lef
 flow_source $platform/setRC.tcl
 
+# margin for layout
+# Synthesis times paths 5% longer than sign-off, as placement and the clock tree take
+# back about that much.
+set_layout_estimate -figures {derate 0.05}
+
 # registers as written
 # The RTL check pairs every register of the RTL with a flop, so constant and equal
 # registers (the respin's spare status flops among them) must not be merged away.
@@ -51,6 +56,11 @@ foreach box $black_boxes {
 }
 read_rtl -top $level -language 1800-2017 $rtl_files
 read_sdc -read_dir /opt/signoff $sdc
+
+# ideal clocks
+# Port budgets count from the registers' mean clock arrival, so the estimated depth of
+# the clock tree must not shift paths at the ports.
+set_clock_latency 0 [all_clocks]
 
 synthesize -effort high -stages $out_dir/stages -removed $out_dir/removed.txt
 

@@ -4,10 +4,11 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+PNR ?= $(LAYPNR)
 export FLOW_HOME ?= /opt/orfs/flow
 
 LEVEL ?= tmu_bank
-THREADS ?= 4
+SYNTH_THREADS ?= 4
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -34,7 +35,7 @@ synth: build/$(LEVEL)/synth.v build/$(LEVEL)/synth.sdc
 
 build/%/synth.v: $$(call rtl_files,$$*) constraints/%_func.sdc tools/synth.tcl designs/%.json
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
 		$(call rtl_files,$*) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]|SDC-00' $(@D)/synth.log || true
 	@cat $(@D)/reports/threshold.txt
@@ -48,7 +49,7 @@ WAYS ?= 4
 synth-ways: designs/tmu_bank.json constraints/tmu_bank_func.sdc tools/synth.tcl
 	mkdir -p build/tmu_bank-ways$(WAYS)
 	sed -e 's/localparam int WAYS = [0-9]*;/localparam int WAYS = $(WAYS);/' rtl/tmu_pkg.sv > build/tmu_bank-ways$(WAYS)/tmu_pkg.sv
-	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl tmu_bank build/tmu_bank-ways$(WAYS) constraints/tmu_bank_func.sdc "" \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl tmu_bank build/tmu_bank-ways$(WAYS) constraints/tmu_bank_func.sdc "" \
 		$(patsubst rtl/tmu_pkg.sv,build/tmu_bank-ways$(WAYS)/tmu_pkg.sv,$(call rtl_files,tmu_bank)) \
 		> build/tmu_bank-ways$(WAYS)/synth.log 2>&1 || { tail -30 build/tmu_bank-ways$(WAYS)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]' build/tmu_bank-ways$(WAYS)/synth.log || true
@@ -68,7 +69,7 @@ build/%/equiv/report.json: build/%/synth.v $$(call rtl_files,$$*) tools/equiv.ya
 	cp -r build/$*/stages $(@D)/inputs/stages
 	sed -e 's|@TOP@|$*|g' -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
 		-e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(foreach clock,$(CLOCKS_$*),'$(clock)'))|" \
-		-e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml.in > $(@D)/job.yaml
+		-e 's|@THREADS@|$(SYNTH_THREADS)|' tools/equiv.yaml.in > $(@D)/job.yaml
 	$(if $(EQUIV_EXTRA_$*),echo '$(EQUIV_EXTRA_$*)' >> $(@D)/job.yaml)
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; rm -f report.json; exit 1; }
 	@grep Verdict $$(realpath $(@D))/run.log
