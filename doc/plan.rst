@@ -1,0 +1,840 @@
+================
+Sokoto-TMU plan
+================
+
+Sokoto-TMU is the tag-matching engine of a dual-port 400 Gb/s InfiniBand
+adapter. A single engine serves both ports. It keeps the receives that MPI
+software has posted, matches every incoming tagged header against the oldest
+receive that fits it, returns one result per header in order, and hands every
+unmatched header to software as a record on the host clock. It is built in
+ASAP7 at 937.5 MHz as the top level ``tmu`` with two hardened partitions, and
+it is delivered twice: as the base revision and as a metal-only respin.
+
+What the block shows at its ports, with every field, code and ordering outcome,
+is specified in the Sokoto-TMU interface. This plan says how the block is built
+and derives its sizes and budgets.
+
+
+Partitions
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 40 9 7
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Cells
+     - SRAMs
+   * - Top
+     - ``tmu``
+     -
+     - Pin buffers, hash, sequence counter, arbiter and credits, operation
+       bus, four-entry result buffer, record FIFO (32 x 96 flops) and host
+       port, status registers, reset synchronizers
+     - 13,000
+     - 0
+   * - Match bank
+     - ``tmu_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 256 sets of ``WAYS`` ways with their valid bits in flops, SEC-DED
+       encode and decode, key compare, age sort
+     - 20,000 each
+     - 4 each
+   * - Wildcard and merge
+     - ``tmu_wild``
+     - ``u_wild``
+     - 16-entry wildcard list, merge, removal table, record history and
+       generation, sequence quarter counts, handle SRAM with its write
+       buffer, 16-entry result FIFO
+     - 20,000
+     - 1
+
+The cell counts are estimates and add up to about 113,000 placed cells. The
+sizing parameter ``WAYS`` (ways per bank, 256 receives each) moves the size
+most. We plan four ways, and three to five are acceptable after trial
+synthesis. With four ways there are 17 SRAMs.
+
+Every partition input and output is registered inside the partition, so each
+top-level net runs from a flop to a flop. Partition ports are grouped by prefix:
+``op_`` for operations from the top, ``cand_`` for bank candidates, ``pcm_``
+for a bank's post commit, ``clr_`` for clears to a bank, ``res_`` and ``rec_``
+for results and records going to the top, ``sts_`` and ``scan_``.
+
+
+Operation
+=========
+
+Top level
+---------
+
+Both input ports have a two-entry buffer at the pins, so that ``lkp_ready`` and
+``pst_ready`` can come from registers. The head entry is the pin register. The
+lookup pin register holds its header for as long as the header is not accepted.
+
+In the next stage the arbiter hashes the keys of both heads into a bank and a
+set, gives each post its posting sequence and checks the credits. It accepts a
+lookup and a post in the same cycle unless the post is exact and both hash to
+one bank, in which case the lookup goes first. A configuration write is taken
+alone, after 16 quiet cycles, so that it lands between operations and never
+among them.
+
+Accepted operations leave on the operation bus from E1 registers. Each bank has
+its own port and receives the lookup or the exact post that hashed to it, or a
+configuration that acts on banks (flush to all, an injection to its target). The
+wildcard partition receives the whole cycle, lookup slot and post slot, in
+acceptance order.
+
+Match bank
+----------
+
+A bank holds 256 sets of four ways, one 256x128 SRAM for each way, with the
+valid bits in flops. Every operation reaches the SRAMs at the same stage (E3).
+There the bank reads the set's valid bits, and either reads every way for a
+lookup or writes the lowest free way for a post. Because each set is touched at
+one stage only and in acceptance order, a lookup sees every earlier post to its
+set without forwarding. In the next stage each way is corrected, compared with
+the key and masked by its valid bit. The per-way hit, corrected and
+uncorrectable flags are registered here, including the corrected flag of ways
+that did not hit, which the respin needs. The last stage sorts the hits by age
+and sends them to the merge as up to four candidates, with the ways that held an
+uncorrectable word. A post reports the way it took, or that its set was full.
+
+Clears come back from the merge. A clear enters through an input register,
+clears its valid bits at the following edge, and is also applied to any
+operation of the same set that is then in E3 or E4.
+
+Wildcard and merge
+------------------
+
+The merge is the one place where matches are committed (E7). It takes each
+cycle's lookup before its post. The list is held in age order in flops, so its
+first match is its oldest. The masked compare of the lookup against the list is
+made a cycle early (E6) and corrected at E7 for the entry that the previous
+cycle added or removed. That leaves the following for the one-cycle loop:
+
+* pick the oldest list match, and the oldest bank candidate that is not in the
+  removal table,
+* take the older of the two and consume only that entry,
+* for a bank entry, send a clear to its bank and note its sequence in the
+  removal table,
+* commit the post, which is stored, appended to the list, or rejected with a
+  record.
+
+The removal table lists every entry that has been consumed or rejected but may
+still look valid in a bank's pipeline. A rejected post that the bank already
+stored is cleared in the same way, as is any way that held an uncorrectable
+word.
+
+A list entry's handle lives in the 64x28 SRAM, in a slot taken from a free-slot
+mask. A slot is freed only after its handle has been read for a match or its
+entry has been flushed. The SRAM has one port. A read for a list match goes
+first, and new handles wait in an eight-entry write buffer that also answers
+reads of slots it has not yet written.
+
+Results and records
+-------------------
+
+Results pass through the 16-entry result FIFO and a result register in
+``u_wild``, then into the top's four-entry result buffer at the east edge, which
+drives ``res_valid`` and ``res_data`` from its registers. ``u_wild`` sends a
+result only against a credit for a free buffer entry, which the top returns as a
+registered pulse when an entry leaves. Records leave ``u_wild`` to the record
+FIFO in the top, an asynchronous FIFO of 32 flop rows with Gray pointers, whose
+read side on ``hst_clk`` feeds a two-entry output buffer at the host pins.
+
+
+Pipeline
+========
+
+The edges are counted from the pin transfer of a lookup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Level
+     - Registered at the edge
+   * - E0
+     - top
+     - Pin register of the transfer.
+   * - E1
+     - top
+     - Hash, posting sequence, arbitration and credits, operation bus.
+   * - E2
+     - partitions
+     - Partition input registers.
+   * - E3
+     - bank
+     - Valid bits read, free way chosen, SRAM read or write.
+   * - E4
+     - bank
+     - SEC-DED correction and key compare of every way, per-way flags.
+   * - E5
+     - bank
+     - Age sort, candidates out.
+   * - E6
+     - wildcard
+     - Merge inputs, early masked compare against the list.
+   * - E7
+     - wildcard
+     - Merge commit in one cycle, clears out.
+   * - E8
+     - wildcard
+     - Handle SRAM read.
+   * - E9
+     - wildcard
+     - Handle SEC-DED, result FIFO.
+   * - E10
+     - wildcard
+     - Result register.
+   * - E11
+     - top
+     - Result buffer, ``res_valid``.
+
+A result is thus presented 11 cycles after its header's transfer. The limit is
+12, which leaves one cycle for a stage that timing closure may still need.
+
+
+Ordering rules and hazards
+==========================
+
+Ordering is the block's main job. The interface specification gives the outcome
+of every case at the ports. Here we list the mechanism behind each rule.
+
+* **One set, consecutive operations.** Every operation meets the SRAMs at E3 in
+  acceptance order, so posts and lookups of one set need no forwarding. Only
+  clears arrive later. They are forwarded into E3 and E4, and the removal table
+  covers the candidates that were already past E4.
+* **Removal table.** A clear leaves the merge at E7 and takes effect in the
+  bank two edges later, so a lookup that read the set before then can still
+  offer the consumed entry. The table holds each sequence for eight cycles,
+  which covers that window with margin. At most two entries are added a cycle
+  (a lookup's winner and a rejected post), so 16 entries suffice.
+* **List loop.** Compare, select and clear of the oldest list match must finish
+  in one cycle, because the next lookup may match the same entry. Moving the
+  masked compare to E6 and correcting it at E7 takes the 64-bit compare out of
+  the loop.
+* **Same cycle.** The merge handles the lookup before the post of its cycle, so
+  a lookup never matches the post accepted with it.
+* **Stale posts.** The merge keeps the bank and set of the last 32 records and
+  rejects a post that an unread record may concern. Every reject makes a record,
+  which concerns every post, so the posts behind a reject come back too and
+  software reposts them in order. Lookups stop at 127 unacknowledged records,
+  posts and configuration writes at 254. Both stay below the 256 at which the
+  8-bit generation would wrap, and the post limit leaves room for the write that
+  acknowledges.
+* **Sequence window.** The merge counts live entries in each quarter of the
+  24-bit sequence space and accepts a post only in the oldest live quarter or
+  the one after it, so live entries never span 2^23 posts and the modulo age
+  compare stays correct.
+* **Memory errors.** An uncorrectable way never hits. It is cleared like a
+  consumed entry, flagged in the result and in ``sts_ecc_fatal``, and makes no
+  record, so an operation still makes at most one record.
+* **Resets.** After either reset the entries are flushed and a resync record
+  restarts the generation. Posts are refused until software writes resume, so
+  an old generation can never be taken for a new one.
+
+The Murphi models (``make model``, run outside CI) check these rules. One
+models the messages between software and the block (posts, records,
+generations and rejects). The other models the bank and merge pipeline cycle by
+cycle, with the removal table and the forwarding above.
+
+
+Credits
+=======
+
+The merge cannot stall, so the arbiter accepts an operation only when every
+slot it may need downstream is free. The counts and the exact rules are in the
+interface specification. Here we derive the sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Credit
+     - Size
+     - Derivation
+   * - Result FIFO
+     - 16
+     - A lookup's credit is taken at E1 and comes back when its result leaves
+       the port at E12 at the earliest, ready for use a cycle later. That is a
+       round trip of 12 cycles, which at five lookups in six cycles keeps 10
+       credits in flight. Sixteen leave six more, so ``res_ready`` can stay low
+       for about seven cycles before lookups slow down.
+   * - Result buffer
+     - 4
+     - When an entry leaves at edge *t*, the credit pulse is registered at *t*,
+       reaches ``u_wild``'s input register at *t* + 1 and its result register
+       at *t* + 2, and the new result lands in the buffer at *t* + 3, ready to
+       leave at *t* + 4. Four entries cover that loop at one result a cycle.
+       With two entries the port would give one result every two cycles.
+   * - Record FIFO
+     - 32
+     - An operation that makes no record returns its credit from the merge
+       about nine cycles after acceptance. At up to two operations a cycle that
+       is 18 credits in flight. The rest covers records on their way across to
+       ``hst_clk``, where the credit comes back through the Gray pointer
+       synchronizers a few cycles after each pop.
+   * - Acknowledge
+     - 127, 254
+     - The record count may run at most 255 ahead of the acknowledged value
+       before the 8-bit generation compare breaks. Lookups, which software
+       cannot pace, stop at half of that, and the posts that carry the
+       acknowledgements may use the rest.
+   * - Handle write buffer
+     - 8
+     - A post's credit comes back from the merge about eight cycles after
+       acceptance, so eight credits carry nearly one post a cycle, more than
+       the arbiter can accept under the workload. When list matches hold the
+       SRAM, the buffer also absorbs the writes that wait behind them.
+   * - List
+     - 16
+     - One credit for each list entry, taken by wildcard posts. Exact posts that
+       spill from a full set take no credit and are rejected when they find the
+       list full.
+
+
+Throughput
+==========
+
+Two ports of the shortest 128-byte tagged packet at 400 Gb/s give
+2 x 400 Gb/s / (128 x 8 bit) = 781.25 M headers/s. At 937.5 MHz that is five
+lookups in six cycles, or 83% of the cycles. The arbiter accepts a lookup every
+cycle while its credits last, so the lookup rate is met on the workload that the
+interface specification defines.
+
+Posts are the tighter side. A waiting exact post loses a cycle only to a lookup
+for its own bank. At five lookups in six cycles spread over four banks this
+happens in 5/6 x 1/4 = 21% of the cycles, so posts are accepted in about 79% of
+them. That is slightly less than one post per lookup at full load, so a workload
+that keeps the banks filled posts its receives ahead of time. Under incast,
+where the lookups all go to one bank, a post can wait much longer. The respin
+bounds that wait at eight cycles.
+
+Two further bounds are stated rather than designed away:
+
+* records leave at one a host cycle (700 M/s), so lookups that all miss are
+  held to about that rate,
+* the handle SRAM has one port, so wildcard receives that are matched and
+  reposted at once run at one match every two cycles.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 16 54
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Notes
+   * - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.00
+     - Four in each bank, one for each way. Pins on the left edge on M4.
+       Typical timing only (218 ps clock to output, 50 ps setup and hold), so
+       sign-off derates it by 10%. Power estimate 2.0 mW.
+   * - ``fakeram7_64x28``
+     - 1
+     - 14.63 x 6.00
+     - Handle SRAM in ``u_wild``. The kit ships only a stub model, so the
+       project writes its own simulation model. Power estimate 0.4 mW.
+
+Each SRAM sits behind a wrapper module (``tmu_sram_256x128``,
+``tmu_sram_64x28``), as do the clock gates and synchronizers. Figures that rest
+on these models are estimates, because the kit gives them only a typical view.
+
+The critical bank path runs from the SRAM through SEC-DED to the key compare.
+After the derated 240 ps clock to output and the 35 ps uncertainty, the decode,
+compare and valid mask have about 790 ps before E4. The E3 path has the valid
+bit read, the free-way choice and the write encode, with about 975 ps up to the
+SRAM's derated 55 ps setup.
+
+
+Clocks
+======
+
+``clk`` enters at the middle of the south edge and runs north through a channel
+beside the centre column to the spine, where each partition's clock pin sits
+next to the crossing. Insertion delay from the ``clk`` pin to every flop and
+SRAM clock pin, across the levels, must stay within 600 ps, and the skew within
+100 ps. We budget it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 16 36
+
+   * - Part
+     - Insertion
+     - Skew share
+   * - Top, from the ``clk`` pin to each partition's clock pin
+     - 150 ps
+     - 25 ps between partition pins
+   * - Partition, from its clock pin to its flops and SRAMs
+     - 400 ps
+     - 50 ps inside a partition
+   * - Top's own flops, balanced to the partitions' mean arrival
+     - up to 550 ps
+     - 25 ps
+   * - Total
+     - 550 ps (limit 600)
+     - 100 ps (limit 100)
+
+The top's own flops are not clocked early just because its tree is short. They
+are balanced to the partitions' leaves, so every register pair across a top net
+sees the same clock within the skew budget. The SRAM clock pins hang on the same
+register tree as the flops of their partition.
+
+``hst_clk`` clocks only the read side of the record FIFO, the host output buffer
+and the host pin registers, all in the south channel. Its tree is small and is
+held to the same 600 ps and 100 ps.
+
+The two clocks cross only in the record FIFO and in the reset paths. The FIFO's
+Gray pointers cross through two-flop synchronizers (``tmu_sync``), and each
+crossing is bounded to one core period so that at most one pointer bit is in
+flight. A core reset reaches the host side, and a host reset the core, through
+``tmu_reset_sync``.
+
+In ``shift`` mode ``scan_mode`` opens every clock gate and holds the reset
+synchronizers released, and both clocks run at 10 ns.
+
+
+Timing budgets
+==============
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold also at the
+fast corner, with 35 ps setup and 10 ps hold uncertainty and 5% on-chip
+variation on cells and nets. No more than 28% of the cells may be SLVT. The bank
+compare path and the list loop compete for that allowance, so SLVT goes first to
+those two.
+
+Top-level ports
+---------------
+
+The delays outside the block are the specification's and count from the mean
+clock arrival at the port registers. The pin registers of each interface sit
+together at their edge, on one branch of the clock tree, so that they stay
+within sign-off's port skew window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Ports
+     - Clock
+     - Period (ps)
+     - Outside (ps)
+     - Inside after uncertainty (ps)
+   * - ``lkp_*``
+     - ``clk``
+     - 1066.7
+     - 480
+     - 551.7
+   * - ``pst_*``
+     - ``clk``
+     - 1066.7
+     - 427
+     - 604.7
+   * - ``res_*``, ``sts_*``
+     - ``clk``
+     - 1066.7
+     - 533
+     - 498.7
+   * - ``hst_*``
+     - ``hst_clk``
+     - 1428.6
+     - 571
+     - 822.6
+   * - Other ports in ``func``
+     - ``clk``
+     - 1066.7
+     - 426.7 (40%)
+     - 605.0
+   * - Every port in ``shift``
+     - both
+     - 10000
+     - 4000 (40%)
+     - 5965
+
+The outside delays apply to inputs and outputs alike. Every port is driven by
+a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+Partition boundaries
+--------------------
+
+A top net runs from a register in one partition to a register in another, or
+to one of the top's own. We give each partition at most 20% of the period
+between its register and its pin, on either side of the net, so the partitions
+can be closed alone.
+
+* A partition may spend 0.20 x 1066.7 = 213.3 ps on each side, uncertainty
+  included.
+* Its port delays are therefore 0.80 x 1066.7 = 853.4 ps outside, on every
+  input and output, counted from the mean clock arrival. The minimum delays are
+  zero, and hold across a boundary is checked flat at the fast corner.
+* Between two partitions the top's wire and buffers get
+  1066.7 - 2 x 213.3 - 35 = 605 ps, or 505 ps once the full 100 ps skew is
+  taken off.
+* From a top register to a partition they get 1066.7 - 213.3 - 35 = 818 ps
+  before skew.
+* In ``shift`` the partitions keep the same 20%, so 8 ns of the 10 ns lies
+  outside.
+
+The longest top nets in the first-cut floorplan are the lookup bus from the
+west pins to the arbiter (about 300 um, inside the top's E0 to E1 stage) and the
+``sts_ecc_corr`` bits of ``u_bank0`` and ``u_bank2``, which cross the east half
+of the spine. The status nets are buffered in the base although the base drives
+them constant, because the respin cannot add buffers.
+
+
+Power and IR drop
+=================
+
+The static drop may be 3% of the supply on each rail. The drops of the levels
+add, so we share the 3% out as 2% for the top and 1% inside a partition, which
+at the typical 0.7 V supply is 14 mV and 7 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Level
+     - SRAM power (estimate)
+     - SRAM current at 0.7 V
+     - Drop budget
+   * - Each bank
+     - 4 x 2.0 = 8.0 mW
+     - 11.4 mA
+     - 1% (7 mV)
+   * - ``u_wild``
+     - 0.4 mW
+     - 0.6 mA
+     - 1% (7 mV)
+   * - Top, all 17 SRAMs
+     - 32.4 mW
+     - 46.3 mA
+     - 2% (14 mV)
+
+The logic power comes from the activity of the testbench's workload run. A
+bank's current is drawn mostly along its outer edge, where the SRAMs stand, so
+the bank grid has straps on M5 and M6 across the SRAMs' M4 supply pins and its
+power pins on M6. The top grid uses M7, and is fed at points that stand for the
+chip's M8 straps rather than over whole straps.
+
+
+Spare cells
+===========
+
+Each level carries spare cells worth at least 3% of its standard-cell area, as
+groups of gates and scan flops. We size the spares at 3.1% of the functional
+cell area, so that they are still 3% once counted in. A group is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24
+
+   * - Cell
+     - Count
+     - Area each (um2)
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 0.365
+   * - ``NAND2xp33_ASAP7_75t_R``
+     - 2
+     - 0.058
+   * - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - 0.058
+   * - ``AOI21xp33_ASAP7_75t_R``
+     - 1
+     - 0.073
+   * - ``OAI21xp33_ASAP7_75t_R``
+     - 1
+     - 0.073
+   * - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - 0.131
+   * - ``INVx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.044
+
+That is 11 cells and 1.33 um2 a group. The gate inputs are tied to the group's
+own tie cell, so a respin only has to cut and add metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - Level
+     - Standard-cell area (first cut)
+     - Spare area
+     - Groups
+   * - Each bank
+     - 3,029 um2
+     - 93.9 um2
+     - 71
+   * - ``u_wild``
+     - 2,874 um2
+     - 89.1 um2
+     - 68
+   * - Top
+     - 1,969 um2 (estimate)
+     - 61.0 um2
+     - 46
+
+The top's area is estimated from the bank's mean cell size. All three rows are
+recomputed from the first synthesis.
+
+Every flop must lie within 25 um of a spare group, which a grid of groups at
+most 35 um apart guarantees. The groups are spread evenly over every area that
+holds flops. At the first-cut counts that puts one group about every 12 um in a
+bank, every 9 um in ``u_wild`` and every 18 um along the top's channels, well
+inside the grid the rule needs. Some of them are placed as clusters next to the
+logic that the respin touches:
+
+* four groups beside the top's arbiter, at its conflict and grant terms and the
+  lookup pin register, for the eight-loss counter,
+* in each bank, one group beside each way's registered corrected flag and one
+  beside the ``sts_ecc_corr`` output flop, for the sticky flag.
+
+Spare flops are clocked from the nearest existing leaf of their domain and are
+stitched into the scan chains with the other flops, so the respin changes
+neither the clock tree nor the chains.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Chain
+     - Level
+     - Contents
+   * - 0 to 3
+     - ``u_bank0`` to ``u_bank3``
+     - All flops and spare flops of that bank.
+   * - 4, 5
+     - ``u_wild``
+     - Its flops, split in two by location.
+   * - 6
+     - top, ``clk``
+     - The top's core-clock flops, including the record FIFO's storage.
+   * - 7
+     - top, ``hst_clk``
+     - The FIFO's read side, host output buffer and host pin registers.
+
+Synthesis maps plain flops. After the floorplan, the flow swaps every flop for a
+scan flop and, once the cells are placed, stitches each chain by location, so
+chain wiring stays short. Chains never cross a clock domain or a partition
+boundary. Chain 6 is the longest because it holds the record FIFO's 3,072
+storage flops.
+
+ASAP7's scan flop has only an inverted output (QN), so every stage inverts the
+shifted data. The scan shift simulation expects the pattern to come out
+inverted on a chain of odd length. The scan flop also has no reset pin, so the design's flops take their reset
+synchronously from the reset synchronizers, whose own flops stay off the
+chains.
+
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle, long edge east and west. The four banks sit at the
+corners around a centre column that holds ``u_wild``. A 12 um spine runs east
+and west between the upper and lower banks, and a 12 um channel runs on each
+side of the column. The top's own cells live in these channels and at the two
+ends of the column.
+
+::
+
+                              north: post pins
+             +-------------------+----+--------+----+-------------------+
+             |                   |    | post,  |    |                   |
+             |  u_bank0  (R0)    |    | arbiter|    |    u_bank1  (MY)  |
+             |                   |    +--------+    |                   |
+             |             ports |    |        |    | ports             |
+             +-------------------+    |        |    +-------------------+
+     lookup  ====== spine ==========  | u_wild |  ========== spine ======  result,
+             +-------------------+    |        |    +-------------------+  status
+             |             ports |    |        |    | ports             |
+             |  u_bank2  (MX)    |    +--------+    |    u_bank3 (R180) |
+             |                   |    | records|    |                   |
+             +-------------------+----+--------+----+-------------------+
+                      south: clk, rst_n, host and scan pins
+
+Data flows from the edges to the centre and back. Posts enter at the north end
+of the column, where the post pin buffers, the hash and the arbiter sit.
+Lookups enter at the west end of the spine and reach the arbiter in the cycle
+after their pin registers. The operation bus runs down both channels beside the
+column, so every bank gets it over the same distance. Each bank's ports sit at
+its inner corner, next to the spine and the column, so the candidate buses (the
+widest) and the clears only cross a 12 um channel. Results leave ``u_wild``
+along the east half of the spine, and records leave its south end for the
+record FIFO and the host pins.
+
+Inside a bank the four SRAMs stand side by side, flush with the bank's outer
+edge, with their pins facing the centre and a column of way logic beside each.
+The shared logic and the ports fill the inner end. The mirrored placements keep
+the ports of every bank at the centre. Inside ``u_wild`` the merge sits level
+with the spine, where the candidates arrive, with the handle SRAM beside it.
+
+First-cut sizes
+---------------
+
+These are the first cut. They will be replaced by the figures from the first
+synthesis, and the table below is the one place to update.
+
+.. list-table:: First-cut floorplan (to be resized after the first synthesis)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Value
+     - Derivation
+   * - Bank, width x height
+     - 174.96 x 95.04 um
+     - 405 x 0.432 um and 11 x 8.64 um
+   * - Bank area, utilization
+     - 16,628 um2, 52%
+     - 5,618 um2 SRAM and 3,029 um2 cells
+   * - Die, width x height
+     - 404.16 x 202.08 um
+     - height 2 x 95.04 + 12, width twice the height
+   * - Centre column, ``u_wild`` width
+     - 30.24 um
+     - 404.16 - 2 x 174.96 - 2 x 12
+   * - ``u_wild``, width x height
+     - 30.24 x 178.08 um
+     - column less a 12 um end at north and south
+   * - ``u_wild`` area, utilization
+     - 5,385 um2, 55%
+     - 88 um2 SRAM and 2,874 um2 cells
+   * - Channels
+     - 12 um
+     - spine, both sides of the column, both ends of the column
+   * - ``u_bank0`` (R0), origin
+     - 0, 107.04
+     -
+   * - ``u_bank1`` (MY), origin
+     - 229.20, 107.04
+     -
+   * - ``u_bank2`` (MX), origin
+     - 0, 0
+     -
+   * - ``u_bank3`` (R180), origin
+     - 229.20, 0
+     -
+   * - ``u_wild`` (R0), origin
+     - 186.96, 12.00
+     -
+
+The bank's width and height are whole multiples of the track pitches, so that a
+mirrored copy sees the same tracks as an unmirrored one. The pitches come from
+the ASAP7 technology LEF
+(``$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef``) and the cell
+row. The
+layers that run north and south inside a partition are M1 and M3 at 0.036 um
+and M5 at 0.048 um, and the placement site is 0.054 um wide. Their least common
+multiple is 0.432 um, and 175 um rounds to 405 of those steps. The east-west
+layers are M2 at 0.036 um within the 0.270 um row, M4 at 0.048 um and M6 at
+0.064 um. Their least common multiple is 8.64 um, and 95 um rounds to 11 steps.
+The height leaves 11 um beside the 84 um SRAMs, which is why the SRAMs stand at
+the outer edge. The column width then follows from the exact 2:1 outline.
+
+The floorplan script places each macro on the top's own track grid. That can
+move the eastern and northern banks toward the centre by a fraction of a
+micron, so a channel may come out slightly under 12 um, never over.
+
+The first cut has no spare width. A bank only 1% larger in cell area already
+narrows the column below what ``u_wild`` needs at 55%. When the synthesis
+figures arrive we resize as follows:
+
+#. Take the bank's cell area *A* and set its width to
+   (5,618 + *A*) / (0.52 x 95.04) um, rounded up to 0.432 um.
+#. Set the column to 404.16 - 2 x bank width - 24 um and check that it holds
+   ``u_wild`` at 55% over 178.08 um.
+#. If it does not, raise the bank height by one 8.64 um step, which gives a die
+   of 438.72 x 219.36 um, and repeat.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 20 44
+
+   * - Interface
+     - Pins
+     - Edge
+     - Room
+   * - Lookup
+     - 130
+     - west
+     - Spine mouth, 12 um. M4 and M6 at twice their pitch give 218 places.
+   * - Post
+     - 130
+     - north
+     - Over the column and its channels, 54 um. M5 gives 565 places.
+   * - Result, status
+     - 71
+     - east
+     - Spine mouth. M4 alone gives 125 places.
+   * - Host, clocks, resets, scan
+     - 120
+     - south
+     - Over the column and its channels, with ``clk`` at the middle. M5 gives
+       565 places.
+
+A bank has 373 ports, placed on the edge that faces the column over the 40 um
+nearest the spine, where M4 and M6 at twice their pitch give about 730
+places. ``u_wild`` has 1,380, on its two long edges, each of which
+has about 1,850 places on M4 alone.
+
+Layers
+------
+
+The partitions route on M1 to M6 and the top on M1 to M7. Only M7, which runs
+north and south, crosses a partition, so all of the top's east-west wiring stays
+in the spine and in the channels at the ends of the column.
+
+
+Respin
+======
+
+The next stepping changes metal only, and both revisions ship. It makes two
+changes, each of at most 30 gates built from spare cells by a script on the
+routed base database:
+
+* in the top, a post that has lost its bank to a lookup in eight cycles in a row
+  wins the next cycle (a four-flop counter beside the arbiter),
+* in each bank, a sticky flag set by any corrected read of a valid way drives
+  ``sts_ecc_corr``.
+
+The base keeps everything that these changes need, because no cell can be added
+or moved later:
+
+* the arbiter's conflict and grant terms as named nets, and a lookup pin
+  register that holds its header while it is not accepted,
+* each way's registered corrected flag, masked by its valid bit, including ways
+  that did not hit,
+* an ``sts_ecc_corr`` flop in each bank and a matching register at the east end
+  of the top, both kept although the base drives them with a constant, and the
+  buffers on the nets between them,
+* the spare groups described above, next to the arbiter and to each way's
+  flag.
+
+ASAP7's scan flops have no reset pin, so the sticky flop's reset is made from
+spare gates. Each change is proved equivalent to the patched RTL and signed off
+again at the same limits, and the base and respin GDS must be identical below
+M1.
