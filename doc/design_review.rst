@@ -1,0 +1,151 @@
+======================
+Sokoto-TMU plan review
+======================
+
+Before design work began, the plan was reviewed by reviewers who had no part in
+it and who were given only the requirements and the plan. Every row below is a
+fault that they showed with a concrete case. The plan was corrected for each,
+and the last column names the testbench run or the layout run that must show the
+fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Sixteen wildcard receives matched and reposted every cycle keep the
+       one-port handle SRAM reading, so the handle write buffer never drains
+       and overflows, and spills from full sets were never held back. Results
+       then carry another receive's handle.
+     - serious
+     - Every post takes a write-buffer credit at acceptance. Repeated wildcard
+       matching is stated as one match every two cycles.
+     - ``+test=wildcard_repost``
+   * - 2
+     - With handle slots reused in ring order, a wildcard receive that stays
+       posted while 64 later ones are matched has its handle overwritten.
+     - serious
+     - Slots come from a free-slot mask and are freed only after the handle
+       has been read or the entry flushed.
+     - ``+test=long_lived``
+   * - 3
+     - Only lookups reserved record space, but stale posts and uncorrectable
+       words also made records. With ``hst_rec_ready`` low the merge, which
+       cannot stall, dropped a record.
+     - serious
+     - Every operation takes a record credit and makes at most one record.
+       Uncorrectable words are flagged in the result and in ``sts_ecc_fatal``
+       and make no record.
+     - ``+test=record_backpressure``, ``+test=ecc``
+   * - 4
+     - Two posts share a key and a full set. The list is full when the first
+       commits and has room a cycle later, so the second is stored and takes
+       the first one's message. A window reject does the same.
+     - serious
+     - Every reject makes a record, so the posts behind it are stale and come
+       back in order. Wildcard posts also take a list credit.
+     - ``+test=reject_order``, ``+test=window``, Murphi models
+   * - 5
+     - The 8-bit generation wraps after 256 unread misses, and a post that one
+       of them should have stopped is accepted. A steady miss rate above
+       software's pace makes every post stale.
+     - serious
+     - Posts and configuration writes acknowledge records. Lookups stop at
+       127 unacknowledged records and posts at 254, so the generation never
+       wraps past software. The merge rejects only posts that one of the last
+       32 records may concern.
+     - ``+test=generation``, Murphi models
+   * - 6
+     - The window check inverts the age compare once the third quarter is
+       reached, so an old entry is judged younger. One old receive also blocks
+       all posting.
+     - serious
+     - A post is accepted only in the oldest live quarter or the next.
+       Software recovers by a flush and reposting.
+     - ``+test=window``, Murphi models
+   * - 7
+     - A host reset drops the records in the FIFO while the generation still
+       counts them, so a post that an undelivered miss concerns is accepted.
+     - serious
+     - A host reset flushes the entries, sends a resync record and rejects
+       posts until the resume write.
+     - ``+test=host_reset``
+   * - 8
+     - After a core reset the generation restarts at 0, so a post with an old
+       generation can be accepted and later posted again, giving a duplicate.
+     - serious
+     - After any reset every post is rejected until software has read the
+       resync record and written resume.
+     - ``+test=core_reset``
+   * - 9
+     - Respin (b) cannot be built, because only hits are registered, so a
+       corrected read of a way that did not hit leaves no signal.
+     - serious
+     - The bank registers every way's corrected flag, masked by its valid
+       bit, in the base.
+     - ``+test=ecc`` on the respin RTL, with a single-bit error in a way that
+       does not hit, and equivalence of the respin netlist with the patched
+       RTL
+   * - 10
+     - The ``sts_ecc_corr`` bits of ``u_bank0`` and ``u_bank2`` need about
+       414 um to reach the east edge. The respin adds no cells, and unbuffered
+       that net takes about 530 ps with a 1.4 ns transition.
+     - serious
+     - Each bit leaves its bank from a flop and reaches a top register at the
+       east end through buffers laid in the base, kept although the base
+       drives a constant.
+     - Base and respin sign-off of the ``sts_`` paths (next milestone)
+   * - 11
+     - ``res_valid`` from a register in ``u_wild`` with ``res_ready``
+       registered shows a result twice or drops one when ``res_ready``
+       toggles.
+     - serious
+     - A result buffer in the top at the east edge, with a credit loop to
+       ``u_wild``. The latency becomes 11 cycles.
+     - ``+test=result_backpressure``
+   * - 12
+     - A flush sent only to ``u_wild`` reaches the banks about eight cycles
+       late, so a post just after it is wiped and a lookup just after it can
+       match a flushed entry. Error injection had no path to the bank SRAMs.
+     - serious
+     - Configuration writes that act on banks go on the operation bus to
+       every bank, in order.
+     - ``+test=ordering``, ``+test=ecc``
+   * - 13
+     - Records leave at 700 M/s, below 781.25 M lookups/s when every lookup
+       misses, and the one-port handle SRAM limits repeated wildcard matching
+       to one match every two cycles.
+     - serious
+     - Both bounds are stated. The target is met on the workload of exact
+       receives that the specification defines.
+     - ``+test=workload``, figures ``lookup_mlps`` and ``all_miss_mlps``
+   * - 14
+     - The floorplan widths add to 405 um rather than 404, and a 175 x 95 um
+       bank puts its mirrored copies off the top's tracks.
+     - minor
+     - Bank width and height are multiples of the track pitches, and the
+       column width makes the outline exactly 2:1.
+     - Floorplan check in CI, ``flow/check_floorplan`` (to come)
+   * - 15
+     - The merge loop was estimated at about 920 ps at the slow corner, which
+       fits only in SLVT.
+     - minor
+     - The list's masked compare moves a cycle earlier and is corrected at
+       the commit.
+     - Placed timing of ``u_wild`` at the slow corner (``runs/``)
+   * - 16
+     - A two-entry result buffer cannot cover the credit round trip to
+       ``u_wild``, which is four cycles across the registered partition ports,
+       so the result port gives one result every two cycles.
+     - serious
+     - The result buffer has four entries.
+     - ``+test=result_backpressure``, ``+test=workload``
+
+Rows 4, 5 and 6 are also covered by the Murphi models, which ``make model``
+runs outside CI. Row 16 is a change made to the plan after the review, while
+the interface was being specified.
