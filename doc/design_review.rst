@@ -10,9 +10,9 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 5 34 8 29 24
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
