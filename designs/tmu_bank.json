@@ -1,0 +1,93 @@
+{
+  "top": "tmu_bank",
+  "files": [
+    "rtl/tmu_pkg.sv",
+    "rtl/tmu_bank_sort.sv",
+    "rtl/tmu_bank_valid.sv",
+    "rtl/tmu_secded_decode.sv",
+    "rtl/tmu_bank_way.sv",
+    "rtl/tmu_secded_encode.sv",
+    "rtl/tmu_sram_256x128.sv",
+    "rtl/tmu_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tmu_tb",
+    "files": [
+      "rtl/tmu_hash.sv",
+      "rtl/tmu_arbiter.sv",
+      "rtl/tmu_control.sv",
+      "rtl/tmu_ingress.sv",
+      "rtl/tmu_clock_gate.sv",
+      "rtl/tmu_sync.sv",
+      "rtl/tmu_record_fifo.sv",
+      "rtl/tmu_reset_sync.sv",
+      "rtl/tmu_result_buffer.sv",
+      "rtl/tmu_sram_64x28.sv",
+      "rtl/tmu_wild_handles.sv",
+      "rtl/tmu_wild_history.sv",
+      "rtl/tmu_wild_list.sv",
+      "rtl/tmu_wild_merge.sv",
+      "rtl/tmu_wild_quarters.sv",
+      "rtl/tmu_wild_records.sv",
+      "rtl/tmu_wild_removal.sv",
+      "rtl/tmu_wild_results.sv",
+      "rtl/tmu_wild.sv",
+      "rtl/tmu.sv",
+      "model/tmu_model.sv",
+      "tb/tmu_tb_pkg.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=wildcard_repost",
+      "+test=long_lived",
+      "+test=record_backpressure",
+      "+test=reject_order",
+      "+test=generation",
+      "+test=window",
+      "+test=host_reset",
+      "+test=core_reset",
+      "+test=ecc",
+      "+test=result_backpressure"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tmu_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tmu_bank.tcl",
+    "sdc": [
+      "constraints/tmu_bank_func.sdc",
+      "constraints/tmu_bank_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,45 @@
+include = "signoff/tmu_bank.limits.toml"
+design = "designs/tmu_bank.json"
+
+[files]
+synth = "build/tmu_bank/synth.v"
+def = "build/tmu_bank/final.def"
+gds = "build/tmu_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_bank_shift.sdc"]
+
+# Partition budget: 20% of the period inside on each side of a top net, 80% outside.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["ip/fakeram_256x128.sv"]
+
+# the wildcard partition's handle SRAM, for the top-level testbench
+[[macro]]
+name = "fakeram7_64x28"
+model = ["ip/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chain; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["sts_ecc_corr"]
+reason = "the base revision drives the corrected-ECC status from a kept flop with D tied low; the respin connects it"

@@ -1,0 +1,40 @@
+include = "signoff/tmu_wild.limits.toml"
+design = "designs/tmu_wild.json"
+
+[files]
+synth = "build/tmu_wild/synth.v"
+def = "build/tmu_wild/final.def"
+gds = "build/tmu_wild/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_wild_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_wild_shift.sdc"]
+
+# Partition budget: 20% of the period inside on each side of a top net, 80% outside.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["ip/fakeram7_64x28.sv"]
+
+# the match banks' SRAMs, for the top-level testbench
+[[macro]]
+name = "fakeram_256x128"
+model = ["ip/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches both chains; the RTL ties scan_out low"
