@@ -91,8 +91,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/tmu_func.sdc",
-      "constraints/tmu_shift.sdc"
+      "constraints/tmu_func.sdc"
     ]
   },
   "goal": {

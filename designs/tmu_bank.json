@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/tmu_bank.tcl",
     "sdc": [
-      "constraints/tmu_bank_func.sdc",
-      "constraints/tmu_bank_shift.sdc"
+      "constraints/tmu_bank_func.sdc"
     ]
   },
   "goal": {

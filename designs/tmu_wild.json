@@ -76,10 +76,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/tmu_wild.tcl",
     "sdc": [
-      "constraints/tmu_wild_func.sdc",
-      "constraints/tmu_wild_shift.sdc"
+      "constraints/tmu_wild_func.sdc"
     ]
   },
   "goal": {
