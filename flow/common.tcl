@@ -1,0 +1,194 @@
+# Shared reads for every layout stage of every level. The make fragment passes
+# LEVEL, NETLIST, SDC, BUILD, PLATFORM_DIR and THREADS in the environment.
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file normalize [file dirname [info script]]]
+set_thread_count $::env(THREADS)
+
+source $flow_dir/$level.tcl
+if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
+  source $::env(EXTRA_SETTINGS)
+}
+
+# libraries by corner
+proc cell_libraries {process} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      lappend files {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_${date}.lib*]
+    }
+  }
+  return $files
+}
+
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  foreach lib [cell_libraries $process] {
+    read_liberty -corner $corner $lib
+  }
+  foreach lib [dict get $macro_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Cells that only have a typical view are slowed by 10% at the slow corner
+# and sped up by 10% at the fast one, as sign-off does for them.
+proc derate_typical_macros {} {
+  foreach master $::typical_only_masters {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] == 0} {
+      continue
+    }
+    set_timing_derate -late -cell_delay 1.1 $cells
+    set_timing_derate -early -cell_delay 0.9 $cells
+  }
+}
+
+# design
+proc read_design {stage} {
+  global platform build level macro_lefs
+  if {$stage eq "netlist"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach lef $macro_lefs {
+      read_lef $lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $level
+  } else {
+    read_db $build/$stage.odb
+  }
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+  set_timing_derate -late 1.05
+  set_timing_derate -early 0.95
+  derate_typical_macros
+}
+
+# scan flop for each plain flop
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $master_name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+# figures shared by every stage report
+proc report_stage {stage} {
+  global build level
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set area [expr {$area / $dbu / $dbu}]
+  set report [open $build/$stage.figures w]
+  puts $report "stage $stage"
+  puts $report [format "wns_ps %.1f" [expr {min(0.0, $slack)}]]
+  puts $report [format "worst_slack_ps %.1f" $slack]
+  puts $report [format "tns_ps %.1f" $tns]
+  puts $report "cells $cells"
+  puts $report [format "cell_area_um2 %.1f" $area]
+  puts $report [format "slvt_pct %.1f" [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
+  close $report
+  puts "$level $stage: worst slack [format %.1f $slack] ps, TNS [format %.1f $tns] ps, $cells cells, [format %.1f $area] um2, SLVT $slvt"
+}
+
+# first track and pitch of a layer, in database units, across its direction
+proc track_pattern {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set coords [$grid getGridY]
+  } else {
+    set coords [$grid getGridX]
+  }
+  return [list [lindex $coords 0] [expr {[lindex $coords 1] - [lindex $coords 0]}]]
+}
+
+# nearest track at or beyond a coordinate (direction +1 or -1)
+proc snap_to_track {value layer_name direction} {
+  lassign [track_pattern $layer_name] offset pitch
+  if {$direction > 0} {
+    set steps [expr {int(ceil(double($value - $offset) / $pitch))}]
+  } else {
+    set steps [expr {int(floor(double($value - $offset) / $pitch))}]
+  }
+  return [expr {$offset + $steps * $pitch}]
+}
+
+proc um {value} {
+  return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# instances of hard macros and hardened blocks
+proc block_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+# Origin that puts a block's pins on the tracks of this level once it is
+# turned to the given orientation. Pins on a horizontal layer fix y, pins on a
+# vertical layer fix x, and the direction (+1 or -1) says which way to move.
+proc origin_on_tracks {master orient x y direction} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set direction_of([$layer getDirection]) [list [$layer getName] \
+          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set flip_x [expr {$orient in {MY R180}}]
+  set flip_y [expr {$orient in {MX R180}}]
+  if {[info exists direction_of(HORIZONTAL)]} {
+    lassign $direction_of(HORIZONTAL) layer pin_x pin_y
+    set local [expr {$flip_y ? $height - $pin_y : $pin_y}]
+    set y [expr {[snap_to_track [expr {$y + $local}] $layer $direction] - $local}]
+  }
+  if {[info exists direction_of(VERTICAL)]} {
+    lassign $direction_of(VERTICAL) layer pin_x pin_y
+    set local [expr {$flip_x ? $width - $pin_x : $pin_x}]
+    set x [expr {[snap_to_track [expr {$x + $local}] $layer $direction] - $local}]
+  }
+  return [list $x $y]
+}

@@ -1,0 +1,83 @@
+# Layout stages of each level, included by the top Makefile after tools/tools.mk,
+# which names the place-and-route program in PNR.
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_THREADS ?= 4
+LEVELS := tmu_bank tmu_wild tmu
+PARTITIONS := tmu_bank tmu_wild
+
+# inputs by level
+NETLIST_tmu_bank ?= $(BUILD)/tmu_bank/synth.v
+NETLIST_tmu_wild ?= $(BUILD)/tmu_wild/synth.v
+NETLIST_tmu ?= $(BUILD)/tmu/synth.v
+SDC_tmu_bank ?= constraints/tmu_bank_func.sdc
+SDC_tmu_wild ?= constraints/tmu_wild_func.sdc
+SDC_tmu ?= constraints/tmu_func.sdc
+ABSTRACT_STAGE ?= place
+EXTRA_SETTINGS_tmu_bank ?=
+EXTRA_SETTINGS_tmu_wild ?=
+EXTRA_SETTINGS_tmu ?=
+
+FLOW_SCRIPTS := $(wildcard $(FLOW_DIR)/*.tcl)
+
+# environment of one run: level, then stage script
+define run_layout
+	@test -n "$(PNR)" || { echo "flow.mk: PNR is not set (tools/tools.mk names the place-and-route program)"; exit 1; }
+	@mkdir -p $(BUILD)/$(1)
+	LEVEL=$(1) NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) \
+	BUILD=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+	EXTRA_SETTINGS=$(abspath $(EXTRA_SETTINGS_$(1))) $(3) \
+	$(PNR) -exit -no_init -log $(BUILD)/$(1)/$(2).log $(FLOW_DIR)/$(2).tcl
+endef
+
+define level_rules
+$(BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS) $(EXTRA_SETTINGS_$(1)) $(2)
+	$$(call run_layout,$(1),floorplan)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/floorplan.odb
+	$$(call run_layout,$(1),place)
+
+$(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/check_floorplan.tcl
+	$$(call run_layout,$(1),check_floorplan,DESIGN_DEF=$(abspath $(BUILD)/$(1)/place.def) REPORT=$(abspath $$@))
+
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+check-floorplan-$(1): $(BUILD)/$(1)/check.txt
+endef
+
+# timing and abstract views of a partition for the top, one corner a session
+define view_rules
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=slow)
+
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=fast)
+endef
+
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib)
+
+$(eval $(call level_rules,tmu_bank))
+$(eval $(call level_rules,tmu_wild))
+$(eval $(call level_rules,tmu,$(PARTITION_VIEWS)))
+$(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
+
+.PHONY: floorplan place check-floorplan check-floorplan-bad
+floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
+place: $(foreach l,$(LEVELS),place-$(l))
+check-floorplan: $(foreach l,$(LEVELS),check-floorplan-$(l)) check-floorplan-bad
+
+# The check must refuse a floorplan that breaks its rules.
+check-floorplan-bad:
+	@test -n "$(PNR)" || { echo "flow.mk: PNR is not set"; exit 1; }
+	@mkdir -p $(BUILD)/check_bad
+	@rm -f $(BUILD)/check_bad/check.txt
+	@if LEVEL=tmu_bank BUILD=$(abspath $(BUILD)/check_bad) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    DESIGN_DEF=$(abspath tests/cases/floorplan_bad.def) REPORT=$(abspath $(BUILD)/check_bad/check.txt) \
+	    $(PNR) -exit -no_init -log $(BUILD)/check_bad/check.log $(FLOW_DIR)/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
+	fi
+	@grep -q '^FAIL' $(BUILD)/check_bad/check.txt || { echo "check-floorplan-bad: the check stopped before judging"; exit 1; }
+	@grep '^FAIL' $(BUILD)/check_bad/check.txt | sed 's/^/check-floorplan-bad: refused as it should be: /'

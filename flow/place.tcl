@@ -1,0 +1,27 @@
+source [file dirname [info script]]/common.tcl
+read_design floorplan
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# first placement, then spares and chains at the cells' places
+global_placement -timing_driven -density $place_density
+source $flow_dir/spares.tcl
+source $flow_dir/scan_stitch.tcl
+
+# electrical repair, also the buffer tree of scan_en
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end > $build/place.paths
+report_checks -path_delay max -digits 1 > $build/place.worst
+report_stage place
+write_db $build/place.odb
+write_def $build/place.def

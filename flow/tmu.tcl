@@ -1,0 +1,61 @@
+# Top level: four banks around the centre column, the top's own cells in the channels
+
+# libraries
+set partition_dir [file dirname $build]
+set macro_lefs [list $partition_dir/tmu_bank/tmu_bank.lef $partition_dir/tmu_wild/tmu_wild.lef]
+set macro_libs [dict create \
+  slow [list $partition_dir/tmu_bank/tmu_bank_slow.lib $partition_dir/tmu_wild/tmu_wild_slow.lib] \
+  fast [list $partition_dir/tmu_bank/tmu_bank_fast.lib $partition_dir/tmu_wild/tmu_wild_fast.lib]]
+set typical_only_masters {}
+
+# floorplan
+# Banks in the corners with their ports at the spine, the wildcard partition
+# in the centre column, at most 12 um of channel between any two. The die is
+# worked out from the partitions' sizes and kept at 2:1.
+set bank_places {
+  u_bank0 {north west R0}
+  u_bank1 {north east MY}
+  u_bank2 {south west MX}
+  u_bank3 {south east R180}
+}
+set wild_instance u_wild
+set channel_limit 12.0
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+# One row clear of each partition, so that no rail runs along its edge.
+set macro_halo 0.27
+set tap_distance 25
+
+# pins by interface; the spine and column edges come from the outline
+set pin_groups {
+  {edge left layer M4 from {$spine_low + 0.3} direction up step 1 ports {
+    lkp_valid lkp_ready lkp_data}}
+  {edge top layer M5 from {$column_west + 0.6} direction right step 2 ports {
+    pst_valid pst_ready pst_data}}
+  {edge right layer M4 from {$spine_low + 0.3} direction up step 1 ports {
+    res_valid res_ready res_data sts_ecc_corr sts_ecc_fatal}}
+  {edge bottom layer M5 from {$die_width / 2} direction right step 2 ports {
+    clk rst_n hst_clk hst_rst_n hst_rec_valid hst_rec_ready hst_rec_data}}
+  {edge bottom layer M5 from {$die_width / 2 - 1.0} direction left step 2 ports {
+    scan_en scan_mode scan_in scan_out}}
+}
+
+# power grid
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+set power_pin_layer M7
+
+# scan: the partitions carry chains 0 to 5
+set scan_chains {{scan_in[6] scan_out[6] clk} {scan_in[7] scan_out[7] hst_clk}}
+set sync_first_stages {*sync*}
+
+# spares
+set spare_fraction 0.03
+set spare_reach 25.0
+set respin_anchors {u_arbiter.*}
+set respin_groups 4
+
+# placement
+set place_density 0.55
+set max_fanout 24

@@ -1,0 +1,54 @@
+# Match bank partition, placed four times at the top
+
+# libraries
+set macro_lefs [list $platform/lef/fakeram_256x128.lef]
+set macro_libs [dict create \
+  slow [list $platform/lib/NLDM/fakeram_256x128.lib] \
+  fast [list $platform/lib/NLDM/fakeram_256x128.lib]]
+set typical_only_masters {fakeram_256x128}
+
+# floorplan
+# The height is a whole number of rows and of M4 pitches, so that the SRAMs
+# stand flush with the north edge on M4 tracks. It is the tallest such height
+# with which the top's 2:1 outline keeps its channels within 12 um.
+set core_height 90.72
+set utilization 0.52
+set width_step 1.728
+set min_layer M2
+set max_layer M6
+set macro_halo 1.0
+set shared_fraction 0.36
+set hold_strip 3.0
+set hold_strip_density 40
+set tap_distance 25
+
+# pins, from the south-east corner up the inner (east) edge
+set pin_groups {
+  {edge right layer M4 from 0.6 direction up step 2 ports {
+    clk rst_n
+    cand_valid cand_hit cand_way cand_seq cand_handle cand_corr cand_fatal
+    pcm_valid pcm_full pcm_way
+    clr_valid clr_set clr_ways
+    sts_ecc_corr scan_in scan_out scan_en scan_mode
+    op_valid op_kind op_set op_key op_seq op_handle op_flush op_inject
+    op_inject_en0 op_inject_bit0 op_inject_en1 op_inject_bit1}}
+}
+
+# power grid
+set strap_pitch 5.4
+set power_pin_layer M6
+
+# scan
+set scan_chains {{scan_in scan_out clk}}
+set sync_first_stages {}
+
+# spares
+set spare_fraction 0.03
+set spare_reach 25.0
+set respin_anchors {way_corrected_q* sts_ecc_corr_q*}
+set respin_groups 4
+
+# placement
+set place_density 0.62
+set clock_min_layer M4
+set max_fanout 24

@@ -1,0 +1,76 @@
+# Wildcard and merge partition, in the centre column of the top
+
+# libraries
+set macro_lefs [list $platform/lef/fakeram7_64x28.lef]
+set macro_libs [dict create \
+  slow [list $platform/lib/NLDM/fakeram7_64x28.lib] \
+  fast [list $platform/lib/NLDM/fakeram7_64x28.lib]]
+set typical_only_masters {fakeram7_64x28}
+
+# floorplan
+# The column is the die height less two end channels of just under 12 um,
+# rounded to rows. Placed at the top, its origin lands at 11.904 um, so the
+# spine between the banks crosses it from 78.84 to 89.616 um.
+set core_height 168.48
+set spine_low 78.84
+set spine_high 89.616
+set utilization 0.55
+set width_step 0.432
+set min_layer M2
+set max_layer M6
+set clock_min_layer M4
+set macro_halo 1.0
+set sram_bottom 40.0
+set hold_strip 2.0
+set hold_strip_density 40
+set tap_distance 25
+
+# pins
+# Each bank's slice faces that bank's ports across the channel, in the bank's
+# own order, and runs away from the spine as the bank's pins do.
+proc bank_slice {bank} {
+  set ways 4
+  set slice {}
+  foreach {name width} [list cand_valid 1 cand_hit $ways cand_way [expr {3 * $ways}] \
+      cand_seq [expr {24 * $ways}] cand_handle [expr {22 * $ways}] cand_corr $ways \
+      cand_fatal $ways pcm_valid 1 pcm_full 1 pcm_way 3 clr_valid 1 clr_set 8 clr_ways $ways] {
+    lappend slice "$name\[[expr {$bank * $width}]:[expr {$bank * $width + $width - 1}]\]"
+  }
+  return $slice
+}
+set pin_groups [list \
+  [list edge left layer M4 from [expr {$spine_high + 0.6}] direction up step 2 ports [bank_slice 0]] \
+  [list edge left layer M4 from [expr {$spine_low - 0.6}] direction down step 2 ports [bank_slice 2]] \
+  [list edge left layer M4 from [expr {$spine_low + 1.0}] direction up step 4 ports {clk rst_n}] \
+  [list edge right layer M4 from [expr {$spine_high + 0.6}] direction up step 2 ports [bank_slice 1]] \
+  [list edge right layer M4 from [expr {$spine_low - 0.6}] direction down step 2 ports [bank_slice 3]] \
+  [list edge right layer M4 from [expr {$spine_low + 0.6}] direction up step 1 ports \
+    {res_valid res_data res_credit sts_ecc_fatal}] \
+  [list edge top layer M5 from 0.6 direction right step 1 ports {
+    op_lkp_valid op_lkp_key op_lkp_msg op_lkp_bank op_lkp_set
+    op_pst_valid op_pst_kind op_pst_opcode op_pst_key op_pst_mask op_pst_anysrc op_pst_handle
+    op_pst_gen op_pst_seq op_pst_bank op_pst_set
+    op_cfg_ack op_cfg_resume op_cfg_flush op_cfg_resync op_cfg_cause op_cfg_inject
+    op_cfg_inject_en0 op_cfg_inject_bit0 op_cfg_inject_en1 op_cfg_inject_bit1
+    op_rec_none op_rec_ack op_wbuf_free op_list_free}] \
+  [list edge bottom layer M5 from 0.6 direction right step 2 ports {
+    rec_valid rec_data scan_en scan_mode scan_in scan_out}] \
+]
+
+# power grid
+set strap_pitch 5.4
+set power_pin_layer M6
+
+# scan
+set scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
+set sync_first_stages {}
+
+# spares
+set spare_fraction 0.03
+set spare_reach 25.0
+set respin_anchors {}
+set respin_groups 0
+
+# placement
+set place_density 0.65
+set max_fanout 24
