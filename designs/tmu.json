@@ -2,7 +2,6 @@
   "top": "tmu",
   "files": [
     "rtl/tmu_pkg.sv",
-    "rtl/tmu_hash.sv",
     "rtl/tmu_arbiter.sv",
     "rtl/tmu_bank_sort.sv",
     "rtl/tmu_bank_valid.sv",
@@ -12,6 +11,7 @@
     "rtl/tmu_sram_256x128.sv",
     "rtl/tmu_bank.sv",
     "rtl/tmu_control.sv",
+    "rtl/tmu_hash.sv",
     "rtl/tmu_ingress.sv",
     "rtl/tmu_clock_gate.sv",
     "rtl/tmu_sync.sv",
@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=ordering",
@@ -89,7 +89,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/tmu.tcl",
     "sdc": [
       "constraints/tmu_func.sdc"
     ]

@@ -26,9 +26,9 @@
   "bench": {
     "top": "tmu_tb",
     "files": [
-      "rtl/tmu_hash.sv",
       "rtl/tmu_arbiter.sv",
       "rtl/tmu_control.sv",
+      "rtl/tmu_hash.sv",
       "rtl/tmu_ingress.sv",
       "rtl/tmu_clock_gate.sv",
       "rtl/tmu_sync.sv",
@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 3,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",

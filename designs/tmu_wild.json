@@ -32,7 +32,6 @@
   "bench": {
     "top": "tmu_tb",
     "files": [
-      "rtl/tmu_hash.sv",
       "rtl/tmu_arbiter.sv",
       "rtl/tmu_bank_sort.sv",
       "rtl/tmu_bank_valid.sv",
@@ -40,6 +39,7 @@
       "rtl/tmu_sram_256x128.sv",
       "rtl/tmu_bank.sv",
       "rtl/tmu_control.sv",
+      "rtl/tmu_hash.sv",
       "rtl/tmu_ingress.sv",
       "rtl/tmu_sync.sv",
       "rtl/tmu_record_fifo.sv",
@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 3,
     "instance": "dut.u_wild",
     "plusargs": [
       "+test=workload",
