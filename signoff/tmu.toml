@@ -55,7 +55,7 @@ reason = "scan_mode holds every reset synchronizer's output released, so the res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_record_fifo.write_gray*", "u_record_fifo.read_gray*"]
+from = ["u_record_fifo.write_gray[*", "u_record_fifo.read_gray[*"]
 reason = "the record FIFO's Gray pointers, one bit changing a write or a read"
 
 [[crossing]]
