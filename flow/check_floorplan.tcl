@@ -371,45 +371,83 @@ proc driven_loads {net} {
   }
   return $loads
 }
+# next scan flop on a net, through any buffers and inverters that repair added
+proc next_on_chain {net} {
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [driven_loads $net] {
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* $name] || [string match INV* $name]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend frontier [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# nets that reach a port through buffers and inverters
+proc reaches_port {net bterm} {
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {$bterm in [$net getBTerms]} {
+      return 1
+    }
+    foreach iterm [driven_loads $net] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $name] || [string match INV* $name]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend frontier [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set chained 0
-set chain_report {}
 foreach chain $scan_chains {
   lassign $chain scan_in scan_out
+  set out_port [$block findBTerm $scan_out]
   set net [[$block findBTerm $scan_in] getNet]
   set length 0
   set last ""
   set broken ""
-  while {$net ne "NULL" && $length <= [llength $flops]} {
-    if {[$block findBTerm $scan_out] in [$net getBTerms]} {
+  while {$length <= [llength $flops]} {
+    if {$length > 0 && [reaches_port $net $out_port]} {
       break
     }
-    set next ""
-    foreach iterm [driven_loads $net] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        set next $inst
-        break
-      }
-      if {$pin eq "A" && [llength [$inst getITerms]] <= 4} {
-        set next $inst
-      }
-    }
+    set next [next_on_chain $net]
     if {$next eq ""} {
       set broken "[$net getName] leads nowhere"
       break
     }
-    if {[$next findITerm SI] ne "NULL"} {
-      incr length
-      set last $next
-      set net [[$next findITerm QN] getNet]
-    } else {
-      foreach iterm [$next getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-    }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
   }
   set ends_on_sync 0
   if {$last ne ""} {

@@ -26,25 +26,12 @@ proc cell_libraries {process} {
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach lib [cell_libraries $process] {
     read_liberty -corner $corner $lib
   }
   foreach lib [dict get $macro_libs $corner] {
     read_liberty -corner $corner $lib
-  }
-}
-
-# Cells that only have a typical view are slowed by 10% at the slow corner
-# and sped up by 10% at the fast one, as sign-off does for them.
-proc derate_typical_macros {} {
-  foreach master $::typical_only_masters {
-    set cells [get_lib_cells -quiet */$master]
-    if {[llength $cells] == 0} {
-      continue
-    }
-    set_timing_derate -late -cell_delay 1.1 $cells
-    set_timing_derate -early -cell_delay 0.9 $cells
   }
 }
 
@@ -67,9 +54,6 @@ proc read_design {stage} {
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
-  set_timing_derate -late 1.05
-  set_timing_derate -early 0.95
-  derate_typical_macros
 }
 
 # scan flop for each plain flop

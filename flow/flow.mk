@@ -53,11 +53,14 @@ define view_rules
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
 	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=slow)
 
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=typical)
+
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
 	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=fast)
 endef
 
-PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib)
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(p)/$(p)$(view)))
 
 $(eval $(call level_rules,tmu_bank))
 $(eval $(call level_rules,tmu_wild))

@@ -12,6 +12,10 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 
+# setup repair on placement wires
+estimate_parasitics -placement
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,8 +5,8 @@ set partition_dir [file dirname $build]
 set macro_lefs [list $partition_dir/tmu_bank/tmu_bank.lef $partition_dir/tmu_wild/tmu_wild.lef]
 set macro_libs [dict create \
   slow [list $partition_dir/tmu_bank/tmu_bank_slow.lib $partition_dir/tmu_wild/tmu_wild_slow.lib] \
+  typical [list $partition_dir/tmu_bank/tmu_bank_typical.lib $partition_dir/tmu_wild/tmu_wild_typical.lib] \
   fast [list $partition_dir/tmu_bank/tmu_bank_fast.lib $partition_dir/tmu_wild/tmu_wild_fast.lib]]
-set typical_only_masters {}
 
 # floorplan
 # Banks in the corners with their ports at the spine, the wildcard partition

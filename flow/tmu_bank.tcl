@@ -4,8 +4,8 @@
 set macro_lefs [list $platform/lef/fakeram_256x128.lef]
 set macro_libs [dict create \
   slow [list $platform/lib/NLDM/fakeram_256x128.lib] \
+  typical [list $platform/lib/NLDM/fakeram_256x128.lib] \
   fast [list $platform/lib/NLDM/fakeram_256x128.lib]]
-set typical_only_masters {fakeram_256x128}
 
 # floorplan
 # The height is a whole number of rows and of M4 pitches, so that the SRAMs

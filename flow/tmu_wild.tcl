@@ -4,8 +4,8 @@
 set macro_lefs [list $platform/lef/fakeram7_64x28.lef]
 set macro_libs [dict create \
   slow [list $platform/lib/NLDM/fakeram7_64x28.lib] \
+  typical [list $platform/lib/NLDM/fakeram7_64x28.lib] \
   fast [list $platform/lib/NLDM/fakeram7_64x28.lib]]
-set typical_only_masters {fakeram7_64x28}
 
 # floorplan
 # The column is the die height less two end channels of just under 12 um,
