@@ -1,0 +1,74 @@
+Layout runs
+===========
+
+Each row is a run that decided something. Hold, overflow and DRC stay empty
+until a run reaches the clock tree and routing. Area is the standard-cell area
+after the last stage reached; WNS and TNS are at the slow corner with the
+functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01 <01-floorplan-sizes.rst>`_
+     - tmu_bank, tmu_wild, tmu
+     - floorplan (top refused)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 1,576 / 5,582 / none
+   * - `02 <02-wild-chain-order.rst>`_
+     - tmu_wild
+     - placement
+     - -91.1, then -6.7
+     - -98.2, then -16.9
+     - not run
+     - not run
+     - not run
+     - 5,877
+   * - `03 <03-placement-repair.rst>`_
+     - tmu_bank
+     - placement
+     - 0 (+60.4)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,671
+   * - `03 <03-placement-repair.rst>`_
+     - tmu_wild
+     - placement
+     - 0 (+62.3)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,887
+   * - `03 <03-placement-repair.rst>`_
+     - tmu
+     - placement
+     - 0 (+182.3)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,639
+   * - `04 <04-supply-pins.rst>`_
+     - all
+     - placement
+     - as run 03
+     - as run 03
+     - not run
+     - not run
+     - not run
+     - as run 03
