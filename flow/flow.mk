@@ -20,7 +20,9 @@ EXTRA_SETTINGS_tmu_bank ?=
 EXTRA_SETTINGS_tmu_wild ?=
 EXTRA_SETTINGS_tmu ?=
 
-FLOW_SCRIPTS := $(wildcard $(FLOW_DIR)/*.tcl)
+LAYOUT_VIEWER ?= openroad
+FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl \
+  place.tcl spares.tcl scan_stitch.tcl tmu_bank.tcl tmu_wild.tcl tmu.tcl)
 
 # environment of one run: level, then stage script
 define run_layout
@@ -42,11 +44,26 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/floorplan.odb
 $(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/check_floorplan.tcl
 	$$(call run_layout,$(1),check_floorplan,DESIGN_DEF=$(abspath $(BUILD)/$(1)/place.def) REPORT=$(abspath $$@))
 
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+# picture for the run records, drawn by the open GUI build without a screen
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=$(abspath $(BUILD)/$(1)/place.def) \
+	MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE=$(abspath $$@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
+	$(LAYOUT_VIEWER) -exit -no_init -no_splash $(FLOW_DIR)/image.tcl > $(BUILD)/$(1)/image.log 2>&1
+
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) image-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 check-floorplan-$(1): $(BUILD)/$(1)/check.txt
+image-$(1): $(BUILD)/$(1)/place.png
 endef
+
+# macros drawn in the pictures, and microns a pixel
+MACRO_LEFS_tmu_bank = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LEFS_tmu_wild = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+MACRO_LEFS_tmu = $(abspath $(BUILD)/tmu_bank/tmu_bank.lef $(BUILD)/tmu_wild/tmu_wild.lef)
+IMAGE_RESOLUTION_tmu_bank = 0.16
+IMAGE_RESOLUTION_tmu_wild = 0.2
+IMAGE_RESOLUTION_tmu = 0.25
 
 # timing and abstract views of a partition for the top, one corner a session
 define view_rules

@@ -1,5 +1,5 @@
-# Picture of a stage's DEF, for the run records; run in the open GUI build
-# with QT_QPA_PLATFORM=offscreen.
+# Picture of a stage's DEF for the run records
+
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
