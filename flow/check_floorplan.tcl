@@ -198,7 +198,7 @@ if {$level eq "tmu_bank"} {
     }
   }
   verdict [expr {$highest < ([$die yMin] + [$die yMax]) / 2}] pin-corner \
-    [format "signal pins end %.1f um up the inner edge, below its middle" [um $highest]]
+    [format "signal pins reach %.1f um up the inner edge, whose middle is at %.1f um" [um $highest] [um [expr {([$die yMin] + [$die yMax]) / 2}]]]
 }
 verdict [expr {[llength $misplaced] == 0}] pin-sides \
   "[llength $misplaced] ports off their interface's edge [lrange $misplaced 0 4]"

@@ -1,5 +1,4 @@
-# Shared reads for every layout stage of every level. The make fragment passes
-# LEVEL, NETLIST, SDC, BUILD, PLATFORM_DIR and THREADS in the environment.
+# Reads and helpers shared by the layout stages
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
@@ -138,7 +137,8 @@ proc block_instances {} {
       lappend found $inst
     }
   }
-  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+  set named [lmap inst $found {list [$inst getName] $inst}]
+  return [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
 }
 
 # Origin that puts a block's pins on the tracks of this level once it is

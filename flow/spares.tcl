@@ -4,6 +4,8 @@
 # tree and the scan chains take them in.
 set block [ord::get_db_block]
 
+# The library has no two-input mux, so an AO22 and an inverter of the group
+# stand in for one.
 set group_cells {
   NAND2x1 2 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 AO22x1 1 BUFx2 1 SDFHx1 2
 }
@@ -32,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 set wanted [expr {int(ceil($spare_fraction * $cell_area / $group_area))}]
 
-# clock and supply of the spare flops
+# clock and scan enable of the spare flops
 set clock_net [[$block findBTerm [lindex $scan_chains 0 2]] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 

@@ -53,7 +53,7 @@ set sync_first_stages {*sync*}
 # spares
 set spare_fraction 0.03
 set spare_reach 25.0
-set respin_anchors {u_arbiter.*}
+set respin_anchors {u_arbiter.*credit* u_arbiter.unacknowledged* u_arbiter.op_pst_valid* u_arbiter.op_lkp_valid* u_arbiter.bank_op_valid*}
 set respin_groups 4
 
 # placement

@@ -57,6 +57,12 @@ detailed placement:
 The repair also brought threshold voltages down where slack allowed, so the
 SLVT share fell from the netlists' 26% (bank) and 16% (wildcard).
 
+The top's four extra spare groups first sat at the middle of all the arbiter's
+registers, which lies in the west channel, because most of them feed the
+banks. They now sit at the credit and valid registers that the grant terms
+drive, in the north channel (192.3, 180.9 um). That run read +128.6 ps and
+13,646 cells, with 0.0% SLVT.
+
 .. image:: tmu_bank-place.png
 .. image:: tmu_wild-place.png
 .. image:: tmu-place.png

@@ -57,12 +57,12 @@ functional constraints.
    * - `03 <03-placement-repair.rst>`_
      - tmu
      - placement
-     - 0 (+182.3)
+     - 0 (+128.6)
      - 0
      - not run
      - not run
      - not run
-     - 2,639
+     - 2,637
    * - `04 <04-supply-pins.rst>`_
      - all
      - placement
