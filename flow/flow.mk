@@ -24,14 +24,14 @@ LAYOUT_VIEWER ?= openroad
 FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl \
   place.tcl spares.tcl scan_stitch.tcl tmu_bank.tcl tmu_wild.tcl tmu.tcl)
 
-# environment of one run: level, then stage script
+# one run: level, stage script, extra environment, and the log's name if not the script's
 define run_layout
 	@test -n "$(PNR)" || { echo "flow.mk: PNR is not set (tools/tools.mk names the place-and-route program)"; exit 1; }
 	@mkdir -p $(BUILD)/$(1)
 	LEVEL=$(1) NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) \
 	BUILD=$(abspath $(BUILD)/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
 	EXTRA_SETTINGS=$(abspath $(EXTRA_SETTINGS_$(1))) $(3) \
-	$(PNR) -exit -no_init -log $(BUILD)/$(1)/$(2).log $(FLOW_DIR)/$(2).tcl
+	$(PNR) -exit -no_init -log $(BUILD)/$(1)/$(or $(4),$(2)).log $(FLOW_DIR)/$(2).tcl
 endef
 
 define level_rules
@@ -67,14 +67,14 @@ IMAGE_RESOLUTION_tmu = 0.25
 
 # timing and abstract views of a partition for the top, one corner a session
 define view_rules
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
-	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=slow)
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=slow,abstract_slow)
 
 $(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
-	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=typical)
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=typical,abstract_typical)
 
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
-	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=fast)
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=fast,abstract_fast)
 endef
 
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(p)/$(p)$(view)))

@@ -63,10 +63,6 @@ banks. They now sit at the credit and valid registers that the grant terms
 drive, in the north channel (192.3, 180.9 um). That run read +128.6 ps and
 13,646 cells, with 0.0% SLVT.
 
-.. image:: tmu_bank-place.png
-.. image:: tmu_wild-place.png
-.. image:: tmu-place.png
-
 Open
 ----
 

@@ -72,3 +72,30 @@ functional constraints.
      - not run
      - not run
      - as run 03
+   * - `05 <05-project-netlists.rst>`_
+     - tmu_bank
+     - placement
+     - 0 (+60.8)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,613
+   * - `05 <05-project-netlists.rst>`_
+     - tmu_wild
+     - placement
+     - 0 (+55.0)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,799
+   * - `05 <05-project-netlists.rst>`_
+     - tmu
+     - placement
+     - 0 (+114.9)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,567
