@@ -42,7 +42,8 @@ set pin_groups {
 }
 
 # power grid
-set strap_pitch 5.4
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
 set top_strap_pitch 10.8
 set power_pin_layer M7
 

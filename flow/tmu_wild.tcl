@@ -58,7 +58,8 @@ set pin_groups [list \
 ]
 
 # power grid
-set strap_pitch 5.4
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
 set power_pin_layer M6
 
 # scan

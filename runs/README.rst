@@ -99,3 +99,30 @@ functional constraints.
      - not run
      - not run
      - 2,567
+   * - `06 <06-strap-pitch.rst>`_
+     - tmu_bank
+     - placement
+     - 0 (+60.8)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,613
+   * - `06 <06-strap-pitch.rst>`_
+     - tmu_wild
+     - placement
+     - 0 (+46.6)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,799
+   * - `06 <06-strap-pitch.rst>`_
+     - tmu
+     - placement
+     - 0 (+127.3)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,569
