@@ -14,7 +14,7 @@ set targets {
   tmu      {utilization {} top_layer M7 chains 2 power_pins M7}
 }
 set target [dict get $targets $level]
-set utilization_growth 5.0
+set utilization_growth 6.0
 set channel_limit_um 12.0
 set spare_share 3.0
 set spare_reach_um 25.0
