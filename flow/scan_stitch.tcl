@@ -76,6 +76,11 @@ set chains_of {}
 foreach chain $scan_chains {
   dict lappend chains_of [lindex $chain 2] $chain
 }
+foreach clock [dict keys $by_clock] {
+  if {![dict exists $chains_of $clock]} {
+    error "scan: [llength [dict get $by_clock $clock]] scan flops on clock $clock have no chain"
+  }
+}
 
 proc port_place {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
