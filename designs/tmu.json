@@ -59,7 +59,8 @@
     "top": "tmu_tb",
     "files": [
       "model/tmu_model.sv",
-      "tb/tmu_tb_pkg.sv"
+      "tb/tmu_tb_pkg.sv",
+      "tb/tmu_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -47,7 +47,8 @@
       "rtl/tmu_result_buffer.sv",
       "rtl/tmu.sv",
       "model/tmu_model.sv",
-      "tb/tmu_tb_pkg.sv"
+      "tb/tmu_tb_pkg.sv",
+      "tb/tmu_tb.sv"
     ],
     "inc": [],
     "data": [],
