@@ -306,12 +306,8 @@ module tmu_wild
 
   // removal table
   logic [WAYS-1:0] removed;
-  logic [WAYS-1:0] fatal_cleared;
-  logic [WAYS-1:0] fatal_clear;
   logic [SEQ_BITS-1:0] winner_seq;
   logic post_clear;
-
-  assign fatal_clear = lookup_fatal & ~fatal_cleared;
 
   tmu_wild_removal u_removal (
     .clk(clk),
@@ -321,12 +317,8 @@ module tmu_wild
     .lookup_seq(winner_seq),
     .post_push(post_clear),
     .post_seq(post.seq),
-    .fatal_push(fatal_clear),
-    .lookup_bank(lookup.bank),
-    .lookup_set(lookup.set),
     .candidate_seq(lookup_seq),
-    .removed(removed),
-    .fatal_cleared(fatal_cleared)
+    .removed(removed)
   );
 
   // staleness and acknowledge
@@ -524,13 +516,15 @@ module tmu_wild
   );
 
   // clears
+  // Uncorrectable ways are not cleared from here: the bank clears them itself,
+  // and a late clear could delete a post that has reused the way since.
   logic [WAYS-1:0] lookup_clear_ways;
   logic [WAYS-1:0] post_clear_ways;
   logic lookup_clear;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      lookup_clear_ways[w] = (bank_win && bank_way == WAY_BITS'(w)) || fatal_clear[w];
+      lookup_clear_ways[w] = bank_win && bank_way == WAY_BITS'(w);
       post_clear_ways[w] = post_way == WAY_BITS'(w);
     end
   end
