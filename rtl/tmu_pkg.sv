@@ -2,7 +2,7 @@
 package tmu_pkg;
 
   // sizing
-  localparam int WAYS = 4;
+  localparam int WAYS = 5;
   localparam int WAY_BITS = 3;
   localparam int SETS = 256;
   localparam int SET_BITS = 8;
