@@ -9,9 +9,10 @@ set macro_libs [dict create \
 
 # floorplan
 # The height is a whole number of rows and of M4 pitches, so that the SRAMs
-# stand flush with the north edge on M4 tracks. It is the tallest such height
-# with which the top's 2:1 outline keeps its channels within 12 um.
-set core_height 90.72
+# stand flush with the north edge on M4 tracks. With five ways it is the only
+# such height at which the top's 2:1 outline both holds the column and keeps
+# its channels within 12 um.
+set core_height 99.36
 set utilization 0.52
 set width_step 1.728
 set min_layer M2

@@ -10,10 +10,10 @@ set macro_libs [dict create \
 # floorplan
 # The column is the die height less two end channels of just under 12 um,
 # rounded to rows. Placed at the top, its origin lands at 11.904 um, so the
-# spine between the banks crosses it from 78.84 to 89.616 um.
-set core_height 168.48
-set spine_low 78.84
-set spine_high 89.616
+# spine between the banks crosses it from 87.48 to 98.256 um.
+set core_height 185.76
+set spine_low 87.48
+set spine_high 98.256
 set utilization 0.55
 set width_step 0.432
 set min_layer M2
@@ -25,11 +25,18 @@ set hold_strip 2.0
 set hold_strip_density 40
 set tap_distance 25
 
+# ways a bank, as the package sets them
+set package [open [file join [file dirname $flow_dir] rtl tmu_pkg.sv]]
+if {![regexp {localparam int WAYS = ([0-9]+);} [read $package] -> ways]} {
+  error "tmu_wild: no WAYS in the package"
+}
+close $package
+
 # pins
 # Each bank's slice faces that bank's ports across the channel, in the bank's
 # own order, and runs away from the spine as the bank's pins do.
 proc bank_slice {bank} {
-  set ways 4
+  global ways
   set slice {}
   foreach {name width} [list cand_valid 1 cand_hit $ways cand_way [expr {3 * $ways}] \
       cand_seq [expr {24 * $ways}] cand_handle [expr {22 * $ways}] cand_corr $ways \
