@@ -50,9 +50,106 @@ proc read_design {stage} {
   } else {
     read_db $build/$stage.odb
   }
-  read_sdc $::env(SDC)
+
+  # A constraint whose object is not found is dropped with a warning only,
+  # so we stop on it.
+  tee -variable messages "read_sdc $::env(SDC)"
+  set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
+  if {[llength $unmatched] > 0} {
+    error "constraints: [llength $unmatched] objects in $::env(SDC) match nothing: [join $unmatched { }]"
+  }
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+}
+
+# Unconstrained endpoints, unclocked registers and loops stop the flow. Scan
+# inputs count as endpoints, so placement checks again once the chains are stitched.
+proc check_constraints {} {
+  if {![tee -variable report "check_setup -verbose"]} {
+    set counts [lmap line [regexp -all -inline -line {^Warning: .*$} $report] {string range $line 9 end}]
+    error "constraints: [join $counts { }] (listed above)"
+  }
+}
+
+# every supply pin on its net
+proc check_supply_pins {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating] > 0} {
+    error "supply: [llength $floating] supply pins are unconnected, such as [lrange $floating 0 4]"
+  }
+}
+
+# Hard macros and partitions: placed and fixed, inside the core, on the
+# manufacturing grid, clear of each other, turned only as their LEF allows,
+# and with their signal pins on this level's tracks.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set macros [block_instances]
+  set index 0
+  foreach inst $macros {
+    incr index
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    set orient [$inst getOrient]
+    if {($orient in {MX R180} && ![$master getSymmetryX]) || ($orient in {MY R180} && ![$master getSymmetryY]) ||
+        $orient ni {R0 MX MY R180}} {
+      lappend faults "$name is turned $orient, which its LEF does not allow"
+    }
+    foreach other [lrange $macros $index end] {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      lassign [track_pattern [$layer getName]] offset pitch
+      set pin [$iterm getBBox]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      } else {
+        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      }
+      if {($centre - $offset) % $pitch != 0} {
+        incr off_track
+      }
+    }
+    if {$off_track > 0} {
+      lappend faults "$name has $off_track signal pins off the tracks"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [llength $macros] placed legally"
 }
 
 # scan flop for each plain flop

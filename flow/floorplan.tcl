@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 read_design netlist
+check_constraints
 
 # cell area, counting each flop as its scan twin
 set block [ord::get_db_block]
@@ -28,6 +29,12 @@ if {$level eq "tmu"} {
   # row boundary, so that the rows fill the die.
   set bank [[ord::get_db] findMaster tmu_bank]
   set wild [[ord::get_db] findMaster tmu_wild]
+
+  # The abstract states no symmetry. The bank's sides are whole track pitches,
+  # so a mirrored copy stays on the tracks, and we allow both flips.
+  $bank setSymmetryX
+  $bank setSymmetryY
+
   set provisional [list 0 0 [microns [expr {3 * [$bank getWidth]}]] [microns [expr {3 * [$bank getHeight]}]]]
   initialize_floorplan -die_area $provisional -core_area $provisional -site $site
   source $platform/openRoad/make_tracks.tcl

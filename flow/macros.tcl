@@ -58,3 +58,5 @@ switch $level {
     }
   }
 }
+
+check_macros

@@ -62,17 +62,7 @@ foreach {net_name use} {VDD POWER VSS GROUND} {
 }
 
 # every supply pin on its net, and each net in one piece
-set floating {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $floating] > 0} {
-  error "pdn: [llength $floating] supply pins are unconnected, such as [lrange $floating 0 4]"
-}
+check_supply_pins
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
 }

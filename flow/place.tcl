@@ -20,6 +20,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of the spares and repair buffers, the macros, and the constraints
+# on the stitched netlist
+global_connect
+check_supply_pins
+check_macros
+check_constraints
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
