@@ -14,6 +14,11 @@ set targets {
   tmu      {utilization {} top_layer M7 chains 2 power_pins M7}
 }
 set target [dict get $targets $level]
+set package [open [file join [file dirname $flow_dir] rtl tmu_pkg.sv]]
+if {![regexp {localparam int WAYS = ([0-9]+);} [read $package] -> ways]} {
+  error "check_floorplan: no WAYS in the package"
+}
+close $package
 set utilization_growth 6.0
 set channel_limit_um 12.0
 set spare_share 3.0
@@ -242,8 +247,8 @@ switch $level {
         lappend wrong "[$sram getName] [$sram getOrient]"
       }
     }
-    verdict [expr {[llength $macros] > 0 && [llength $wrong] == 0}] macros \
-      "[llength $macros] SRAMs, pins toward the inner end and flush with the outer edge; off: $wrong"
+    verdict [expr {[llength $macros] == $ways && [llength $wrong] == 0}] macros \
+      "[llength $macros] SRAMs for $ways ways, pins toward the inner end and flush with the outer edge; off: $wrong"
   }
   tmu_wild {
     set wrong {}
