@@ -126,3 +126,39 @@ functional constraints.
      - not run
      - not run
      - 2,569
+   * - `07 <07-five-ways.rst>`_
+     - tmu_bank
+     - placement
+     - 0 (+39.8)
+     - 0
+     - not run
+     - 0 (scratch global route)
+     - not run
+     - 2,094
+   * - `07 <07-five-ways.rst>`_
+     - tmu_wild
+     - placement
+     - 0 (+47.9)
+     - 0
+     - not run
+     - 0 (scratch global route)
+     - not run
+     - 5,940
+   * - `07 <07-five-ways.rst>`_
+     - tmu
+     - placement
+     - 0 (+100.9)
+     - 0
+     - not run
+     - 24 GCells (scratch global route)
+     - not run
+     - 2,573
+   * - `08 <08-flow-refusals.rst>`_
+     - tmu_bank
+     - floorplan (four broken inputs refused)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - none
