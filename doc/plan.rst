@@ -651,10 +651,10 @@ Floorplan
 =========
 
 The die is a 2:1 rectangle, long edge east and west. The four banks sit at the
-corners around a centre column that holds ``u_wild``. A 12 um spine runs east
-and west between the upper and lower banks, and a 12 um channel runs on each
-side of the column. The top's own cells live in these channels and at the two
-ends of the column.
+corners around a centre column that holds ``u_wild``. A spine just under 12 um
+tall runs east and west between the upper and lower banks, and a channel of at
+most 12 um runs on each side of the column. The top's own cells live in these
+channels and at the two ends of the column.
 
 ::
 
@@ -679,23 +679,81 @@ Lookups enter at the west end of the spine and reach the arbiter in the cycle
 after their pin registers. The operation bus runs down both channels beside the
 column, so every bank gets it over the same distance. Each bank's ports sit at
 its inner corner, next to the spine and the column, so the candidate buses (the
-widest) and the clears only cross a 12 um channel. Results leave ``u_wild``
-along the east half of the spine, and records leave its south end for the
-record FIFO and the host pins.
+widest) and the clears only cross a channel of about 7 um. Results leave
+``u_wild`` along the east half of the spine, and records leave its south end
+for the record FIFO and the host pins.
 
-Inside a bank the four SRAMs stand side by side, flush with the bank's outer
+Inside a bank the five SRAMs stand side by side, flush with the bank's outer
 edge, with their pins facing the centre and a column of way logic beside each.
 The shared logic and the ports fill the inner end. The mirrored placements keep
 the ports of every bank at the centre. Inside ``u_wild`` the merge sits level
-with the spine, where the candidates arrive, with the handle SRAM beside it.
+with the spine, where the candidates arrive, and the handle SRAM stands against
+the east edge below it.
 
-First-cut sizes
----------------
+Sizes
+-----
 
-These are the first cut. They will be replaced by the figures from the first
-synthesis, and the table below is the one place to update.
+The sizes follow from synthesis with five ways (21 SRAMs in the design) and the
+utilization targets. Cell areas count every flop as the scan flop that replaces
+it.
 
-.. list-table:: First-cut floorplan (to be resized after the first synthesis)
+Every partition height is a whole number of rows (0.27 um) and of M4 pitches
+(0.048 um), that is a multiple of 2.16 um. A bank's signal pins are all on M4,
+and the top routes nothing but M7 over a partition, so these two pitches are
+the ones that a mirrored copy must keep. The bank's width is a multiple of
+1.728 um, the least common multiple of the site (0.054 um) and the vertical
+pitches (0.036 um on M1 and M3, 0.048 um on M5, 0.064 um on M7). ``u_wild`` is
+never mirrored, and its width is a multiple of 0.432 um.
+
+A bank holds 5 x 16.72 x 84 = 7,022 um2 of SRAM and 1,934 um2 of cells, and at
+52% it needs 17,224 um2. At 99.36 um tall that is 173.35 um, rounded up to
+174.528 um (101 x 1.728). The south banks stand 0.024 um above the die edge,
+which puts their mirrored pins on the top's M4 tracks. The north banks stand at
+110.16 um, the highest place under a 12 um spine that keeps their pins on the
+tracks and their top edge on a row, so the spine is 10.776 um tall. The die is
+then 110.16 + 99.36 = 209.52 um tall and 419.04 um wide, and the banks leave
+419.04 - 2 x 174.528 = 69.984 um for the column and its channels.
+
+The column is the die height less two end channels just under 12 um, that is
+209.52 - 2 x 11.88 = 185.76 um (86 x 2.16). ``u_wild`` holds 5,580 um2 of cells
+and 88 um2 of SRAM, and at 55% it needs 10,304 um2, which is 55.47 um wide over
+that height, rounded up to 55.728 um (129 x 0.432). That leaves
+(69.984 - 55.728) / 2 = 7.128 um on each side. The column's origin then moves
+0.024 um east to put its M5 pins on the top's tracks, so the west channel is
+7.152 um and the east one 7.104 um.
+
+The bank height of 99.36 um is the only one on the 2.16 um steps that gives
+channels between 0 and 12 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank height (um)
+     - Bank width at 52% (um)
+     - Die (um)
+     - Room for the column (um)
+     - ``u_wild`` at 55% (um)
+     - Channel (um)
+   * - 97.20
+     - 177.984
+     - 410.40 x 205.20
+     - 54.432
+     - 57.024 x 181.44
+     - -1.30, does not fit
+   * - 99.36
+     - 174.528
+     - 419.04 x 209.52
+     - 69.984
+     - 55.728 x 185.76
+     - 7.13
+   * - 101.52
+     - 171.072
+     - 427.68 x 213.84
+     - 85.536
+     - 54.432 x 190.08
+     - 15.55, over the limit
+
+.. list-table:: Floorplan
    :header-rows: 1
    :widths: 34 22 44
 
@@ -703,69 +761,63 @@ synthesis, and the table below is the one place to update.
      - Value
      - Derivation
    * - Bank, width x height
-     - 174.96 x 95.04 um
-     - 405 x 0.432 um and 11 x 8.64 um
-   * - Bank area, utilization
-     - 16,628 um2, 52%
-     - 5,618 um2 SRAM and 3,029 um2 cells
-   * - Die, width x height
-     - 404.16 x 202.08 um
-     - height 2 x 95.04 + 12, width twice the height
-   * - Centre column, ``u_wild`` width
-     - 30.24 um
-     - 404.16 - 2 x 174.96 - 2 x 12
+     - 174.528 x 99.36 um
+     - 101 x 1.728 um and 46 x 2.16 um
+   * - Bank SRAMs
+     - 5, MY, flush north
+     - 15.36 um of rows below them, way columns of 11.64 um, 32.74 um of
+       shared logic at the inner end
+   * - Bank utilization
+     - 51.7%
+     - 8,957 um2 over 17,341 um2, just under 52% because the width is
+       rounded up; 53.2% after placement
    * - ``u_wild``, width x height
-     - 30.24 x 178.08 um
-     - column less a 12 um end at north and south
-   * - ``u_wild`` area, utilization
-     - 5,385 um2, 55%
-     - 88 um2 SRAM and 2,874 um2 cells
-   * - Channels
-     - 12 um
-     - spine, both sides of the column, both ends of the column
+     - 55.728 x 185.76 um
+     - 129 x 0.432 um and 86 x 2.16 um
+   * - ``u_wild`` utilization
+     - 54.7%
+     - 5,667 um2 over 10,352 um2; 58.8% after placement
+   * - Die, width x height
+     - 419.04 x 209.52 um
+     - 2 x (110.16 + 99.36) and 110.16 + 99.36
+   * - Spine
+     - 10.776 um
+     - 110.16 - (0.024 + 99.36)
+   * - Channels beside the column
+     - 7.152 um west, 7.104 um east
+     - 181.68 - 174.528 and 244.512 - (181.68 + 55.728)
+   * - End channels
+     - 11.904 um south, 11.856 um north
+     - 209.52 - 11.904 - 185.76 at the north
+   * - Top's cells
+     - 28% of 8,081 um2
+     - 2,275 um2 in the channels and the spine; 32% after placement
    * - ``u_bank0`` (R0), origin
-     - 0, 107.04
+     - 0, 110.16
      -
    * - ``u_bank1`` (MY), origin
-     - 229.20, 107.04
-     -
+     - 244.512, 110.16
+     - 419.04 - 174.528
    * - ``u_bank2`` (MX), origin
-     - 0, 0
+     - 0, 0.024
      -
    * - ``u_bank3`` (R180), origin
-     - 229.20, 0
+     - 244.512, 0.024
      -
    * - ``u_wild`` (R0), origin
-     - 186.96, 12.00
-     -
+     - 181.68, 11.904
+     - (419.04 - 55.728) / 2 and (209.52 - 185.76) / 2, each moved up to
+       the next track
 
-The bank's width and height are whole multiples of the track pitches, so that a
-mirrored copy sees the same tracks as an unmirrored one. The pitches come from
-the ASAP7 technology LEF
-(``$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef``) and the cell
-row. The
-layers that run north and south inside a partition are M1 and M3 at 0.036 um
-and M5 at 0.048 um, and the placement site is 0.054 um wide. Their least common
-multiple is 0.432 um, and 175 um rounds to 405 of those steps. The east-west
-layers are M2 at 0.036 um within the 0.270 um row, M4 at 0.048 um and M6 at
-0.064 um. Their least common multiple is 8.64 um, and 95 um rounds to 11 steps.
-The height leaves 11 um beside the 84 um SRAMs, which is why the SRAMs stand at
-the outer edge. The column width then follows from the exact 2:1 outline.
+The floorplan script places every macro on the top's own track grid, and stops
+on a macro that lies outside the core, overlaps another, is turned in a way that
+its LEF does not allow or has a signal pin off the tracks.
 
-The floorplan script places each macro on the top's own track grid. That can
-move the eastern and northern banks toward the centre by a fraction of a
-micron, so a channel may come out slightly under 12 um, never over.
-
-The first cut has no spare width. A bank only 1% larger in cell area already
-narrows the column below what ``u_wild`` needs at 55%. When the synthesis
-figures arrive we resize as follows:
-
-#. Take the bank's cell area *A* and set its width to
-   (5,618 + *A*) / (0.52 x 95.04) um, rounded up to 0.432 um.
-#. Set the column to 404.16 - 2 x bank width - 24 um and check that it holds
-   ``u_wild`` at 55% over 178.08 um.
-#. If it does not, raise the bank height by one 8.64 um step, which gives a die
-   of 438.72 x 219.36 um, and repeat.
+The channels have 7.1 um each in hand. The banks may grow by up to 7.1 um of
+width (about 370 um2 of cells at 52%) or ``u_wild`` by up to 14.2 um (about
+1,450 um2 at 55%) before the column no longer fits. Beyond that the bank height
+must go to 101.52 um, where the channels only stay within 12 um if the
+partitions have grown enough to fill them.
 
 Pins
 ----
@@ -781,25 +833,29 @@ Pins
    * - Lookup
      - 130
      - west
-     - Spine mouth, 12 um. M4 and M6 at twice their pitch give 218 places.
+     - Spine mouth, 10.8 um. M4 at its own pitch gives 224 places.
    * - Post
      - 130
      - north
-     - Over the column and its channels, 54 um. M5 gives 565 places.
+     - Over the column and its channels, 70 um. M5 at twice its pitch gives
+       729 places.
    * - Result, status
      - 71
      - east
-     - Spine mouth. M4 alone gives 125 places.
+     - Spine mouth, 10.8 um. M4 at its own pitch gives 224 places.
    * - Host, clocks, resets, scan
      - 120
      - south
-     - Over the column and its channels, with ``clk`` at the middle. M5 gives
-       565 places.
+     - Over the column and its channels, with ``clk`` at the middle. M5 at
+       twice its pitch gives 364 places on each side of the middle.
 
-A bank has 373 ports, placed on the edge that faces the column over the 40 um
-nearest the spine, where M4 and M6 at twice their pitch give about 730
-places. ``u_wild`` has 1,380, on its two long edges, each of which
-has about 1,850 places on M4 alone.
+A bank has 426 ports, on M4 at twice its pitch up the edge that faces the
+column, from the spine. They take the lowest 41 um of that 99.36 um edge.
+``u_wild`` has 1,592. Each bank's 280 candidate, commit and clear ports face
+that bank's ports across the channel on the long edges, the 67 result and
+status ports leave the east edge at the spine, the 300 ports of the operation
+bus and the credit returns sit on the north edge, and the 103 record and scan
+ports on the south edge.
 
 Layers
 ------
