@@ -1,0 +1,58 @@
+# Sokoto-TMU build: models, synthesis, layout, sign-off and CI
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS := tmu_bank tmu_wild tmu
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/murphi.mk
+
+.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early
+
+help:
+	@echo "make model              ordering models (Murphi), outside CI"
+	@echo "make synth LEVEL=NAME   synthesis of one level (tmu_bank, tmu_wild, tmu)"
+	@echo "make place-NAME         floorplan and placement of one level"
+	@echo "make equiv LEVEL=NAME   equivalence of the synthesized netlist with the RTL"
+	@echo "make check-floorplan    floorplan and scan targets on every placed level"
+	@echo "make early              early sign-off of every level"
+	@echo "make ci                 what CI runs"
+
+synth-all: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+
+# early sign-off: the bank on its placed layout, the others on their netlists
+EARLY_INPUT_tmu_bank = build/tmu_bank/place.def
+EARLY_INPUT_tmu_wild = build/tmu_wild/synth.v
+EARLY_INPUT_tmu = build/tmu/synth.v
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-%: $$(EARLY_INPUT_$$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $< --out build/ci/$*.early > build/ci/$*.early.log 2>&1 \
+		|| { tail -40 build/ci/$*.early.log; exit 1; }
+	@tail -3 build/ci/$*.early.log
+
+# CI: bench, coverage and mutants by sign-off on every level; the bank through placement,
+# its floorplan check and its equivalence; early sign-off on every level
+CI_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-bench ci-flow ci-early
+
+ci-bench: $(foreach level,$(LEVELS),ci-bench-$(level))
+
+ci-bench-%:
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/ci/$* > build/ci/$*.log 2>&1 \
+		|| { tail -60 build/ci/$*.log; exit 1; }
+	@tail -3 build/ci/$*.log
+
+ci-flow: build/tmu_bank/check.txt check-floorplan-bad
+	$(MAKE) equiv LEVEL=tmu_bank
+
+ci-early: synth-all build/tmu_bank/place.def
+	@mkdir -p build/ci
+	$(MAKE) early
