@@ -1,0 +1,1416 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the tag-matching engine.
+// The bench plays both network ports and host software. It works out from the ports the order in
+// which the arbiter accepts operations, feeds the reference model in that order, and compares every
+// result and record with it.
+module tmu_tb;
+  import tmu_pkg::*;
+  import tmu_model_pkg::*;
+  import tmu_tb_pkg::*;
+
+  // contexts that keep the traffic classes apart
+  localparam bit [15:0] CTX_POOL = 16'h0100;
+  localparam bit [15:0] CTX_MISS = 16'h0bad;
+  localparam bit [15:0] CTX_FAMILY = 16'h0200;
+  localparam bit [15:0] CTX_LONG = 16'h0300;
+  localparam bit [15:0] CTX_DIRECT = 16'h0400;
+
+  // ready modes
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_TOGGLE = 3;
+
+  // a post counts as accepted once this many later posts have passed the port
+  localparam int SETTLE_FOLLOWERS = 4;
+  localparam int SETTLE_CYCLES = 100;
+
+  real period_ns = 1.0667;
+  real host_period_ns = 1.4286;
+  logic clk = 1'b0;
+  logic hst_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hst_rst_n = 1'b0;
+
+  logic lkp_valid = 1'b0;
+  logic lkp_ready;
+  logic [127:0] lkp_data = '0;
+  logic pst_valid = 1'b0;
+  logic pst_ready;
+  logic [127:0] pst_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [63:0] res_data;
+  logic [3:0] sts_ecc_corr;
+  logic sts_ecc_fatal;
+  logic hst_rec_valid;
+  logic hst_rec_ready = 1'b0;
+  logic [95:0] hst_rec_data;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  tmu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hst_clk(hst_clk),
+    .hst_rst_n(hst_rst_n),
+    .lkp_valid(lkp_valid),
+    .lkp_ready(lkp_ready),
+    .lkp_data(lkp_data),
+    .pst_valid(pst_valid),
+    .pst_ready(pst_ready),
+    .pst_data(pst_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .sts_ecc_corr(sts_ecc_corr),
+    .sts_ecc_fatal(sts_ecc_fatal),
+    .hst_rec_valid(hst_rec_valid),
+    .hst_rec_ready(hst_rec_ready),
+    .hst_rec_data(hst_rec_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #(host_period_ns / 2.0) hst_clk = ~hst_clk;
+
+  // bench state
+  tmu_scoreboard board;
+  tmu_random rng;
+  tmu_random ready_rng;
+  tmu_random host_rng;
+  string test_name = "";
+  bit verbose = 1'b0;
+  int cycle = 0;
+  bit running = 1'b0;
+  bit [9:0] hash_seed = '0;
+  int next_msg = 1;
+  int next_handle = 1;
+  int key_serial = 0;
+
+  typedef struct {
+    logic [127:0] data;
+    bit fill_gen;
+    int not_before;
+  } send_t;
+
+  typedef struct {
+    int hs;
+    logic [127:0] data;
+  } pending_t;
+
+  typedef struct {
+    int index;
+    int hs;
+    int fed;
+    bit kept;
+  } post_info_t;
+
+  send_t lkp_queue[$];
+  send_t pst_queue[$];
+  bit lkp_showing = 1'b0;
+  bit pst_showing = 1'b0;
+  pending_t lkp_pending[$];
+  pending_t pst_pending[$];
+  int lkp_handshake_cycle[$];
+  post_info_t post_info[int];
+  int post_handshakes = 0;
+  int lookup_handshakes = 0;
+  int idle_cycles = 0;
+  int lookups_fed = 0;
+  int results_seen = 0;
+  int last_lookup_fed = -1;
+  int last_miss = -1000000;
+  int misses_sent = 0;
+  int miss_results = 0;
+  int latency_max = 0;
+  int res_mode = READY_HIGH;
+  int host_mode = READY_LOW;
+
+  // reset tracking
+  bit rst_prev = 1'b0;
+  int core_reset_cycles = 0;
+  int host_reset_cycles = 0;
+  bit initial_resync = 1'b1;
+
+  // host software
+  int host_reads = 0;
+  int records_read = 0;
+  int rejects_read = 0;
+  int resyncs_read = 0;
+  logic [95:0] last_record = '0;
+  int host_reset_host_cycles = 0;
+
+  // measurement window
+  int window_start = -1;
+  int window_end = -1;
+  int window_lookups = 0;
+  realtime window_start_time = 0;
+  realtime window_end_time = 0;
+
+  // misses by bank and set, so that posts keep clear of unread records
+  int miss_cycle[BANKS * SETS];
+  int post_cycle[BANKS * SETS];
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string what);
+    if (failed) return;
+    failed = 1'b1;
+    $display("ports: lkp valid %b ready %b, pst valid %b ready %b, res valid %b ready %b, rec valid %b ready %b",
+             lkp_valid, lkp_ready, pst_valid, pst_ready, res_valid, res_ready, hst_rec_valid, hst_rec_ready);
+    $display("bench: %0d lookups and %0d posts queued, %0d and %0d waiting, %0d results and %0d records due, %0d read",
+             lkp_queue.size(), pst_queue.size(), lkp_pending.size(), pst_pending.size(),
+             board.main().results.size(), board.main().records.size(), host_reads);
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, what);
+    $finish;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // core clock: monitor, arbiter prediction, checks, drivers
+
+  always @(posedge clk) begin
+    cycle++;
+    core_edge();
+  end
+
+  task automatic core_edge();
+    // resets
+    if (!rst_n) begin
+      if (rst_prev && running) begin
+        board.core_reset();
+        lkp_pending.delete();
+        pst_pending.delete();
+        lkp_handshake_cycle.delete();
+        lookups_fed = 0;
+        results_seen = 0;
+        idle_cycles = 0;
+      end
+      core_reset_cycles++;
+    end else begin
+      if (!rst_prev) begin
+        running = 1'b1;
+        board.resync(CAUSE_CORE_RESET, initial_resync);
+        initial_resync = 1'b0;
+      end
+      core_reset_cycles = 0;
+    end
+    rst_prev = rst_n;
+
+    if (!hst_rst_n) begin
+      if (host_reset_cycles == 0 && running && (lkp_pending.size() != 0 || pst_pending.size() != 0))
+        fail("host reset while operations wait at the ports");
+      host_reset_cycles++;
+    end else begin
+      if (host_reset_cycles != 0 && running && rst_n) board.host_reset_resync();
+      host_reset_cycles = 0;
+    end
+
+    if (running) begin
+      monitor_ports();
+      if (rst_n) predict_arbiter();
+      if (rst_n && sts_ecc_corr !== 4'b0000) fail($sformatf("sts_ecc_corr %b in the base revision", sts_ecc_corr));
+    end
+
+    drive_ports();
+  endtask
+
+  task automatic monitor_ports();
+    bit closed = core_reset_cycles >= 2 || host_reset_cycles >= 4;
+
+    if (!rst_n) begin
+      if (closed && (lkp_valid && lkp_ready === 1'b1 || pst_valid && pst_ready === 1'b1))
+        fail("transfer accepted while the core is in reset");
+    end else if (lkp_valid && lkp_ready === 1'b1) begin
+      if (closed) fail("lookup accepted while the block is in reset");
+      lkp_pending.push_back('{cycle, lkp_data});
+      lkp_handshake_cycle.push_back(cycle);
+      lookup_handshakes++;
+      if (cycle >= window_start && cycle < window_end) window_lookups++;
+      void'(lkp_queue.pop_front());
+      lkp_showing = 1'b0;
+    end
+
+    if (rst_n && pst_valid && pst_ready === 1'b1) begin
+      if (closed) fail("post accepted while the block is in reset");
+      pst_pending.push_back('{cycle, pst_data});
+      if (pst_data[PST_OPC_MSB -: 2] != OPC_CONFIG) begin
+        post_info_t p;
+        p.index = post_handshakes;
+        p.hs = cycle;
+        p.fed = -1;
+        p.kept = 0;
+        post_info[int'(pst_data[PST_HANDLE_MSB -: HANDLE_BITS])] = p;
+      end
+      post_handshakes++;
+      void'(pst_queue.pop_front());
+      pst_showing = 1'b0;
+    end
+
+    if (core_reset_cycles >= 2 && res_valid !== 1'b0) fail("res_valid while the core is in reset");
+    if (rst_n && res_valid === 1'b1 && res_ready) begin
+      int lat;
+      if (verbose) $display("%0d: result %s", cycle, show_result(res_data));
+      if (!board.check_result(res_data)) fail(board.why);
+      results_seen++;
+      if (!res_data[RES_HIT]) miss_results++;
+      if (lkp_handshake_cycle.size() == 0) fail("result with no lookup outstanding");
+      lat = cycle - lkp_handshake_cycle.pop_front();
+      if (lat > latency_max) latency_max = lat;
+    end
+
+    if (cycle == window_start) window_start_time = $realtime;
+    if (cycle == window_end) window_end_time = $realtime;
+  endtask
+
+  // The arbiter sees an operation one cycle after its handshake. A lookup goes first, an exact post
+  // waits while the lookup of the same cycle needs its bank, and a configuration write waits until
+  // nothing has been accepted for DRAIN_CYCLES while it holds back every lookup. The credits that the
+  // ports cannot see are not modelled, so an operation is taken at the latest when a third one is
+  // behind it, because each port buffers two. Tests keep interacting lookups and posts far enough
+  // apart that the remaining error does not change an outcome.
+  task automatic predict_arbiter();
+    tmu_model m = board.main();
+    bit lkp_head = lkp_pending.size() != 0 && lkp_pending[0].hs < cycle;
+    bit pst_head = pst_pending.size() != 0 && pst_pending[0].hs < cycle;
+    bit head_config = pst_head && pst_pending[0].data[PST_OPC_MSB -: 2] == OPC_CONFIG;
+    bit take_lookup = 0;
+    bit take_post = 0;
+    bit [1:0] lookup_bank = '0;
+
+    if (lkp_head && m.enable && !head_config
+        && (lookups_fed - results_seen < RESULT_FIFO_DEPTH || lkp_pending.size() > 2)) begin
+      take_lookup = 1;
+      lookup_bank = key_bank(lookup_key(lkp_pending[0].data), m.seed);
+    end
+
+    if (head_config) begin
+      take_post = !take_lookup && idle_cycles >= DRAIN_CYCLES;
+    end else if (pst_head) begin
+      logic [127:0] d = pst_pending[0].data;
+      bit [1:0] opcode = d[PST_OPC_MSB -: 2];
+      bit exact = post_is_exact(d);
+      bit wild = opcode == OPC_POST_ANY || (opcode == OPC_POST && !exact);
+      take_post = 1;
+      if (exact && take_lookup && key_bank(post_key(d), m.seed) == lookup_bank) take_post = 0;
+      if (wild && m.list_wild_entries() >= LIST_ENTRIES) take_post = 0;
+      if (pst_pending.size() > 2) take_post = 1;
+    end
+
+    if (take_lookup) begin
+      pending_t p = lkp_pending.pop_front();
+      if (verbose) $display("%0d: lookup key %h msg %0h (port %0d)", cycle, lookup_key(p.data), p.data[LKP_MSG_MSB -: MSG_BITS], p.hs);
+      if (!board.lookup(p.data, cycle)) fail(board.why);
+      lookups_fed++;
+      last_lookup_fed = cycle;
+    end
+
+    if (take_post) begin
+      pending_t p = pst_pending.pop_front();
+      if (verbose) $display("%0d: post %h (port %0d)", cycle, p.data, p.hs);
+      if (!board.post(p.data, cycle)) fail(board.why);
+      if (verbose && p.data[PST_OPC_MSB -: 2] != OPC_CONFIG)
+        $display("%0d:   kept %0b reason %0d, list %0d, %0d orders open", cycle, board.main().last_kept,
+                 board.main().last_reason, board.main().list.size(), board.branch.size());
+      if (p.data[PST_OPC_MSB -: 2] != OPC_CONFIG) begin
+        int h = int'(p.data[PST_HANDLE_MSB -: HANDLE_BITS]);
+        if (post_info.exists(h)) begin
+          post_info[h].fed = cycle;
+          post_info[h].kept = board.main().last_kept;
+        end
+      end
+    end
+
+    idle_cycles = take_lookup || take_post ? 0 : idle_cycles + 1;
+  endtask
+
+  task automatic drive_ports();
+    if (!lkp_showing && lkp_queue.size() != 0 && lkp_queue[0].not_before <= cycle) begin
+      lkp_showing = 1'b1;
+      lkp_valid <= 1'b1;
+      lkp_data <= lkp_queue[0].data;
+    end else if (!lkp_showing) begin
+      lkp_valid <= 1'b0;
+    end
+
+    if (!pst_showing && pst_queue.size() != 0 && pst_queue[0].not_before <= cycle) begin
+      logic [127:0] d = pst_queue[0].data;
+      if (pst_queue[0].fill_gen) d[PST_GEN_MSB -: GEN_BITS] = host_reads[7:0];
+      pst_showing = 1'b1;
+      pst_valid <= 1'b1;
+      pst_data <= d;
+    end else if (!pst_showing) begin
+      pst_valid <= 1'b0;
+    end
+
+    case (res_mode)
+      READY_LOW: res_ready <= 1'b0;
+      READY_HIGH: res_ready <= 1'b1;
+      READY_RANDOM: res_ready <= ready_rng.chance(50);
+      default: res_ready <= ~res_ready;
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // host clock: software reads records
+
+  always @(posedge hst_clk) begin
+    if (!hst_rst_n) host_reset_host_cycles++;
+    else host_reset_host_cycles = 0;
+
+    if (running && host_reset_host_cycles >= 2 && hst_rec_valid !== 1'b0)
+      fail("hst_rec_valid while the host side is in reset");
+
+    if (running && hst_rst_n && hst_rec_valid === 1'b1 && hst_rec_ready) begin
+      if (verbose) $display("%0d: record %s", cycle, show_record(hst_rec_data));
+      if (!board.check_record(hst_rec_data)) fail(board.why);
+      last_record = hst_rec_data;
+      records_read++;
+      case (hst_rec_data[REC_KIND_MSB -: 2])
+        REC_RESYNC: begin
+          host_reads = 1;
+          resyncs_read++;
+        end
+        REC_REJECT: begin
+          host_reads++;
+          rejects_read++;
+        end
+        default: host_reads++;
+      endcase
+    end
+
+    if (!hst_rst_n) hst_rec_ready <= 1'b0;
+    else case (host_mode)
+      READY_LOW: hst_rec_ready <= 1'b0;
+      READY_HIGH: hst_rec_ready <= 1'b1;
+      READY_RANDOM: hst_rec_ready <= host_rng.chance(50);
+      default: hst_rec_ready <= ~hst_rec_ready;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // stimulus helpers; tests act at the falling edge of clk
+
+  task automatic step(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic bit [21:0] new_handle();
+    next_handle++;
+    return 22'(next_handle);
+  endfunction
+
+  function automatic bit [63:0] fresh_key(bit [15:0] ctx, bit [1:0] bank, bit [7:0] set);
+    key_serial++;
+    return aimed_key(ctx, rng.next() >> 16, 22'(key_serial), bank, set, hash_seed);
+  endfunction
+
+  function automatic bit [63:0] random_key(bit [15:0] ctx);
+    return fresh_key(ctx, 2'(rng.below(BANKS)), 8'(rng.below(SETS)));
+  endfunction
+
+  function automatic int bank_set(bit [63:0] key);
+    return key_bank(key, hash_seed) * SETS + key_set(key, hash_seed);
+  endfunction
+
+  function automatic void send_lookup(bit [63:0] key, int at = 0);
+    send_t s;
+    s.data = lookup_word(key, 22'(next_msg));
+    s.fill_gen = 0;
+    s.not_before = at;
+    next_msg++;
+    lkp_queue.push_back(s);
+  endfunction
+
+  function automatic void send_post_word(logic [127:0] d, bit fill_gen, int at = 0);
+    send_t s;
+    s.data = d;
+    s.fill_gen = fill_gen;
+    s.not_before = at;
+    pst_queue.push_back(s);
+  endfunction
+
+  function automatic void send_exact(bit [63:0] key, bit [21:0] handle, int at = 0);
+    post_cycle[bank_set(key)] = cycle;
+    send_post_word(post_word(OPC_POST, 0, key, handle, '1), 1, at);
+  endfunction
+
+  function automatic void send_wild(bit [63:0] key, bit [21:0] handle, bit anysrc, bit [31:0] mask, int at = 0);
+    send_post_word(post_word(anysrc ? OPC_POST_ANY : OPC_POST, 0, key, handle, mask), 1, at);
+  endfunction
+
+  function automatic void send_miss(int at = 0);
+    bit [63:0] key;
+    for (int tries = 0; tries < 16; tries++) begin
+      key = random_key(CTX_MISS);
+      if (cycle - post_cycle[bank_set(key)] > 400) break;
+    end
+    miss_cycle[bank_set(key)] = cycle;
+    last_miss = cycle;
+    misses_sent++;
+    send_lookup(key, at);
+  endfunction
+
+  task automatic wait_sent(int limit = 20000);
+    int start = cycle;
+    while (lkp_queue.size() != 0 || pst_queue.size() != 0 || lkp_showing || pst_showing) begin
+      if (cycle - start > limit) fail("operations not accepted at the ports");
+      step();
+    end
+  endtask
+
+  // everything accepted, fed and answered; records too when the host is reading
+  task automatic wait_quiet(int extra = 8, int limit = 20000);
+    int start = cycle;
+    wait_sent(limit);
+    while (lkp_pending.size() != 0 || pst_pending.size() != 0 || board.results_due()
+           || (host_mode != READY_LOW && board.records_due())) begin
+      if (cycle - start > limit)
+        fail($sformatf("outputs missing: %0d results and %0d records still due",
+                       board.main().results.size(), board.main().records.size()));
+      step();
+    end
+    step(extra);
+  endtask
+
+  // a configuration write waits for the block to drain; lookups stay away until it has surely gone
+  task automatic send_config(logic [127:0] d);
+    int start = cycle;
+    send_post_word(d, 0);
+    while (pst_queue.size() != 0 || pst_showing) begin
+      if (cycle - start > 20000) fail("configuration write not taken at the post port");
+      step();
+    end
+    step(2 * DRAIN_CYCLES + 8);
+  endtask
+
+  task automatic acknowledge();
+    send_config(config_ack(host_reads[7:0]));
+  endtask
+
+  task automatic wait_records_read(int limit = 4000);
+    int start = cycle;
+    while (board.records_due()) begin
+      if (cycle - start > limit) fail("records not delivered to the host");
+      step();
+    end
+  endtask
+
+  task automatic start_up(bit [9:0] seed);
+    res_mode = READY_HIGH;
+    host_mode = READY_HIGH;
+    step(12);
+    hst_rst_n = 1'b1;
+    step(6);
+    rst_n = 1'b1;
+    wait_resync();
+    hash_seed = seed;
+    send_config(config_resume(host_reads[7:0], seed));
+  endtask
+
+  task automatic wait_resync(int limit = 2000);
+    int start = cycle;
+    int resyncs_before = resyncs_read;
+    while (resyncs_read == resyncs_before) begin
+      if (cycle - start > limit) fail("no resync record after reset");
+      step();
+    end
+  endtask
+
+  // pool of exact receives that lookups can aim at
+  int pool[$];
+
+  function automatic bit settled(int h);
+    if (!post_info.exists(h) || post_info[h].fed < 0) return 0;
+    return post_handshakes - 1 - post_info[h].index >= SETTLE_FOLLOWERS || cycle - post_info[h].hs >= SETTLE_CYCLES;
+  endfunction
+
+  // a settled, kept receive from near the front of the pool, or -1
+  function automatic int take_target();
+    for (int i = 0; i < pool.size() && i < 24; i++) begin
+      int h = pool[i];
+      if (post_info.exists(h) && post_info[h].fed >= 0 && !post_info[h].kept) begin
+        pool.delete(i);
+        i--;
+        continue;
+      end
+      if (settled(h)) begin
+        pool.delete(i);
+        return h;
+      end
+    end
+    return -1;
+  endfunction
+
+  bit [63:0] handle_key[int];
+
+  function automatic int pending_to(int bs);
+    int n = 0;
+    foreach (pst_queue[i])
+      if (post_is_exact(pst_queue[i].data) && bank_set(post_key(pst_queue[i].data)) == bs) n++;
+    foreach (pst_pending[i])
+      if (post_is_exact(pst_pending[i].data) && bank_set(post_key(pst_pending[i].data)) == bs) n++;
+    return n;
+  endfunction
+
+  // Posts go to sets with two free ways and no recent miss, so none spills or finds an unread record.
+  function automatic bit pool_post(int at = 0, int avoid_bank = -1);
+    for (int tries = 0; tries < 16; tries++) begin
+      int b = rng.below(BANKS);
+      int s = rng.below(SETS);
+      int bs = b * SETS + s;
+      if (b == avoid_bank) continue;
+      if (board.main().occupancy(b, s) + pending_to(bs) > WAYS - 2) continue;
+      if (cycle - miss_cycle[bs] < 400) continue;
+      begin
+        bit [63:0] key = fresh_key(CTX_POOL, 2'(b), 8'(s));
+        bit [21:0] h = new_handle();
+        handle_key[int'(h)] = key;
+        send_exact(key, h, at);
+        pool.push_back(int'(h));
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit pool_lookup(int at = 0);
+    int h = take_target();
+    if (h < 0) return 0;
+    send_lookup(handle_key[h], at);
+    return 1;
+  endfunction
+
+  function automatic bit host_caught_up();
+    return host_reads[7:0] == board.main().gen_count && !board.records_due();
+  endfunction
+
+  // after an unexpected reject, posting stops until software has read every record
+  int rejects_handled = 0;
+
+  task automatic hold_after_reject();
+    if (rejects_read == rejects_handled && board.main().posts_rejected == rejects_handled) return;
+    wait_sent();
+    while (pst_pending.size() != 0 || !host_caught_up()) step();
+    step(8);
+    rejects_handled = board.main().posts_rejected;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tests
+
+  // Misses and wildcard reposts take turns: a wildcard repost is stale while any record is unread,
+  // and a post can wait at its port long after it was queued.
+  task automatic test_workload();
+    int families = 4;
+    int family_handle[4];
+    int family_state[4];
+    int base;
+    int lookups_planned = 0;
+    int window = 12000;
+    int lookup_total;
+    int phase_length = 480;
+    int skipped = 0;
+    real mlps;
+
+    start_up(10'h2a5);
+    for (int i = 0; i < 1024; i++) begin
+      bit [63:0] key = fresh_key(CTX_POOL, 2'(i % BANKS), 8'(i / BANKS));
+      bit [21:0] h = new_handle();
+      handle_key[int'(h)] = key;
+      send_exact(key, h);
+      pool.push_back(int'(h));
+      while (pst_queue.size() > 2) step();
+    end
+    for (int f = 0; f < families; f++) begin
+      family_handle[f] = int'(new_handle());
+      send_wild({CTX_FAMILY + 16'(f), 48'h0}, 22'(family_handle[f]), 1, 32'h0);
+      family_state[f] = 0;
+    end
+    wait_quiet(16);
+
+    base = cycle + 4;
+    window_start = base + 24;
+    window_end = window_start + window;
+    lookup_total = (window + 60) * 5 / 6;
+    while (lookups_planned < lookup_total) begin
+      bit miss_phase = ((cycle - base) / phase_length) % 2 == 0;
+      bit repost_open = !miss_phase && (cycle - base) % phase_length < phase_length / 2
+                        && misses_sent == miss_results && host_caught_up();
+
+      // lookups, five in six cycles
+      while (lkp_queue.size() < 2 && lookups_planned < lookup_total) begin
+        int at = base + lookups_planned * 6 / 5;
+        int roll = rng.below(100);
+        int f = rng.below(families);
+        if (miss_phase && roll < 2) send_miss(at);
+        else if (roll < 4 && family_state[f] == 0 && settled(family_handle[f])) begin
+          send_lookup({CTX_FAMILY + 16'(f), 16'(rng.next()), 32'(rng.next())}, at);
+          family_state[f] = 1;
+        end else if (!pool_lookup(at)) skipped++;
+        lookups_planned++;
+      end
+
+      // posts, offered in every cycle
+      hold_after_reject();
+      while (pst_queue.size() < 2) begin
+        bit reposted = 0;
+        for (int f = 0; f < families && !reposted; f++) begin
+          if (family_state[f] == 1 && repost_open) begin
+            family_handle[f] = int'(new_handle());
+            send_wild({CTX_FAMILY + 16'(f), 48'h0}, 22'(family_handle[f]), 1, 32'h0);
+            family_state[f] = 0;
+            reposted = 1;
+          end
+        end
+        if (!reposted && !pool_post()) break;
+      end
+      step();
+    end
+    wait_quiet(16);
+
+    mlps = window_lookups * 1000.0 / (window_end_time - window_start_time);
+    $display("FIGURE lookup_mlps %0.2f", mlps);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    $display("workload: %0d lookups in the window, %0d hits, %0d misses, %0d posts kept, %0d lookup slots without a target",
+             window_lookups, board.main().lookups_hit, board.main().lookups_missed, board.main().posts_kept, skipped);
+    if (mlps < 781.0) fail($sformatf("lookup rate %0.2f M/s is below 781", mlps));
+    if (latency_max > 12) fail($sformatf("latency %0d cycles is above 12", latency_max));
+  endtask
+
+  task automatic test_ordering();
+    bit [63:0] k[$];
+    bit [21:0] h[$];
+    int at;
+
+    start_up(10'h0f3);
+
+    // two posts to one set in consecutive cycles, then two lookups of it in consecutive cycles
+    k.delete();
+    for (int i = 0; i < 2; i++) k.push_back(fresh_key(CTX_DIRECT, 2'd1, 8'h21));
+    at = cycle + 2;
+    send_exact(k[0], new_handle(), at);
+    send_exact(k[1], new_handle(), at + 1);
+    wait_quiet();
+    at = cycle + 2;
+    send_lookup(k[1], at);
+    send_lookup(k[0], at + 1);
+    wait_quiet();
+
+    // post then lookup of one key in consecutive cycles: the lookup finds it
+    k[0] = fresh_key(CTX_DIRECT, 2'd2, 8'h40);
+    at = cycle + 2;
+    send_exact(k[0], new_handle(), at);
+    send_lookup(k[0], at + 1);
+    wait_quiet();
+
+    // lookup then post of one key in consecutive cycles: a miss, and the post finds its record unread
+    k[0] = fresh_key(CTX_DIRECT, 2'd3, 8'h41);
+    at = cycle + 2;
+    send_lookup(k[0], at);
+    send_exact(k[0], 22'h3a0001, at + 1);
+    wait_quiet();
+    send_exact(k[0], 22'h3a0001);
+    wait_quiet();
+    send_lookup(k[0]);
+    wait_quiet();
+
+    // lookup and post of one key in the same cycle: the lookup goes first
+    k[0] = fresh_key(CTX_DIRECT, 2'd0, 8'h42);
+    at = cycle + 2;
+    send_lookup(k[0], at);
+    send_exact(k[0], 22'h3a0002, at);
+    wait_quiet();
+    send_exact(k[0], 22'h3a0002);
+    wait_quiet();
+    send_lookup(k[0]);
+    wait_quiet();
+
+    // same cycle, other banks, and same bank other set (the post waits a cycle)
+    k.delete();
+    k.push_back(fresh_key(CTX_DIRECT, 2'd0, 8'h50));
+    k.push_back(fresh_key(CTX_DIRECT, 2'd1, 8'h51));
+    k.push_back(fresh_key(CTX_DIRECT, 2'd2, 8'h52));
+    k.push_back(fresh_key(CTX_DIRECT, 2'd2, 8'h53));
+    send_exact(k[0], new_handle());
+    send_exact(k[2], new_handle());
+    wait_quiet();
+    at = cycle + 2;
+    send_lookup(k[0], at);
+    send_exact(k[1], new_handle(), at);
+    send_lookup(k[2], at + 1);
+    send_exact(k[3], new_handle(), at + 1);
+    wait_quiet();
+    send_lookup(k[1]);
+    send_lookup(k[3]);
+    wait_quiet();
+
+    // a bank entry and a wildcard entry both match: the older wins, in both orders
+    k[0] = fresh_key(CTX_DIRECT, 2'd1, 8'h60);
+    send_exact(k[0], new_handle());
+    send_wild(k[0], new_handle(), 1, '1);
+    wait_quiet();
+    send_lookup(k[0]);
+    send_lookup(k[0]);
+    wait_quiet();
+    k[1] = fresh_key(CTX_DIRECT, 2'd3, 8'h61);
+    send_wild({k[1][63:32], k[1][31:8], 8'h00}, new_handle(), 0, 32'hffff_ff00);
+    send_exact(k[1], new_handle());
+    wait_quiet();
+    send_lookup(k[1]);
+    send_lookup(k[1]);
+    send_lookup(k[1]);
+    wait_quiet();
+
+    // two more posts than ways to one set back to back: the last two spill to the list
+    k.delete();
+    for (int i = 0; i < WAYS + 2; i++) k.push_back(fresh_key(CTX_DIRECT, 2'd2, 8'h70));
+    foreach (k[i]) send_exact(k[i], new_handle());
+    wait_quiet();
+    send_lookup(k[WAYS + 1]);
+    send_lookup(k[0]);
+    send_lookup(k[WAYS]);
+    wait_quiet();
+    k.push_back(fresh_key(CTX_DIRECT, 2'd2, 8'h70));
+    send_exact(k[WAYS + 2], new_handle());
+    wait_quiet();
+    for (int i = 1; i < WAYS; i++) send_lookup(k[i]);
+    send_lookup(k[WAYS + 2]);
+    wait_quiet();
+
+    // flush between a post and a lookup of one key, back to back
+    k[0] = fresh_key(CTX_DIRECT, 2'd0, 8'h80);
+    k[1] = fresh_key(CTX_DIRECT, 2'd1, 8'h81);
+    send_exact(k[1], new_handle());
+    wait_quiet();
+    at = cycle + 2;
+    send_exact(k[0], new_handle(), at);
+    send_post_word(config_flush(), 0, at + 1);
+    send_lookup(k[0], at + 2);
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    send_lookup(k[1]);
+    wait_quiet();
+
+    // configuration writes among operations in flight
+    k.delete();
+    for (int i = 0; i < 8; i++) k.push_back(fresh_key(CTX_DIRECT, 2'(i), 8'h90 + 8'(i)));
+    for (int i = 0; i < 4; i++) send_exact(k[i], new_handle());
+    wait_quiet();
+    send_lookup(k[0]);
+    send_lookup(k[1]);
+    send_exact(k[4], new_handle());
+    send_exact(k[5], new_handle());
+    send_post_word(config_ack(host_reads[7:0]), 0);
+    send_exact(k[6], new_handle());
+    send_post_word(config_flush(), 0);
+    send_exact(k[7], new_handle());
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    for (int i = 2; i < 8; i++) send_lookup(k[i]);
+    wait_quiet();
+  endtask
+
+  task automatic test_wildcard_repost();
+    int families = 8;
+    int family_handle[8];
+    int family_busy[8];
+    int spills[$];
+    bit [63:0] full_key[WAYS];
+    int matched = 0;
+    int total = 240;
+    int f;
+
+    start_up(10'h133);
+
+    // a full set whose entries stay, so that exact posts to it spill
+    for (int i = 0; i < WAYS; i++) begin
+      full_key[i] = fresh_key(CTX_DIRECT, 2'd3, 8'hc4);
+      send_exact(full_key[i], new_handle());
+    end
+    for (int i = 0; i < families; i++) begin
+      family_handle[i] = int'(new_handle());
+      family_busy[i] = 0;
+      send_wild({CTX_FAMILY + 16'(i), 48'h0}, 22'(family_handle[i]), 1, 32'hffff_0000);
+    end
+    wait_quiet();
+
+    // each match is reposted at once; exact posts to the full set spill between them
+    f = 0;
+    while (matched < total) begin
+      if (lkp_queue.size() == 0 && pst_queue.size() < 2) begin
+        for (int n = 0; n < families; n++) begin
+          int g = (f + n) % families;
+          if (settled(family_handle[g])) begin
+            send_lookup({CTX_FAMILY + 16'(g), 16'(rng.next()), 16'h0, 16'(rng.next())});
+            family_handle[g] = int'(new_handle());
+            send_wild({CTX_FAMILY + 16'(g), 48'h0}, 22'(family_handle[g]), 1, 32'hffff_0000);
+            matched++;
+            f = g + 1;
+            break;
+          end
+        end
+      end
+      if (matched % 8 == 7 && spills.size() < 4 && pst_queue.size() < 3) begin
+        bit [63:0] key = fresh_key(CTX_DIRECT, 2'd3, 8'hc4);
+        bit [21:0] h = new_handle();
+        handle_key[int'(h)] = key;
+        send_exact(key, h);
+        spills.push_back(int'(h));
+        matched++;
+      end
+      if (spills.size() != 0 && settled(spills[0]) && lkp_queue.size() == 0) begin
+        send_lookup(handle_key[spills.pop_front()]);
+      end
+      step();
+    end
+    wait_quiet();
+    foreach (spills[i]) send_lookup(handle_key[spills[i]]);
+    for (int i = 0; i < WAYS; i++) send_lookup(full_key[i]);
+    wait_quiet();
+    $display("wildcard_repost: %0d hits, %0d misses", board.main().lookups_hit, board.main().lookups_missed);
+    if (board.main().lookups_missed != 0) fail("a lookup missed its wildcard receive");
+  endtask
+
+  task automatic test_long_lived();
+    bit [63:0] key0 = {CTX_LONG, 16'h0, 32'haaaa_0000};
+    int handle[101];
+    int next_post = 1;
+    int next_lookup = 1;
+
+    start_up(10'h2c6);
+    handle[0] = int'(new_handle());
+    send_wild(key0, 22'(handle[0]), 1, '1);
+    wait_quiet();
+
+    while (next_lookup <= 100) begin
+      if (next_post <= 100 && next_post - next_lookup < 12 && pst_queue.size() < 2) begin
+        handle[next_post] = int'(new_handle());
+        send_wild({CTX_LONG, 16'h0, 32'(next_post)}, 22'(handle[next_post]), 1, '1);
+        next_post++;
+      end
+      if (next_lookup < next_post && settled(handle[next_lookup]) && lkp_queue.size() == 0) begin
+        send_lookup({CTX_LONG, 16'(rng.next()), 32'(next_lookup)});
+        next_lookup++;
+      end
+      step();
+    end
+    wait_quiet();
+    send_lookup({CTX_LONG, 16'h1234, 32'haaaa_0000});
+    wait_quiet();
+    if (board.main().lookups_missed != 0) fail("a wildcard lookup missed");
+  endtask
+
+  task automatic test_record_backpressure();
+    bit [63:0] bad_key;
+    bit [63:0] good_key;
+    int rounds = 4;
+    int counted = 0;
+    realtime counted_time = 0;
+    real rate;
+
+    start_up(10'h0aa);
+
+    // an uncorrectable word in bank 2 and a good neighbour in its set
+    bad_key = fresh_key(CTX_DIRECT, 2'd2, 8'h3c);
+    good_key = fresh_key(CTX_DIRECT, 2'd2, 8'h3c);
+    send_config(config_inject(3'd2, 1, 7'd9, 1, 7'd77));
+    send_exact(bad_key, new_handle());
+    send_exact(good_key, new_handle());
+    wait_quiet();
+
+    // misses, one of them also finding the uncorrectable word, with the host not reading
+    host_mode = READY_LOW;
+    step(8);
+    for (int i = 0; i < 16; i++) send_miss();
+    send_lookup(bad_key);
+    wait_quiet();
+
+    // stale posts: wildcard posts and exact posts to a set with an unread miss
+    for (int i = 0; i < 6; i++) send_wild(random_key(CTX_DIRECT), new_handle(), 1, '1);
+    for (int i = 0; i < 4; i++) send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h3c), new_handle());
+    wait_sent();
+    step(60);
+
+    // more misses than the record FIFO holds: they wait at the port
+    for (int i = 0; i < 24; i++) send_miss();
+    step(300);
+    host_mode = READY_HIGH;
+    wait_quiet();
+    host_mode = READY_RANDOM;
+    for (int i = 0; i < 40; i++) send_miss();
+    wait_quiet();
+    host_mode = READY_HIGH;
+    wait_quiet();
+    acknowledge();
+    send_lookup(good_key);
+    wait_quiet();
+    if (sts_ecc_fatal !== 1'b1) fail("sts_ecc_fatal not set by the uncorrectable word");
+
+    // every lookup misses: the rate is held to the host's record rate. Each round first fills the
+    // record FIFO with the host stalled, so that the measured stretch sees the steady drain rate.
+    for (int r = 0; r < rounds; r++) begin
+      int first = lookup_handshakes;
+      realtime t0 = 0;
+      host_mode = READY_LOW;
+      for (int i = 0; i < RECORD_FIFO_DEPTH + 4; i++) send_miss();
+      step(3 * RECORD_FIFO_DEPTH);
+      host_mode = READY_HIGH;
+      while (lookup_handshakes - first < 116) begin
+        if (lkp_queue.size() < 2 && lookup_handshakes - first + lkp_queue.size() < 116) send_miss();
+        if (lookup_handshakes - first == 46 && t0 == 0) t0 = $realtime;
+        step();
+      end
+      counted += 70;
+      counted_time += $realtime - t0;
+      wait_quiet();
+      acknowledge();
+    end
+    rate = counted * 1000.0 / counted_time;
+    $display("FIGURE all_miss_mlps %0.2f", rate);
+  endtask
+
+  task automatic test_reject_order();
+    bit [63:0] set_key[WAYS];
+    bit [63:0] key;
+    bit [63:0] other;
+    bit [63:0] q[3];
+    int wild_handle[16];
+    int at;
+
+    start_up(10'h1d2);
+
+    // a full set and a full list
+    for (int i = 0; i < WAYS; i++) begin
+      set_key[i] = fresh_key(CTX_DIRECT, 2'd1, 8'h17);
+      send_exact(set_key[i], new_handle());
+    end
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      wild_handle[i] = int'(new_handle());
+      send_wild({CTX_FAMILY, 16'h0, 32'(i)}, 22'(wild_handle[i]), 1, '1);
+    end
+    wait_quiet();
+
+    // P1 finds the list full, a lookup then frees an entry, P2 with the same key finds its reject unread
+    key = fresh_key(CTX_DIRECT, 2'd1, 8'h17);
+    other = fresh_key(CTX_DIRECT, 2'd0, 8'h18);
+    at = cycle + 2;
+    send_exact(key, 22'h3b0001, at);
+    send_lookup({CTX_FAMILY, 16'h5, 32'h0}, at + 1);
+    send_exact(key, 22'h3b0002, at + 1);
+    send_exact(other, 22'h3b0003, at + 2);
+    wait_quiet();
+
+    // software makes room and posts the three again in order
+    for (int i = 1; i < 5; i++) send_lookup({CTX_FAMILY, 16'h5, 32'(i)});
+    wait_quiet();
+    send_exact(key, 22'h3b0001);
+    send_exact(key, 22'h3b0002);
+    send_exact(other, 22'h3b0003);
+    wait_quiet();
+    send_lookup(key);
+    send_lookup(key);
+    send_lookup(other);
+    wait_quiet();
+
+    // a sequence window reject, with the posts behind it
+    send_config(config_flush());
+    send_config(config_sequence(24'h3f_fffe));
+    send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h20), new_handle());
+    wait_quiet();
+    send_config(config_sequence(24'h7f_ffff));
+    for (int i = 0; i < 3; i++) q[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h21);
+    send_exact(fresh_key(CTX_DIRECT, 2'd3, 8'h22), new_handle());
+    send_exact(q[0], 22'h3c0000);
+    send_exact(q[1], 22'h3c0001);
+    send_exact(q[2], 22'h3c0002);
+    wait_quiet();
+    send_config(config_flush());
+    for (int i = 0; i < 3; i++) send_exact(q[i], 22'h3c0000 + 22'(i));
+    wait_quiet();
+    for (int i = 0; i < 3; i++) send_lookup(q[i]);
+    wait_quiet();
+  endtask
+
+  task automatic test_generation();
+    bit [63:0] key;
+    bit [7:0] old_gen;
+    int sent = 0;
+    int quiet_since;
+    int last_accepted;
+    int kept_before;
+    int rejected_before;
+
+    start_up(10'h2e1);
+
+    // 300 misses that software does not acknowledge, then a post built before them
+    key = fresh_key(CTX_DIRECT, 2'd1, 8'h66);
+    old_gen = host_reads[7:0];
+    last_accepted = lookup_handshakes;
+    quiet_since = cycle;
+    while (sent < 300) begin
+      if (lkp_queue.size() < 2) begin
+        if (sent % 50 == 0) begin
+          send_lookup(fresh_key(CTX_MISS, 2'd1, 8'h66));
+          miss_cycle[1 * SETS + 8'h66] = cycle;
+        end else send_miss();
+        sent++;
+      end
+      if (lookup_handshakes != last_accepted) begin
+        last_accepted = lookup_handshakes;
+        quiet_since = cycle;
+      end
+      if (8'(host_reads[7:0] - board.main().ack) > ACK_CREDITS)
+        fail($sformatf("%0d records read without an acknowledge", 8'(host_reads[7:0] - board.main().ack)));
+
+      // the acknowledge limit stops the lookups; software then catches up
+      if (cycle - quiet_since > 60) begin
+        int stalled = lookup_handshakes;
+        step(40);
+        send_config(config_ack(host_reads[7:0]));
+        quiet_since = cycle;
+        step(60);
+        if (lookup_handshakes == stalled && lkp_showing)
+          fail("lookups still held after the acknowledge");
+      end
+      step();
+    end
+    wait_quiet();
+    send_post_word(post_word(OPC_POST, old_gen, key, 22'h3d0001, '1), 0);
+    wait_quiet();
+    if (last_record[REC_KIND_MSB -: 2] != REC_REJECT || last_record[REC_REASON_MSB -: 4] != RSN_STALE)
+      fail("the old post was not rejected as stale");
+    send_exact(key, 22'h3d0001);
+    wait_quiet();
+    send_lookup(key);
+    wait_quiet();
+
+    // with the record history wrapped many times, a miss and then a post to its set
+    for (int i = 0; i < 3; i++) begin
+      bit [63:0] miss_key = fresh_key(CTX_MISS, 2'(i), 8'h27 + 8'(i));
+      int at = cycle + 2;
+      send_lookup(miss_key, at);
+      send_exact(fresh_key(CTX_DIRECT, 2'(i), 8'h27 + 8'(i)), new_handle(), at + 1 + 8 * i);
+      wait_quiet();
+      hold_after_reject();
+    end
+
+    // a steady 1% miss rate while exact posts keep being accepted
+    for (int i = 0; i < 120; i++) void'(pool_post());
+    wait_quiet();
+    kept_before = board.main().posts_kept;
+    rejected_before = board.main().posts_rejected;
+    for (int c = 0; c < 1200; c++) begin
+      if (c % 2 == 0 && lkp_queue.size() < 2) begin
+        if (rng.chance(1)) send_miss();
+        else if (!pool_lookup()) send_miss();
+      end
+      if (c % 2 == 1 && pst_queue.size() < 2) void'(pool_post());
+      step();
+    end
+    wait_quiet();
+    $display("generation: %0d posts kept, %0d rejected, %0d misses in the steady phase",
+             board.main().posts_kept - kept_before, board.main().posts_rejected - rejected_before,
+             board.main().lookups_missed);
+    if (board.main().posts_rejected != rejected_before) fail("an exact post was rejected at a 1% miss rate");
+  endtask
+
+  task automatic test_window();
+    bit [63:0] a[4];
+    bit [63:0] b[2];
+    bit [63:0] c[4];
+    bit [63:0] d[3];
+    bit [63:0] e[2];
+
+    start_up(10'h3a9);
+
+    // quarter 0 live, then posts at the end of quarter 1 and into quarter 2
+    send_config(config_sequence(24'h3f_fffc));
+    for (int i = 0; i < 4; i++) begin
+      a[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h10);
+      send_exact(a[i], new_handle());
+    end
+    for (int i = 0; i < 2; i++) begin
+      b[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h11);
+      send_exact(b[i], new_handle());
+    end
+    wait_quiet();
+    send_config(config_sequence(24'h7f_fffe));
+    for (int i = 0; i < 4; i++) begin
+      c[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h12);
+      send_exact(c[i], 22'h3e0000 + 22'(i));
+    end
+    wait_quiet();
+
+    // quarter 0 drains, and the rejected posts go in again in order
+    for (int i = 0; i < 4; i++) send_lookup(a[i]);
+    wait_quiet();
+    send_exact(c[2], 22'h3e0002);
+    send_exact(c[3], 22'h3e0003);
+    wait_quiet();
+
+    // end of quarter 2 into quarter 3, blocked by quarter 1
+    send_config(config_sequence(24'hbf_ffff));
+    for (int i = 0; i < 3; i++) begin
+      d[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h13);
+      send_exact(d[i], 22'h3e0010 + 22'(i));
+    end
+    wait_quiet();
+    for (int i = 0; i < 2; i++) send_lookup(b[i]);
+    send_lookup(c[0]);
+    send_lookup(c[1]);
+    wait_quiet();
+    send_exact(d[1], 22'h3e0011);
+    send_exact(d[2], 22'h3e0012);
+    wait_quiet();
+
+    // the wrap from quarter 3 to quarter 0, blocked by quarter 2
+    send_config(config_sequence(24'hff_ffff));
+    for (int i = 0; i < 2; i++) begin
+      e[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h14);
+      send_exact(e[i], 22'h3e0020 + 22'(i));
+    end
+    wait_quiet();
+    send_lookup(c[2]);
+    send_lookup(c[3]);
+    send_lookup(d[0]);
+    wait_quiet();
+    send_exact(e[1], 22'h3e0021);
+    wait_quiet();
+    send_lookup(d[1]);
+    send_lookup(d[2]);
+    send_lookup(e[0]);
+    send_lookup(e[1]);
+    wait_quiet();
+  endtask
+
+  // traffic of hits, misses and posts for a reset test
+  task automatic mixed_traffic(int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      hold_after_reject();
+      if (lkp_queue.size() < 2) begin
+        if (rng.chance(10)) send_miss();
+        else if (!pool_lookup()) send_miss();
+      end
+      if (pst_queue.size() < 2) void'(pool_post());
+      step();
+    end
+  endtask
+
+  task automatic test_host_reset();
+    bit [63:0] key;
+    int results_before;
+
+    start_up(10'h151);
+    for (int i = 0; i < 80; i++) void'(pool_post());
+    wait_quiet();
+    key = handle_key[pool[0]];
+
+    // traffic, then the host side alone goes into reset with operations still in flight
+    mixed_traffic(150);
+    host_mode = READY_LOW;
+    mixed_traffic(60);
+    wait_sent();
+    while (lkp_pending.size() != 0 || pst_pending.size() != 0) step();
+    @(negedge hst_clk);
+    hst_rst_n = 1'b0;
+    results_before = results_seen;
+    repeat (40) @(negedge hst_clk);
+    if (board.results_due()) fail("results of earlier lookups stopped during the host reset");
+
+    // valid already high when the reset ends
+    send_lookup(key);
+    send_exact(fresh_key(CTX_DIRECT, 2'd1, 8'h05), new_handle());
+    step(2);
+    @(negedge hst_clk);
+    hst_rst_n = 1'b1;
+    host_mode = READY_HIGH;
+    wait_resync();
+    wait_quiet();
+    pool.delete();
+    send_config(config_resume(host_reads[7:0], 10'h152));
+    hash_seed = 10'h152;
+    for (int i = 0; i < 60; i++) void'(pool_post());
+    wait_quiet();
+    mixed_traffic(150);
+    wait_quiet();
+  endtask
+
+  task automatic test_core_reset();
+    start_up(10'h0c7);
+    for (int i = 0; i < 80; i++) void'(pool_post());
+    wait_quiet();
+
+    // traffic, then the core alone goes into reset in the middle of it
+    mixed_traffic(200);
+    rst_n = 1'b0;
+    lkp_queue.delete();
+    pst_queue.delete();
+    step(20);
+
+    // a post with valid already high when the reset ends
+    lkp_showing = 1'b0;
+    pst_showing = 1'b0;
+    send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h06), new_handle());
+    step(2);
+    rst_n = 1'b1;
+    wait_resync();
+    wait_quiet();
+    pool.delete();
+    send_config(config_resume(host_reads[7:0], 10'h0c8));
+    hash_seed = 10'h0c8;
+    for (int i = 0; i < 60; i++) void'(pool_post());
+    wait_quiet();
+    mixed_traffic(150);
+    wait_quiet();
+  endtask
+
+  task automatic test_ecc();
+    int single_bit[4] = '{3, 70, 100, 112};
+    bit [63:0] p;
+    bit [63:0] q;
+
+    start_up(10'h26b);
+    for (int b = 0; b < BANKS; b++) begin
+      // single-bit error on the way that hits
+      p = fresh_key(CTX_DIRECT, 2'(b), 8'h30);
+      send_config(config_inject(3'(b), 1, 7'(single_bit[b]), 0, 7'd0));
+      send_exact(p, new_handle());
+      wait_quiet();
+      send_lookup(p);
+      wait_quiet();
+
+      // single-bit error on a way that does not hit
+      p = fresh_key(CTX_DIRECT, 2'(b), 8'h31);
+      q = fresh_key(CTX_DIRECT, 2'(b), 8'h31);
+      send_config(config_inject(3'(b), 1, 7'(single_bit[(b + 1) % 4]), 0, 7'd0));
+      send_exact(p, new_handle());
+      send_exact(q, new_handle());
+      wait_quiet();
+      send_lookup(q);
+      wait_quiet();
+      send_lookup(p);
+      wait_quiet();
+
+      // a flip beyond the code word changes nothing
+      p = fresh_key(CTX_DIRECT, 2'(b), 8'h32);
+      send_config(config_inject(3'(b), 1, 7'd121, 0, 7'd0));
+      send_exact(p, new_handle());
+      wait_quiet();
+      send_lookup(p);
+      wait_quiet();
+
+      // double-bit error: the way is cleared and flagged, its neighbour still hits
+      p = fresh_key(CTX_DIRECT, 2'(b), 8'h33);
+      q = fresh_key(CTX_DIRECT, 2'(b), 8'h33);
+      send_config(config_inject(3'(b), 1, 7'(8 + b), 1, 7'(90 + b)));
+      send_exact(p, new_handle());
+      send_exact(q, new_handle());
+      wait_quiet();
+      send_lookup(p);
+      wait_quiet(24);
+      if (sts_ecc_fatal !== 1'b1) fail($sformatf("sts_ecc_fatal not set by bank %0d", b));
+      send_lookup(q);
+      wait_quiet();
+      send_config(config_flush());
+      if (sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal not cleared by a flush");
+    end
+
+    // handle SRAM: single-bit error corrected, double-bit error flagged
+    p = {CTX_FAMILY, 16'h0, 32'h77};
+    send_config(config_inject(INJ_TARGET_HANDLE, 1, 7'd4, 0, 7'd0));
+    send_wild(p, new_handle(), 1, '1);
+    wait_quiet(40);
+    send_lookup({CTX_FAMILY, 16'h9, 32'h77});
+    wait_quiet();
+    send_config(config_inject(INJ_TARGET_HANDLE, 1, 7'd2, 1, 7'd25));
+    send_wild(p, new_handle(), 1, '1);
+    wait_quiet(40);
+    send_lookup({CTX_FAMILY, 16'ha, 32'h77});
+    wait_quiet(24);
+    if (sts_ecc_fatal !== 1'b1) fail("sts_ecc_fatal not set by the handle word");
+    send_config(config_flush());
+  endtask
+
+  task automatic test_result_backpressure();
+    start_up(10'h3c3);
+    for (int i = 0; i < 160; i++) void'(pool_post());
+    wait_quiet();
+
+    res_mode = READY_RANDOM;
+    for (int c = 0; c < 700; c++) begin
+      if (lkp_queue.size() < 2) void'(pool_lookup());
+      if (pst_queue.size() < 2 && pool.size() < 200) void'(pool_post());
+      step();
+    end
+    res_mode = READY_TOGGLE;
+    for (int c = 0; c < 500; c++) begin
+      if (lkp_queue.size() < 2) void'(pool_lookup());
+      if (pst_queue.size() < 2 && pool.size() < 200) void'(pool_post());
+      step();
+    end
+    res_mode = READY_LOW;
+    for (int i = 0; i < 30; i++) void'(pool_lookup());
+    step(120);
+    res_mode = READY_HIGH;
+    wait_quiet();
+    if (board.main().lookups_missed != 0) fail("a lookup missed its receive");
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    board = new();
+    rng = new(32'h5eed_0001);
+    ready_rng = new(32'h5eed_0002);
+    host_rng = new(32'h5eed_0003);
+    foreach (miss_cycle[i]) miss_cycle[i] = -1000000;
+    foreach (post_cycle[i]) post_cycle[i] = -1000000;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+
+    fork
+      begin
+        #(40us);
+        fail("watchdog");
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "ordering": test_ordering();
+      "wildcard_repost": test_wildcard_repost();
+      "long_lived": test_long_lived();
+      "record_backpressure": test_record_backpressure();
+      "reject_order": test_reject_order();
+      "generation": test_generation();
+      "window": test_window();
+      "host_reset": test_host_reset();
+      "core_reset": test_core_reset();
+      "ecc": test_ecc();
+      "result_backpressure": test_result_backpressure();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    wait_quiet();
+    if (board.branch.size() > 1) $display("%0d orders of events still open at the end", board.branch.size());
+    $display("%s: %0d lookups, %0d posts, %0d results, %0d records checked in %0d cycles, latency at most %0d",
+             test_name, lookup_handshakes, post_handshakes, results_seen, records_read, cycle, latency_max);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
