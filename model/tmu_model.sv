@@ -91,8 +91,8 @@ package tmu_model_pkg;
 
   function automatic bit [127:0] inject_mask(inject_t inj);
     bit [127:0] m = '0;
-    if (inj.en0) m[inj.bit0] = ~m[inj.bit0];
-    if (inj.en1) m[inj.bit1] = ~m[inj.bit1];
+    if (inj.en0) m[inj.bit0] = 1'b1;
+    if (inj.en1) m[inj.bit1] = 1'b1;
     return m;
   endfunction
 

@@ -135,6 +135,7 @@ module tmu_tb;
   int misses_sent = 0;
   int miss_results = 0;
   int latency_max = 0;
+  logic [63:0] last_result = '0;
   int res_mode = READY_HIGH;
   int host_mode = READY_LOW;
 
@@ -151,6 +152,7 @@ module tmu_tb;
   int resyncs_read = 0;
   logic [95:0] last_record = '0;
   int host_reset_host_cycles = 0;
+  int core_reset_host_cycles = 0;
 
   // measurement window
   int window_start = -1;
@@ -259,12 +261,15 @@ module tmu_tb;
     end
 
     if (core_reset_cycles >= 2 && res_valid !== 1'b0) fail("res_valid while the core is in reset");
+    if (core_reset_cycles >= 2 && sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal while the core is in reset");
     if (rst_n && res_valid === 1'b1 && res_ready) begin
       int lat;
       if (verbose) $display("%0d: result %s", cycle, show_result(res_data));
       if (!board.check_result(res_data)) fail(board.why);
       results_seen++;
       if (!res_data[RES_HIT]) miss_results++;
+      if (res_data[RES_FATAL] && sts_ecc_fatal !== 1'b1) fail("result carries bit 16 before sts_ecc_fatal is set");
+      last_result = res_data;
       if (lkp_handshake_cycle.size() == 0) fail("result with no lookup outstanding");
       lat = cycle - lkp_handshake_cycle.pop_front();
       if (lat > latency_max) latency_max = lat;
@@ -368,6 +373,11 @@ module tmu_tb;
   always @(posedge hst_clk) begin
     if (!hst_rst_n) host_reset_host_cycles++;
     else host_reset_host_cycles = 0;
+    if (!rst_n) core_reset_host_cycles++;
+    else core_reset_host_cycles = 0;
+
+    if (running && core_reset_host_cycles > 3 && hst_rec_valid !== 1'b0)
+      fail("hst_rec_valid three host cycles into a core reset");
 
     if (running && host_reset_host_cycles >= 2 && hst_rec_valid !== 1'b0)
       fail("hst_rec_valid while the host side is in reset");
@@ -430,6 +440,14 @@ module tmu_tb;
     s.fill_gen = 0;
     s.not_before = at;
     next_msg++;
+    lkp_queue.push_back(s);
+  endfunction
+
+  function automatic void send_lookup_word(logic [127:0] d);
+    send_t s;
+    s.data = d;
+    s.fill_gen = 0;
+    s.not_before = 0;
     lkp_queue.push_back(s);
   endfunction
 
@@ -517,6 +535,14 @@ module tmu_tb;
     wait_resync();
     hash_seed = seed;
     send_config(config_resume(host_reads[7:0], seed));
+  endtask
+
+  // a word offered while the block is in reset must be taken soon after the resync
+  task automatic wait_port_open(bit lookup_port, int released);
+    while (lookup_port ? lkp_showing : pst_showing) begin
+      if (cycle - released > 40) fail($sformatf("%s port still closed 40 cycles after the reset", lookup_port ? "lookup" : "post"));
+      step();
+    end
   endtask
 
   task automatic wait_resync(int limit = 2000);
@@ -682,6 +708,8 @@ module tmu_tb;
 
     mlps = window_lookups * 1000.0 / (window_end_time - window_start_time);
     $display("FIGURE lookup_mlps %0.2f", mlps);
+    $display("FIGURE activity_from_ns %0.1f", window_start_time + 4000.0);
+    $display("FIGURE activity_to_ns %0.1f", window_start_time + 7000.0);
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("workload: %0d lookups in the window, %0d hits, %0d misses, %0d posts kept, %0d lookup slots without a target",
              window_lookups, board.main().lookups_hit, board.main().lookups_missed, board.main().posts_kept, skipped);
@@ -694,7 +722,18 @@ module tmu_tb;
     bit [21:0] h[$];
     int at;
 
-    start_up(10'h0f3);
+    start_up(10'h155);
+
+    // the worked example of the interface specification, word for word
+    if (config_resume(8'd1, 10'h155) !== 128'h0077_5540_0000_0000_0000_0000_0000_0000)
+      fail("the resume write differs from the specification's example");
+    send_config(config_sequence(24'd7));
+    send_post_word(128'h4040_0040_0080_0000_00c1_2345_ffff_ffff, 0);
+    wait_quiet();
+    send_lookup_word(128'h0001_0002_0000_0003_0000_a800_0000_0000);
+    wait_quiet();
+    if (last_result !== 64'h0000_a812_3458_0007) fail($sformatf("example result %h", last_result));
+    hash_seed = 10'h155;
 
     // two posts to one set in consecutive cycles, then two lookups of it in consecutive cycles
     k.delete();
@@ -715,11 +754,13 @@ module tmu_tb;
     send_lookup(k[0], at + 1);
     wait_quiet();
 
-    // lookup then post of one key in consecutive cycles: a miss, and the post finds its record unread
+    // lookup then post of one key in consecutive cycles: a miss, and the post finds its record
+    // unread; a lookup right behind the rejected post does not see it
     k[0] = fresh_key(CTX_DIRECT, 2'd3, 8'h41);
     at = cycle + 2;
     send_lookup(k[0], at);
     send_exact(k[0], 22'h3a0001, at + 1);
+    send_lookup(k[0], at + 2);
     wait_quiet();
     send_exact(k[0], 22'h3a0001);
     wait_quiet();
@@ -789,6 +830,31 @@ module tmu_tb;
     send_lookup(k[WAYS + 2]);
     wait_quiet();
 
+    // two lookups take one bank entry, and then one list entry, in consecutive cycles
+    k[0] = fresh_key(CTX_DIRECT, 2'd1, 8'h74);
+    send_exact(k[0], new_handle());
+    send_wild({CTX_DIRECT, 16'h0, 32'h7575_0000}, new_handle(), 1, 32'hffff_0000);
+    wait_quiet();
+    at = cycle + 2;
+    send_lookup(k[0], at);
+    send_lookup(k[0], at + 1);
+    send_lookup({CTX_DIRECT, 16'h31, 32'h7575_0001}, at + 2);
+    send_lookup({CTX_DIRECT, 16'h32, 32'h7575_0002}, at + 3);
+    wait_quiet();
+
+    // a post just behind the lookup that frees a way of its full set: the way may still look taken
+    k.delete();
+    for (int i = 0; i <= WAYS; i++) k.push_back(fresh_key(CTX_DIRECT, 2'd0, 8'h76));
+    for (int i = 0; i < WAYS; i++) send_exact(k[i], new_handle());
+    wait_quiet();
+    at = cycle + 2;
+    send_lookup(k[0], at);
+    send_exact(k[WAYS], new_handle(), at + 1);
+    wait_quiet();
+    send_lookup(k[WAYS]);
+    for (int i = 1; i < WAYS; i++) send_lookup(k[i]);
+    wait_quiet();
+
     // flush between a post and a lookup of one key, back to back
     k[0] = fresh_key(CTX_DIRECT, 2'd0, 8'h80);
     k[1] = fresh_key(CTX_DIRECT, 2'd1, 8'h81);
@@ -803,6 +869,23 @@ module tmu_tb;
     wait_quiet();
     send_lookup(k[1]);
     wait_quiet();
+
+    // lookups wait while enable is 0, posts go on
+    begin
+      logic [127:0] d = config_word();
+      int lookups_before;
+      d[CFG_SET_ENABLE] = 1;
+      send_config(d);
+      k[0] = fresh_key(CTX_DIRECT, 2'd3, 8'h88);
+      lookups_before = results_seen;
+      send_lookup(k[0]);
+      send_exact(k[0], new_handle());
+      step(60);
+      if (pst_showing || results_seen != lookups_before) fail("enable 0 did not hold the lookup alone");
+      d[CFG_ENABLE] = 1;
+      send_config(d);
+      wait_quiet();
+    end
 
     // configuration writes among operations in flight
     k.delete();
@@ -917,6 +1000,7 @@ module tmu_tb;
   task automatic test_record_backpressure();
     bit [63:0] bad_key;
     bit [63:0] good_key;
+    int handshakes_before;
     int rounds = 4;
     int counted = 0;
     realtime counted_time = 0;
@@ -935,6 +1019,7 @@ module tmu_tb;
     // misses, one of them also finding the uncorrectable word, with the host not reading
     host_mode = READY_LOW;
     step(8);
+    handshakes_before = lookup_handshakes + post_handshakes;
     for (int i = 0; i < 16; i++) send_miss();
     send_lookup(bad_key);
     wait_quiet();
@@ -948,6 +1033,8 @@ module tmu_tb;
     // more misses than the record FIFO holds: they wait at the port
     for (int i = 0; i < 24; i++) send_miss();
     step(300);
+    if (lookup_handshakes + post_handshakes - handshakes_before != RECORD_FIFO_DEPTH + 2 + 2)
+      fail($sformatf("%0d operations taken with the host stalled", lookup_handshakes + post_handshakes - handshakes_before));
     host_mode = READY_HIGH;
     wait_quiet();
     host_mode = READY_RANDOM;
@@ -1014,8 +1101,22 @@ module tmu_tb;
     send_exact(other, 22'h3b0003, at + 2);
     wait_quiet();
 
+    // the lookup above freed one list entry: the next wildcard receive fills it, the one after
+    // waits at the head of the port, and one more descriptor fits in the buffer behind it
+    begin
+      int posts_before = post_handshakes;
+      send_wild({CTX_FAMILY, 16'h0, 32'h100}, 22'h3b0010, 1, '1);
+      send_wild({CTX_FAMILY, 16'h0, 32'h101}, 22'h3b0011, 1, '1);
+      send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h19), 22'h3b0012);
+      send_exact(fresh_key(CTX_DIRECT, 2'd3, 8'h1a), 22'h3b0013);
+      step(60);
+      if (post_handshakes - posts_before != 3) fail("descriptors passed a waiting 17th wildcard receive");
+    end
+
     // software makes room and posts the three again in order
     for (int i = 1; i < 5; i++) send_lookup({CTX_FAMILY, 16'h5, 32'(i)});
+    wait_quiet();
+    send_post_word(post_word(OPC_INVALID, 0, key, 22'h3b0020, '1), 1);
     wait_quiet();
     send_exact(key, 22'h3b0001);
     send_exact(key, 22'h3b0002);
@@ -1238,6 +1339,13 @@ module tmu_tb;
     @(negedge hst_clk);
     hst_rst_n = 1'b1;
     host_mode = READY_HIGH;
+    begin
+      int released = cycle;
+      fork
+        wait_port_open(1, released);
+        wait_port_open(0, released);
+      join
+    end
     wait_resync();
     wait_quiet();
     pool.delete();
@@ -1267,7 +1375,9 @@ module tmu_tb;
     send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h06), new_handle());
     step(2);
     rst_n = 1'b1;
+    wait_port_open(0, cycle);
     wait_resync();
+    send_post_word(post_word(OPC_INVALID, 0, fresh_key(CTX_DIRECT, 2'd2, 8'h07), new_handle(), '1), 1);
     wait_quiet();
     pool.delete();
     send_config(config_resume(host_reads[7:0], 10'h0c8));
@@ -1329,6 +1439,20 @@ module tmu_tb;
       if (sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal not cleared by a flush");
     end
 
+    // both bit enables on one index flip it once; an inject target above 4 arms nothing
+    p = fresh_key(CTX_DIRECT, 2'd1, 8'h34);
+    send_config(config_inject(3'd1, 1, 7'd40, 1, 7'd40));
+    send_exact(p, new_handle());
+    wait_quiet();
+    send_lookup(p);
+    wait_quiet();
+    p = fresh_key(CTX_DIRECT, 2'd2, 8'h35);
+    send_config(config_inject(3'd6, 1, 7'd12, 1, 7'd13));
+    send_exact(p, new_handle());
+    wait_quiet();
+    send_lookup(p);
+    wait_quiet();
+
     // handle SRAM: single-bit error corrected, double-bit error flagged
     p = {CTX_FAMILY, 16'h0, 32'h77};
     send_config(config_inject(INJ_TARGET_HANDLE, 1, 7'd4, 0, 7'd0));
@@ -1362,9 +1486,18 @@ module tmu_tb;
       if (pst_queue.size() < 2 && pool.size() < 200) void'(pool_post());
       step();
     end
+    wait_quiet();
     res_mode = READY_LOW;
-    for (int i = 0; i < 30; i++) void'(pool_lookup());
-    step(120);
+    begin
+      int posts_before = post_handshakes;
+      for (int i = 0; i < 30; i++) void'(pool_lookup());
+      for (int i = 0; i < 8; i++) void'(pool_post());
+      step(120);
+      if (lookup_handshakes - results_seen != RESULT_FIFO_DEPTH + 2)
+        fail($sformatf("%0d lookups taken beyond the last result with res_ready low", lookup_handshakes - results_seen));
+      if (lkp_ready !== 1'b0) fail("lkp_ready high with every result credit used");
+      if (post_handshakes - posts_before != 8) fail("posts held while only the result port is stalled");
+    end
     res_mode = READY_HIGH;
     wait_quiet();
     if (board.main().lookups_missed != 0) fail("a lookup missed its receive");
@@ -1407,6 +1540,7 @@ module tmu_tb;
 
     wait_quiet();
     if (board.branch.size() > 1) $display("%0d orders of events still open at the end", board.branch.size());
+    if (board.uncertain_posts != 0) $display("%0d posts met a set with a clear in flight", board.uncertain_posts);
     $display("%s: %0d lookups, %0d posts, %0d results, %0d records checked in %0d cycles, latency at most %0d",
              test_name, lookup_handshakes, post_handshakes, results_seen, records_read, cycle, latency_max);
     $display("BENCH PASS");
