@@ -4,7 +4,8 @@
 // writes the lowest free way while a lookup reads every way, so every operation
 // meets the SRAMs in order and needs no data forwarding. The next stage corrects
 // and compares each way, and the last sorts the hits by age into candidates for
-// the merge. Clears from the merge are forwarded into operations still in flight.
+// the merge. Clears from the merge, and the bank's own clears of uncorrectable
+// ways, are forwarded into operations still in flight.
 module tmu_bank
   import tmu_pkg::*;
 (
@@ -105,7 +106,47 @@ module tmu_bank
   assign e2_flush = op_valid_q && op_kind_q == BOP_CONFIG && op_flush_q;
   assign e2_arm = op_valid_q && op_kind_q == BOP_CONFIG && op_inject_q;
 
-  // valid bits, with this cycle's clear forwarded
+  // An uncorrectable way is cleared by the bank at the edge after its lookup's
+  // E4 register, and not by the merge. Two lookups in flight would otherwise
+  // both clear it, and the later clear could delete a post that reused the way.
+  logic [SET_BITS-1:0] fatal_set;
+  logic [WAYS-1:0] fatal_clear;
+
+  // recent uncorrectable clears
+  logic [2:0][SET_BITS-1:0] recent_set_q;
+  logic [2:0][WAYS-1:0] recent_ways_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      recent_ways_q <= '0;
+    end else begin
+      recent_ways_q <= {recent_ways_q[1:0], fatal_clear};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_set_q <= {recent_set_q[1:0], fatal_set};
+  end
+
+  // Drop a merge clear that arrives within two edges of the bank's own clear of
+  // the same way. It was meant for the uncorrectable word (a rejected post), and a
+  // new post may already hold the way. A clear for that new post comes five or
+  // more edges later.
+  logic [WAYS-1:0] stale_ways;
+  logic [WAYS-1:0] merge_clear;
+
+  always_comb begin
+    stale_ways = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (recent_set_q[k] == clr_set_q) begin
+        stale_ways = stale_ways | recent_ways_q[k];
+      end
+    end
+  end
+
+  assign merge_clear = clr_valid_q ? clr_ways_q & ~stale_ways : '0;
+
+  // valid bits, with this cycle's clears forwarded
   logic [WAYS-1:0] stored_valid;
   logic [WAYS-1:0] e2_cleared;
   logic [WAYS-1:0] e2_valid;
@@ -114,7 +155,8 @@ module tmu_bank
   logic e2_write;
   logic e2_full;
 
-  assign e2_cleared = clr_valid_q && clr_set_q == op_set_q ? clr_ways_q : '0;
+  assign e2_cleared = (clr_set_q == op_set_q ? merge_clear : '0)
+                      | (fatal_set == op_set_q ? fatal_clear : '0);
   assign e2_valid = stored_valid & ~e2_cleared;
 
   tmu_bank_valid u_valid (
@@ -125,7 +167,9 @@ module tmu_bank
     .fill_ways(fill),
     .clear(clr_valid_q),
     .clear_set(clr_set_q),
-    .clear_ways(clr_ways_q)
+    .clear_ways(merge_clear),
+    .fatal_set(fatal_set),
+    .fatal_ways(fatal_clear)
   );
 
   // lowest free way for a post
@@ -233,7 +277,8 @@ module tmu_bank
   logic [WAYS-1:0][SEQ_BITS-1:0] way_seq;
   logic [WAYS-1:0][HANDLE_BITS-1:0] way_handle;
 
-  assign e3_cleared = clr_valid_q && clr_set_q == e3_set_q ? clr_ways_q : '0;
+  assign e3_cleared = (clr_set_q == e3_set_q ? merge_clear : '0)
+                      | (fatal_set == e3_set_q ? fatal_clear : '0);
   assign e3_live = e3_valid_q & ~e3_cleared;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_way
@@ -307,8 +352,13 @@ module tmu_bank
   logic [WAYS-1:0][HANDLE_BITS-1:0] slot_handle;
   logic [WAYS-1:0] slot_corrected;
 
-  assign e4_cleared = clr_valid_q && clr_set_q == e4_set_q ? clr_ways_q : '0;
+  assign e4_cleared = clr_set_q == e4_set_q ? merge_clear : '0;
   assign e4_hit = way_hit_q & ~e4_cleared;
+
+  // The own clear is not masked by a merge clear of the same way at this edge,
+  // which clears the way anyway. Leaving the mask out keeps the path into E2 short.
+  assign fatal_set = e4_set_q;
+  assign fatal_clear = way_fatal_q;
 
   tmu_bank_sort u_sort (
     .hit(e4_hit),

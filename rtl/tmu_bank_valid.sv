@@ -9,7 +9,9 @@ module tmu_bank_valid
   input  logic [WAYS-1:0] fill_ways,
   input  logic clear,
   input  logic [SET_BITS-1:0] clear_set,
-  input  logic [WAYS-1:0] clear_ways
+  input  logic [WAYS-1:0] clear_ways,
+  input  logic [SET_BITS-1:0] fatal_set,
+  input  logic [WAYS-1:0] fatal_ways
 );
 
   logic [WAYS-1:0] valid_q [SETS];
@@ -23,7 +25,8 @@ module tmu_bank_valid
       if (clear_all) begin
         valid_q[s] <= '0;
       end else begin
-        valid_q[s] <= (valid_q[s] & ~(clear && clear_set == SET_BITS'(s) ? clear_ways : '0))
+        valid_q[s] <= (valid_q[s] & ~(clear && clear_set == SET_BITS'(s) ? clear_ways : '0)
+                                   & ~(fatal_set == SET_BITS'(s) ? fatal_ways : '0))
                       | (set == SET_BITS'(s) ? fill_ways : '0);
       end
     end
