@@ -39,7 +39,7 @@ package tmu_pkg;
   localparam int REMOVAL_ENTRIES = 16;
   localparam int HISTORY_ENTRIES = 32;
   localparam int RESULT_FIFO_DEPTH = 16;
-  localparam int RESULT_BUFFER_DEPTH = 4;
+  localparam int RESULT_BUFFER_DEPTH = 6;
   localparam int RECORD_FIFO_DEPTH = 32;
   localparam int WBUF_DEPTH = 8;
   localparam int ACK_CREDITS = 127;

@@ -31,7 +31,7 @@ module tmu_wild_results
   localparam int DEPTH = RESULT_FIFO_DEPTH;
   // pointers carry a wrap bit over the 16 entries; credits count up to 4
   localparam int POINTER_BITS = 5;
-  localparam int CREDIT_BITS = 3;
+  localparam int CREDIT_BITS = $clog2(RESULT_BUFFER_DEPTH + 1);
 
   // E7
   logic e7_valid_q;
