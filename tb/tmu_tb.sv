@@ -22,6 +22,11 @@ module tmu_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
 
+  // The respin changes two things at the ports: a post that has lost its bank to a lookup eight
+  // cycles in a row wins the next one, and sts_ecc_corr reports corrected reads. Its bench sets this.
+  localparam bit RESPIN = 1'b0;
+  localparam int POST_LOSSES = 8;
+
   // a post counts as accepted once this many later posts have passed the port
   localparam int SETTLE_FOLLOWERS = 4;
   localparam int SETTLE_CYCLES = 100;
@@ -128,6 +133,7 @@ module tmu_tb;
   int post_handshakes = 0;
   int lookup_handshakes = 0;
   int idle_cycles = 0;
+  int post_losses = 0;
   int lookups_fed = 0;
   int results_seen = 0;
   int last_lookup_fed = -1;
@@ -222,10 +228,30 @@ module tmu_tb;
     if (running) begin
       monitor_ports();
       if (rst_n) predict_arbiter();
-      if (rst_n && sts_ecc_corr !== 4'b0000) fail($sformatf("sts_ecc_corr %b in the base revision", sts_ecc_corr));
+      if (rst_n) check_corrected_flags();
     end
 
     drive_ports();
+  endtask
+
+  // a flag may rise only after a corrected read in its bank, and must rise soon after one
+  int corrected_since[BANKS];
+
+  task automatic check_corrected_flags();
+    if (!RESPIN) begin
+      if (sts_ecc_corr !== 4'b0000) fail($sformatf("sts_ecc_corr %b in the base revision", sts_ecc_corr));
+      return;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (!board.main().corrected_read[b]) begin
+        corrected_since[b] = -1;
+        if (sts_ecc_corr[b] !== 1'b0) fail($sformatf("sts_ecc_corr[%0d] set with no corrected read", b));
+      end else begin
+        if (corrected_since[b] < 0) corrected_since[b] = cycle;
+        if (cycle - corrected_since[b] > 20 && sts_ecc_corr[b] !== 1'b1)
+          fail($sformatf("sts_ecc_corr[%0d] not set after a corrected read", b));
+      end
+    end
   endtask
 
   task automatic monitor_ports();
@@ -293,6 +319,7 @@ module tmu_tb;
     bit take_lookup = 0;
     bit take_post = 0;
     bit [1:0] lookup_bank = '0;
+    bit lost_bank = 0;
 
     if (lkp_head && m.enable && !head_config
         && (lookups_fed - results_seen < RESULT_FIFO_DEPTH || lkp_pending.size() > 2)) begin
@@ -308,7 +335,13 @@ module tmu_tb;
       bit exact = post_is_exact(d);
       bit wild = opcode == OPC_POST_ANY || (opcode == OPC_POST && !exact);
       take_post = 1;
-      if (exact && take_lookup && key_bank(post_key(d), m.seed) == lookup_bank) take_post = 0;
+      if (exact && take_lookup && key_bank(post_key(d), m.seed) == lookup_bank) begin
+        if (RESPIN && post_losses >= POST_LOSSES) take_lookup = 0;
+        else begin
+          take_post = 0;
+          lost_bank = 1;
+        end
+      end
       if (wild && m.list_wild_entries() >= LIST_ENTRIES) take_post = 0;
       if (pst_pending.size() > 2) take_post = 1;
     end
@@ -337,6 +370,7 @@ module tmu_tb;
       end
     end
 
+    post_losses = lost_bank && !take_post ? post_losses + 1 : 0;
     idle_cycles = take_lookup || take_post ? 0 : idle_cycles + 1;
   endtask
 
@@ -1511,6 +1545,7 @@ module tmu_tb;
     ready_rng = new(32'h5eed_0002);
     host_rng = new(32'h5eed_0003);
     foreach (miss_cycle[i]) miss_cycle[i] = -1000000;
+    foreach (corrected_since[i]) corrected_since[i] = -1;
     foreach (post_cycle[i]) post_cycle[i] = -1000000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
