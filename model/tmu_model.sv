@@ -127,7 +127,7 @@ package tmu_model_pkg;
       power_on();
     endfunction
 
-    function int at(int b, int s, int w);
+    function int way_index(int b, int s, int w);
       return (b * SETS + s) * WAYS + w;
     endfunction
 
@@ -202,13 +202,13 @@ package tmu_model_pkg;
         for (int s = 0; s < SETS; s++) begin
           for (int w = 0; w < WAYS; w++) begin
             bit found;
-            if (!bank[at(b, s, w)].valid) continue;
+            if (!bank[way_index(b, s, w)].valid) continue;
             found = 0;
             for (int v = 0; v < WAYS; v++) begin
-              if (o.bank[o.at(b, s, v)].valid && o.bank[o.at(b, s, v)].seq == bank[at(b, s, w)].seq
-                  && o.bank[o.at(b, s, v)].key == bank[at(b, s, w)].key
-                  && o.bank[o.at(b, s, v)].handle == bank[at(b, s, w)].handle
-                  && o.bank[o.at(b, s, v)].flips == bank[at(b, s, w)].flips) found = 1;
+              if (o.bank[o.way_index(b, s, v)].valid && o.bank[o.way_index(b, s, v)].seq == bank[way_index(b, s, w)].seq
+                  && o.bank[o.way_index(b, s, v)].key == bank[way_index(b, s, w)].key
+                  && o.bank[o.way_index(b, s, v)].handle == bank[way_index(b, s, w)].handle
+                  && o.bank[o.way_index(b, s, v)].flips == bank[way_index(b, s, w)].flips) found = 1;
             end
             if (!found) return 0;
           end
@@ -220,7 +220,7 @@ package tmu_model_pkg;
 
     function int occupancy(int b, int s);
       int n = 0;
-      for (int w = 0; w < WAYS; w++) n += bank[at(b, s, w)].valid;
+      for (int w = 0; w < WAYS; w++) n += bank[way_index(b, s, w)].valid;
       return n;
     endfunction
 
@@ -345,8 +345,8 @@ package tmu_model_pkg;
       live = 0;
       pending = 0;
       for (int w = 0; w < WAYS; w++) begin
-        if (bank[at(b, s, w)].valid) live++;
-        else if (t - bank[at(b, s, w)].cleared_at <= CLEAR_WINDOW) pending++;
+        if (bank[way_index(b, s, w)].valid) live++;
+        else if (t - bank[way_index(b, s, w)].cleared_at <= CLEAR_WINDOW) pending++;
       end
       return live < WAYS && live + pending >= WAYS;
     endfunction
@@ -366,7 +366,7 @@ package tmu_model_pkg;
 
       // bank ways
       for (int w = 0; w < WAYS; w++) begin
-        way_t e = bank[at(b, s, w)];
+        way_t e = bank[way_index(b, s, w)];
         int n;
         if (!e.valid) begin
           if (e.fatal_clear && t - e.cleared_at <= CLEAR_WINDOW) fatal_maybe = 1;
@@ -377,13 +377,13 @@ package tmu_model_pkg;
         if (n >= 2) begin
           fatal_seen = 1;
           fatal = 1;
-          bank[at(b, s, w)].valid = 0;
-          bank[at(b, s, w)].fatal_clear = 1;
-          bank[at(b, s, w)].cleared_at = t;
+          bank[way_index(b, s, w)].valid = 0;
+          bank[way_index(b, s, w)].fatal_clear = 1;
+          bank[way_index(b, s, w)].cleared_at = t;
           continue;
         end
         if (e.key != key) continue;
-        if (bank_way < 0 || seq_older(e.seq, bank[at(b, s, bank_way)].seq)) bank_way = w;
+        if (bank_way < 0 || seq_older(e.seq, bank[way_index(b, s, bank_way)].seq)) bank_way = w;
       end
 
       // list, oldest first
@@ -411,7 +411,7 @@ package tmu_model_pkg;
         return;
       end
 
-      use_list = bank_way < 0 || (list_index >= 0 && seq_older(list[list_index].seq, bank[at(b, s, bank_way)].seq));
+      use_list = bank_way < 0 || (list_index >= 0 && seq_older(list[list_index].seq, bank[way_index(b, s, bank_way)].seq));
       r.value[RES_HIT] = 1;
       if (use_list) begin
         list_entry_t l = list[list_index];
@@ -429,14 +429,14 @@ package tmu_model_pkg;
         quarter[l.seq[23:22]]--;
         list.delete(list_index);
       end else begin
-        way_t e = bank[at(b, s, bank_way)];
+        way_t e = bank[way_index(b, s, bank_way)];
         r.value[RES_HANDLE_MSB -: HANDLE_BITS] = e.handle;
         r.value[RES_CORR] = count_flips(e.flips, ENTRY_CODE_BITS) == 1;
         r.value[RES_SEQ_MSB -: 16] = e.seq[15:0];
         quarter[e.seq[23:22]]--;
-        bank[at(b, s, bank_way)].valid = 0;
-        bank[at(b, s, bank_way)].fatal_clear = 0;
-        bank[at(b, s, bank_way)].cleared_at = t;
+        bank[way_index(b, s, bank_way)].valid = 0;
+        bank[way_index(b, s, bank_way)].fatal_clear = 0;
+        bank[way_index(b, s, bank_way)].cleared_at = t;
       end
       r.value[RES_FATAL] = fatal_seen;
       if (fatal_maybe && !fatal_seen) r.care[RES_FATAL] = 0;
@@ -482,18 +482,18 @@ package tmu_model_pkg;
       s = key_set(key, seed);
       if (exact && !force_full) begin
         for (int w = 0; w < WAYS; w++) begin
-          if (!bank[at(b, s, w)].valid) begin
+          if (!bank[way_index(b, s, w)].valid) begin
             way = w;
             break;
           end
         end
         if (way >= 0) begin
-          bank[at(b, s, way)].valid = 1;
-          bank[at(b, s, way)].key = key;
-          bank[at(b, s, way)].seq = seq;
-          bank[at(b, s, way)].handle = handle;
-          bank[at(b, s, way)].fatal_clear = 0;
-          bank[at(b, s, way)].flips = inject[b].armed ? inject_mask(inject[b]) : '0;
+          bank[way_index(b, s, way)].valid = 1;
+          bank[way_index(b, s, way)].key = key;
+          bank[way_index(b, s, way)].seq = seq;
+          bank[way_index(b, s, way)].handle = handle;
+          bank[way_index(b, s, way)].fatal_clear = 0;
+          bank[way_index(b, s, way)].flips = inject[b].armed ? inject_mask(inject[b]) : '0;
           inject[b].armed = 0;
         end
       end
@@ -529,8 +529,8 @@ package tmu_model_pkg;
 
       if (rejected) begin
         if (way >= 0) begin
-          bank[at(b, s, way)].valid = 0;
-          bank[at(b, s, way)].cleared_at = t;
+          bank[way_index(b, s, way)].valid = 0;
+          bank[way_index(b, s, way)].cleared_at = t;
         end
         record_reject(handle, reason, seq, opcode);
         posts_rejected++;

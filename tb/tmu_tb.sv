@@ -106,18 +106,18 @@ module tmu_tb;
 
   typedef struct {
     logic [127:0] data;
-    bit fill_gen;
+    bit fill_generation;
     int not_before;
   } send_t;
 
   typedef struct {
-    int hs;
+    int handshake;
     logic [127:0] data;
   } pending_t;
 
   typedef struct {
     int index;
-    int hs;
+    int handshake;
     int fed;
     bit kept;
   } post_info_t;
@@ -136,8 +136,6 @@ module tmu_tb;
   int post_losses = 0;
   int lookups_fed = 0;
   int results_seen = 0;
-  int last_lookup_fed = -1;
-  int last_miss = -1000000;
   int misses_sent = 0;
   int miss_results = 0;
   int latency_max = 0;
@@ -167,7 +165,7 @@ module tmu_tb;
   realtime window_start_time = 0;
   realtime window_end_time = 0;
 
-  // misses by bank and set, so that posts keep clear of unread records
+  // last miss and last post in each set, to keep posts clear of unread records
   int miss_cycle[BANKS * SETS];
   int post_cycle[BANKS * SETS];
 
@@ -276,7 +274,7 @@ module tmu_tb;
       if (pst_data[PST_OPC_MSB -: 2] != OPC_CONFIG) begin
         post_info_t p;
         p.index = post_handshakes;
-        p.hs = cycle;
+        p.handshake = cycle;
         p.fed = -1;
         p.kept = 0;
         post_info[int'(pst_data[PST_HANDLE_MSB -: HANDLE_BITS])] = p;
@@ -313,8 +311,8 @@ module tmu_tb;
   // apart that the remaining error does not change an outcome.
   task automatic predict_arbiter();
     tmu_model m = board.main();
-    bit lkp_head = lkp_pending.size() != 0 && lkp_pending[0].hs < cycle;
-    bit pst_head = pst_pending.size() != 0 && pst_pending[0].hs < cycle;
+    bit lkp_head = lkp_pending.size() != 0 && lkp_pending[0].handshake < cycle;
+    bit pst_head = pst_pending.size() != 0 && pst_pending[0].handshake < cycle;
     bit head_config = pst_head && pst_pending[0].data[PST_OPC_MSB -: 2] == OPC_CONFIG;
     bit take_lookup = 0;
     bit take_post = 0;
@@ -348,15 +346,14 @@ module tmu_tb;
 
     if (take_lookup) begin
       pending_t p = lkp_pending.pop_front();
-      if (verbose) $display("%0d: lookup key %h msg %0h (port %0d)", cycle, lookup_key(p.data), p.data[LKP_MSG_MSB -: MSG_BITS], p.hs);
+      if (verbose) $display("%0d: lookup key %h msg %0h (port %0d)", cycle, lookup_key(p.data), p.data[LKP_MSG_MSB -: MSG_BITS], p.handshake);
       if (!board.lookup(p.data, cycle)) fail(board.why);
       lookups_fed++;
-      last_lookup_fed = cycle;
     end
 
     if (take_post) begin
       pending_t p = pst_pending.pop_front();
-      if (verbose) $display("%0d: post %h (port %0d)", cycle, p.data, p.hs);
+      if (verbose) $display("%0d: post %h (port %0d)", cycle, p.data, p.handshake);
       if (!board.post(p.data, cycle)) fail(board.why);
       if (verbose && p.data[PST_OPC_MSB -: 2] != OPC_CONFIG)
         $display("%0d:   kept %0b reason %0d, list %0d, %0d orders open", cycle, board.main().last_kept,
@@ -385,7 +382,7 @@ module tmu_tb;
 
     if (!pst_showing && pst_queue.size() != 0 && pst_queue[0].not_before <= cycle) begin
       logic [127:0] d = pst_queue[0].data;
-      if (pst_queue[0].fill_gen) d[PST_GEN_MSB -: GEN_BITS] = host_reads[7:0];
+      if (pst_queue[0].fill_generation) d[PST_GEN_MSB -: GEN_BITS] = host_reads[7:0];
       pst_showing = 1'b1;
       pst_valid <= 1'b1;
       pst_data <= d;
@@ -471,7 +468,7 @@ module tmu_tb;
   function automatic void send_lookup(bit [63:0] key, int at = 0);
     send_t s;
     s.data = lookup_word(key, 22'(next_msg));
-    s.fill_gen = 0;
+    s.fill_generation = 0;
     s.not_before = at;
     next_msg++;
     lkp_queue.push_back(s);
@@ -480,15 +477,15 @@ module tmu_tb;
   function automatic void send_lookup_word(logic [127:0] d);
     send_t s;
     s.data = d;
-    s.fill_gen = 0;
+    s.fill_generation = 0;
     s.not_before = 0;
     lkp_queue.push_back(s);
   endfunction
 
-  function automatic void send_post_word(logic [127:0] d, bit fill_gen, int at = 0);
+  function automatic void send_post_word(logic [127:0] d, bit fill_generation, int at = 0);
     send_t s;
     s.data = d;
-    s.fill_gen = fill_gen;
+    s.fill_generation = fill_generation;
     s.not_before = at;
     pst_queue.push_back(s);
   endfunction
@@ -509,7 +506,6 @@ module tmu_tb;
       if (cycle - post_cycle[bank_set(key)] > 400) break;
     end
     miss_cycle[bank_set(key)] = cycle;
-    last_miss = cycle;
     misses_sent++;
     send_lookup(key, at);
   endfunction
@@ -551,14 +547,6 @@ module tmu_tb;
     send_config(config_ack(host_reads[7:0]));
   endtask
 
-  task automatic wait_records_read(int limit = 4000);
-    int start = cycle;
-    while (board.records_due()) begin
-      if (cycle - start > limit) fail("records not delivered to the host");
-      step();
-    end
-  endtask
-
   task automatic start_up(bit [9:0] seed);
     res_mode = READY_HIGH;
     host_mode = READY_HIGH;
@@ -593,7 +581,7 @@ module tmu_tb;
 
   function automatic bit settled(int h);
     if (!post_info.exists(h) || post_info[h].fed < 0) return 0;
-    return post_handshakes - 1 - post_info[h].index >= SETTLE_FOLLOWERS || cycle - post_info[h].hs >= SETTLE_CYCLES;
+    return post_handshakes - 1 - post_info[h].index >= SETTLE_FOLLOWERS || cycle - post_info[h].handshake >= SETTLE_CYCLES;
   endfunction
 
   // a settled, kept receive from near the front of the pool, or -1
@@ -615,12 +603,12 @@ module tmu_tb;
 
   bit [63:0] handle_key[int];
 
-  function automatic int pending_to(int bs);
+  function automatic int pending_to(int set_index);
     int n = 0;
     foreach (pst_queue[i])
-      if (post_is_exact(pst_queue[i].data) && bank_set(post_key(pst_queue[i].data)) == bs) n++;
+      if (post_is_exact(pst_queue[i].data) && bank_set(post_key(pst_queue[i].data)) == set_index) n++;
     foreach (pst_pending[i])
-      if (post_is_exact(pst_pending[i].data) && bank_set(post_key(pst_pending[i].data)) == bs) n++;
+      if (post_is_exact(pst_pending[i].data) && bank_set(post_key(pst_pending[i].data)) == set_index) n++;
     return n;
   endfunction
 
@@ -629,10 +617,10 @@ module tmu_tb;
     for (int tries = 0; tries < 16; tries++) begin
       int b = rng.below(BANKS);
       int s = rng.below(SETS);
-      int bs = b * SETS + s;
+      int set_index = b * SETS + s;
       if (b == avoid_bank) continue;
-      if (board.main().occupancy(b, s) + pending_to(bs) > WAYS - 2) continue;
-      if (cycle - miss_cycle[bs] < 400) continue;
+      if (board.main().occupancy(b, s) + pending_to(set_index) > WAYS - 2) continue;
+      if (cycle - miss_cycle[set_index] < 400) continue;
       begin
         bit [63:0] key = fresh_key(CTX_POOL, 2'(b), 8'(s));
         bit [21:0] h = new_handle();
