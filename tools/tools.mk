@@ -73,3 +73,8 @@ build/%/equiv/report.json: build/%/synth.v $$(call rtl_files,$$*) tools/equiv.ya
 	$(if $(EQUIV_EXTRA_$*),echo '$(EQUIV_EXTRA_$*)' >> $(@D)/job.yaml)
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; rm -f report.json; exit 1; }
 	@grep Verdict $$(realpath $(@D))/run.log
+
+# four-state simulation for the project's own checks: $(call four_state_sim,FILE_LIST,TOP,LOG)
+# Cell models run without their timing, from X, and the run exits 1 on $error.
+SIM_THREADS ?= 4
+four_state_sim = $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) > $(3) 2>&1
