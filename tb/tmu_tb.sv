@@ -134,12 +134,14 @@ module tmu_tb;
   int lookup_handshakes = 0;
   int idle_cycles = 0;
   int post_losses = 0;
+  int recent_quiet_ops[$];
   int lookups_fed = 0;
   int results_seen = 0;
   int misses_sent = 0;
   int miss_results = 0;
   int latency_max = 0;
   logic [63:0] last_result = '0;
+  int last_latency = 0;
   int res_mode = READY_HIGH;
   int host_mode = READY_LOW;
 
@@ -199,6 +201,7 @@ module tmu_tb;
         lkp_pending.delete();
         pst_pending.delete();
         lkp_handshake_cycle.delete();
+        recent_quiet_ops.delete();
         lookups_fed = 0;
         results_seen = 0;
         idle_cycles = 0;
@@ -288,6 +291,7 @@ module tmu_tb;
     if (core_reset_cycles >= 2 && sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal while the core is in reset");
     if (rst_n && res_valid === 1'b1 && res_ready) begin
       int lat;
+      if (lookups_fed == results_seen && lkp_pending.size() != 0) feed_lookup();
       if (verbose) $display("%0d: result %s", cycle, show_result(res_data));
       if (!board.check_result(res_data)) fail(board.why);
       results_seen++;
@@ -297,6 +301,7 @@ module tmu_tb;
       if (lkp_handshake_cycle.size() == 0) fail("result with no lookup outstanding");
       lat = cycle - lkp_handshake_cycle.pop_front();
       if (lat > latency_max) latency_max = lat;
+      last_latency = lat;
     end
 
     if (cycle == window_start) window_start_time = $realtime;
@@ -320,7 +325,8 @@ module tmu_tb;
     bit lost_bank = 0;
 
     if (lkp_head && m.enable && !head_config
-        && (lookups_fed - results_seen < RESULT_FIFO_DEPTH || lkp_pending.size() > 2)) begin
+        && (lookups_fed - results_seen < RESULT_FIFO_DEPTH && acknowledge_credits_used() < ACK_CREDITS
+            || lkp_pending.size() > 2)) begin
       take_lookup = 1;
       lookup_bank = key_bank(lookup_key(lkp_pending[0].data), m.seed);
     end
@@ -344,32 +350,46 @@ module tmu_tb;
       if (pst_pending.size() > 2) take_post = 1;
     end
 
-    if (take_lookup) begin
-      pending_t p = lkp_pending.pop_front();
-      if (verbose) $display("%0d: lookup key %h msg %0h (port %0d)", cycle, lookup_key(p.data), p.data[LKP_MSG_MSB -: MSG_BITS], p.handshake);
-      if (!board.lookup(p.data, cycle)) fail(board.why);
-      lookups_fed++;
-    end
-
-    if (take_post) begin
-      pending_t p = pst_pending.pop_front();
-      if (verbose) $display("%0d: post %h (port %0d)", cycle, p.data, p.handshake);
-      if (!board.post(p.data, cycle)) fail(board.why);
-      if (verbose && p.data[PST_OPC_MSB -: 2] != OPC_CONFIG)
-        $display("%0d:   kept %0b reason %0d, list %0d, %0d orders open", cycle, board.main().last_kept,
-                 board.main().last_reason, board.main().list.size(), board.branch.size());
-      if (p.data[PST_OPC_MSB -: 2] != OPC_CONFIG) begin
-        int h = int'(p.data[PST_HANDLE_MSB -: HANDLE_BITS]);
-        if (post_info.exists(h)) begin
-          post_info[h].fed = cycle;
-          post_info[h].kept = board.main().last_kept;
-        end
-      end
-    end
+    if (take_lookup) feed_lookup();
+    if (take_post) feed_post();
 
     post_losses = lost_bank && !take_post ? post_losses + 1 : 0;
     idle_cycles = take_lookup || take_post ? 0 : idle_cycles + 1;
   endtask
+
+  task automatic feed_lookup();
+    pending_t p = lkp_pending.pop_front();
+    bit [7:0] made = board.main().gen_count;
+    if (verbose) $display("%0d: lookup key %h msg %0h (port %0d)", cycle, lookup_key(p.data), p.data[LKP_MSG_MSB -: MSG_BITS], p.handshake);
+    if (!board.lookup(p.data, cycle)) fail(board.why);
+    lookups_fed++;
+    if (board.main().gen_count == made) recent_quiet_ops.push_back(cycle);
+  endtask
+
+  task automatic feed_post();
+    pending_t p = pst_pending.pop_front();
+    bit [7:0] made = board.main().gen_count;
+    if (verbose) $display("%0d: post %h (port %0d)", cycle, p.data, p.handshake);
+    if (!board.post(p.data, cycle)) fail(board.why);
+    if (board.main().gen_count == made) recent_quiet_ops.push_back(cycle);
+    if (verbose && p.data[PST_OPC_MSB -: 2] != OPC_CONFIG)
+      $display("%0d:   kept %0b reason %0d, list %0d, %0d orders open", cycle, board.main().last_kept,
+               board.main().last_reason, board.main().list.size(), board.branch.size());
+    if (p.data[PST_OPC_MSB -: 2] != OPC_CONFIG) begin
+      int h = int'(p.data[PST_HANDLE_MSB -: HANDLE_BITS]);
+      if (post_info.exists(h)) begin
+        post_info[h].fed = cycle;
+        post_info[h].kept = board.main().last_kept;
+      end
+    end
+  endtask
+
+  // Acknowledge credits held by lookups: records not yet acknowledged, and operations that will
+  // make none but have not finished yet. An operation finishes about ten cycles after acceptance.
+  function automatic int acknowledge_credits_used();
+    while (recent_quiet_ops.size() != 0 && cycle - recent_quiet_ops[0] > 10) void'(recent_quiet_ops.pop_front());
+    return board.main().unacked() + recent_quiet_ops.size();
+  endfunction
 
   task automatic drive_ports();
     if (!lkp_showing && lkp_queue.size() != 0 && lkp_queue[0].not_before <= cycle) begin
@@ -889,8 +909,34 @@ module tmu_tb;
     wait_sent();
     step(2 * DRAIN_CYCLES + 8);
     wait_quiet();
+    if (last_latency < DRAIN_CYCLES + 12 || last_latency > DRAIN_CYCLES + 16)
+      fail($sformatf("a lookup behind a configuration write took %0d cycles", last_latency));
     send_lookup(k[1]);
     wait_quiet();
+
+    // copies of one key fill a set: lookups back to back take them oldest first, also when the
+    // oldest sits in the highest way
+    for (int b = 0; b < BANKS; b++) begin
+      k[0] = fresh_key(CTX_DIRECT, 2'(b), 8'ha0 + 8'(b));
+      for (int i = 0; i < WAYS; i++) send_exact(k[0], new_handle());
+      wait_quiet();
+      at = cycle + 2;
+      for (int i = 0; i < WAYS; i++) send_lookup(k[0], at + i);
+      wait_quiet();
+      for (int i = 0; i < WAYS; i++) send_exact(k[0], new_handle());
+      wait_quiet();
+      for (int r = 0; r < WAYS - 1; r++) begin
+        send_lookup(k[0]);
+        wait_quiet();
+        send_exact(k[0], new_handle());
+        wait_quiet();
+      end
+      at = cycle + 2;
+      for (int i = 0; i < WAYS; i++) send_lookup(k[0], at + i);
+      wait_quiet();
+    end
+
+    set_sweep();
 
     // lookups wait while enable is 0, posts go on
     begin
@@ -926,6 +972,28 @@ module tmu_tb;
     step(2 * DRAIN_CYCLES + 8);
     wait_quiet();
     for (int i = 2; i < 8; i++) send_lookup(k[i]);
+    wait_quiet();
+  endtask
+
+  // Three copies of one key in every set of every bank. The first two lookups of a key come back
+  // to back and the third later, so every set's clear must land on its own way.
+  task automatic set_sweep();
+    bit [63:0] keys[$];
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++) keys.push_back(fresh_key(CTX_DIRECT + 16'h10, 2'(b), 8'(s)));
+    foreach (keys[i]) begin
+      for (int c = 0; c < 3; c++) send_exact(keys[i], new_handle());
+      while (pst_queue.size() > 4) step();
+    end
+    wait_quiet();
+    for (int i = 0; i < keys.size() + 8; i++) begin
+      if (i < keys.size()) begin
+        send_lookup(keys[i]);
+        send_lookup(keys[i]);
+      end
+      if (i >= 8) send_lookup(keys[i - 8]);
+      while (lkp_queue.size() > 4) step();
+    end
     wait_quiet();
   endtask
 
@@ -1171,6 +1239,7 @@ module tmu_tb;
   task automatic test_generation();
     bit [63:0] key;
     bit [7:0] old_gen;
+    bit old_sent = 0;
     int sent = 0;
     int quiet_since;
     int last_accepted;
@@ -1178,6 +1247,30 @@ module tmu_tb;
     int rejected_before;
 
     start_up(10'h2e1);
+
+    // The history holds exactly the 32 newest records. With 32 misses in 32 sets, a post whose
+    // generation leaves u records unread is stored when its set is that of the (u+1)-th newest,
+    // and is stale when u is 32 and its set is that of the oldest.
+    begin
+      bit [63:0] miss_key[$];
+      bit [7:0] count;
+      for (int i = 0; i < HISTORY_ENTRIES; i++) begin
+        miss_key.push_back(fresh_key(CTX_MISS, 2'(i % BANKS), 8'h80 + 8'(i)));
+        send_lookup(miss_key[i]);
+      end
+      wait_quiet();
+      count = board.main().gen_count;
+      for (int u = 1; u < HISTORY_ENTRIES; u++) begin
+        bit [63:0] probe = fresh_key(CTX_DIRECT, 2'((HISTORY_ENTRIES - 1 - u) % BANKS), 8'h80 + 8'(HISTORY_ENTRIES - 1 - u));
+        send_post_word(post_word(OPC_POST, count - 8'(u), probe, new_handle(), '1), 0);
+      end
+      wait_quiet();
+      if (board.main().posts_rejected != 0) fail("a post was rejected for a record beyond its unread ones");
+      send_post_word(post_word(OPC_POST, count - 8'(HISTORY_ENTRIES), fresh_key(CTX_DIRECT, 2'd0, 8'h80), new_handle(), '1), 0);
+      wait_quiet();
+      if (board.main().posts_rejected != 1) fail("a post was not rejected for the oldest record it had not read");
+      acknowledge();
+    end
 
     // 300 misses that software does not acknowledge, then a post built before them
     key = fresh_key(CTX_DIRECT, 2'd1, 8'h66);
@@ -1199,10 +1292,20 @@ module tmu_tb;
       if (8'(host_reads[7:0] - board.main().ack) > ACK_CREDITS)
         fail($sformatf("%0d records read without an acknowledge", 8'(host_reads[7:0] - board.main().ack)));
 
-      // the acknowledge limit stops the lookups; software then catches up
+      // The acknowledge limit stops the lookups at exactly 127 unacknowledged records. Posts still
+      // pass below 254, so the old post goes in now and comes back stale; software then catches up.
       if (cycle - quiet_since > 60) begin
         int stalled = lookup_handshakes;
         step(40);
+        if (8'(host_reads[7:0] - board.main().ack) != ACK_CREDITS)
+          fail($sformatf("lookups stopped at %0d unacknowledged records", 8'(host_reads[7:0] - board.main().ack)));
+        if (!old_sent) begin
+          send_post_word(post_word(OPC_POST, old_gen, key, 22'h3d0000, '1), 0);
+          old_sent = 1;
+          step(40);
+          if (last_record[REC_KIND_MSB -: 2] != REC_REJECT || last_record[REC_REASON_MSB -: 4] != RSN_STALE)
+            fail("a post was not taken and rejected at the acknowledge limit");
+        end
         send_config(config_ack(host_reads[7:0]));
         quiet_since = cycle;
         step(60);
@@ -1317,6 +1420,40 @@ module tmu_tb;
     send_lookup(d[2]);
     send_lookup(e[0]);
     send_lookup(e[1]);
+    wait_quiet();
+
+    // a lookup in the same cycle frees the blocking quarter, two steps ahead and then one step ahead
+    send_config(config_flush());
+    send_config(config_sequence(24'h3f_ffff));
+    a[0] = fresh_key(CTX_DIRECT, 2'd0, 8'h15);
+    send_exact(a[0], new_handle());
+    wait_quiet();
+    send_config(config_sequence(24'h80_0000));
+    same_cycle(a[0], fresh_key(CTX_DIRECT, 2'd1, 8'h15));
+    send_config(config_flush());
+    send_config(config_sequence(24'hc0_0000));
+    b[0] = fresh_key(CTX_DIRECT, 2'd2, 8'h16);
+    b[1] = fresh_key(CTX_DIRECT, 2'd2, 8'h17);
+    send_exact(b[0], new_handle());
+    wait_quiet();
+    send_config(config_sequence(24'h80_0010));
+    same_cycle(b[0], fresh_key(CTX_DIRECT, 2'd3, 8'h16));
+
+    // with two entries in the blocking quarter, freeing one is not enough
+    send_config(config_flush());
+    send_config(config_sequence(24'hc0_0000));
+    send_exact(b[0], new_handle());
+    send_exact(b[1], new_handle());
+    wait_quiet();
+    send_config(config_sequence(24'h80_0020));
+    same_cycle(b[0], fresh_key(CTX_DIRECT, 2'd3, 8'h18));
+    send_config(config_flush());
+  endtask
+
+  task automatic same_cycle(bit [63:0] lookup_target, bit [63:0] post_target);
+    int at = cycle + 2;
+    send_lookup(lookup_target, at);
+    send_exact(post_target, new_handle(), at);
     wait_quiet();
   endtask
 
@@ -1460,6 +1597,45 @@ module tmu_tb;
       send_config(config_flush());
       if (sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal not cleared by a flush");
     end
+
+    // a single-bit error in every way of every bank, each written right behind its injection
+    begin
+      int bits[5] = '{5, 66, 95, 111, 117};
+      bit [63:0] target[$];
+      for (int b = 0; b < BANKS; b++)
+        for (int w = 1; w < WAYS; w++)
+          for (int i = 0; i < w; i++) send_exact(fresh_key(CTX_DIRECT, 2'(b), 8'h50 + 8'(w)), new_handle());
+      wait_quiet();
+      for (int b = 0; b < BANKS; b++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          target.push_back(fresh_key(CTX_DIRECT, 2'(b), 8'h50 + 8'(w)));
+          send_post_word(config_inject(3'(b), w % 2 == 0, 7'(bits[w]), w % 2 == 1, 7'(bits[w])), 0);
+          send_exact(target[$], new_handle());
+          wait_sent();
+          step(4);
+        end
+      end
+      wait_quiet();
+      foreach (target[i]) send_lookup(target[i]);
+      wait_quiet();
+    end
+
+    // a post into a set right after its uncorrectable way was cleared keeps its entry
+    for (int b = 0; b < BANKS; b++) begin
+      int at;
+      p = fresh_key(CTX_DIRECT, 2'(b), 8'h60);
+      q = fresh_key(CTX_DIRECT, 2'(b), 8'h60);
+      send_config(config_inject(3'(b), 1, 7'd20, 1, 7'd100));
+      send_exact(p, new_handle());
+      wait_quiet();
+      at = cycle + 2;
+      send_lookup(p, at);
+      send_exact(q, new_handle(), at + 1);
+      wait_quiet(24);
+      send_lookup(q);
+      wait_quiet();
+    end
+    send_config(config_flush());
 
     // both bit enables on one index flip it once; an inject target above 4 arms nothing
     p = fresh_key(CTX_DIRECT, 2'd1, 8'h34);
