@@ -4,6 +4,8 @@
 #   make checks                    every check on the current databases (make -k to see them all)
 #   make check-slvt                SLVT share of each level and of the whole design
 #   make check-outline             outline, layers and the top's channels
+#   make check-clock               insertion delay and skew, flat across the levels (LEVEL=NAME: one level alone)
+#   make check-timing              setup and hold, flat, at the slow and fast corners (LEVEL=NAME likewise)
 #   make checks-bad                every check refuses its bad input
 #
 # The checks read the latest stage that every level has reached, or the one
@@ -13,16 +15,21 @@
 CHECKS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CHECK_BUILD := $(BUILD)/checks
 CHECK_STAGES := final route cts place floorplan
-stage_ready = $(if $(strip $(foreach level,$(CHECK_LEVELS),$(if $(wildcard $(BUILD)/$(level)/$(1).odb),,$(level)))),,$(1))
+stage_ready = $(if $(strip $(foreach level,$(sort $(CHECK_LEVELS) $(FLAT_PARTITIONS)),$(if $(wildcard $(BUILD)/$(level)/$(1).odb),,$(level)))),,$(1))
 CHECK_STAGE ?= $(or $(firstword $(foreach stage,$(CHECK_STAGES),$(call stage_ready,$(stage)))),place)
 CHECK_TOP := tmu
+CHECK_VIEWS = $(CHECK_BUILD)/views/$(stage_tag)
 CHECK_LEVELS ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+FLAT_TOP ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(CHECK_TOP))
+FLAT_PARTITIONS = $(if $(filter $(CHECK_TOP),$(FLAT_TOP)),$(PARTITIONS))
+CORNERS_CHECKED ?= slow fast
+MODES_CHECKED ?= func shift
 SLVT_LIMIT_PCT := 28
 CASES := tests/cases
 
-.PHONY: checks check-slvt check-outline checks-bad
+.PHONY: checks check-slvt check-outline check-views check-clock check-timing checks-bad FORCE
 
-checks: check-slvt check-outline
+checks: check-slvt check-outline check-clock check-timing
 
 # A check that cannot find its input fails, and so does a report without a verdict.
 need_files = @for file in $(1); do test -f $$file || { echo "FAIL $(2): $$file is missing"; exit 1; }; done
@@ -34,10 +41,15 @@ define judged
 	@status=0; $(1) > $(2) 2>&1 || status=1; $(call verdicts,$(2),$(3)) || status=1; exit $$status
 endef
 
+# flat session at one corner: script, report, views, top, partitions, corner, mode, constraints
+flat_run = VIEWS=$(abspath $(3)) TOP=$(4) PARTITIONS="$(5)" CORNER=$(6) MODE=$(7) SDC=$(abspath $(8)) REPORT=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_init -log $(basename $(2)).log $(CHECKS_DIR)/$(1).tcl > /dev/null
+
 # stage database of each level
 stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
 stage_file = $(BUILD)/$(1)/$(call stage_of,$(1)).$(2)
 stage_defs = $(foreach level,$(LEVELS),$(level)=$(call stage_file,$(level),def))
+stage_gap := $(subst ,, )
+stage_tag = $(subst $(stage_gap),-,$(sort $(foreach level,$(LEVELS),$(call stage_of,$(level)))))
 
 # whole-design checks, every level at one stage
 check-slvt check-outline: CHECK_LEVELS = $(LEVELS)
@@ -53,6 +65,36 @@ check-outline:
 	$(call judged,tclsh $(CHECKS_DIR)/outline.tcl $(CHECK_TOP) $(stage_defs) \
 	  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef),$(CHECK_BUILD)/outline.txt,outline)
 
+# netlist and parasitics of each level at the checked stage, written afresh
+check-views: $(foreach level,$(FLAT_PARTITIONS) $(FLAT_TOP),$(CHECK_VIEWS)/$(level).spef)
+
+$(CHECK_VIEWS)/%.spef: FORCE
+	$(call need_files,$(call stage_file,$*,odb),views $*)
+	@mkdir -p $(@D)
+	@LEVEL=$* DATABASE=$(abspath $(call stage_file,$*,odb)) OUT=$(abspath $(@D)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) -exit -no_init -log $(@D)/$*.log $(CHECKS_DIR)/export.tcl > /dev/null
+
+FORCE:
+
+# clock tree and timing, flat, one session for each corner and mode
+check-clock: check-views
+	@mkdir -p $(CHECK_BUILD)/clock/$(stage_tag)
+	@status=0; for corner in $(CORNERS_CHECKED); do \
+	  report=$(CHECK_BUILD)/clock/$(stage_tag)/$(FLAT_TOP)_$$corner.txt; \
+	  $(call flat_run,clock_tree,$$report,$(CHECK_VIEWS),$(FLAT_TOP),$(FLAT_PARTITIONS),$$corner,func,constraints/$(FLAT_TOP)_func.sdc) \
+	    || status=1; \
+	  $(call verdicts,$$report,clock $$corner) || status=1; \
+	done; exit $$status
+
+check-timing: check-views
+	@mkdir -p $(CHECK_BUILD)/timing/$(stage_tag)
+	@status=0; for mode in $(MODES_CHECKED); do for corner in $(CORNERS_CHECKED); do \
+	  report=$(CHECK_BUILD)/timing/$(stage_tag)/$(FLAT_TOP)_$${mode}_$$corner.txt; \
+	  $(call flat_run,flat_timing,$$report,$(CHECK_VIEWS),$(FLAT_TOP),$(FLAT_PARTITIONS),$$corner,$$mode,constraints/$(FLAT_TOP)_$$mode.sdc) \
+	    || status=1; \
+	  $(call verdicts,$$report,timing $$mode $$corner) || status=1; \
+	done; done; exit $$status
+
 # Every check must refuse its bad input with a FAIL line, not pass it or stop
 # before judging.
 refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) > $(CHECK_BUILD)/bad/$(1).log 2>&1; then \
@@ -60,7 +102,7 @@ refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)
 	  grep -q '^FAIL' $(CHECK_BUILD)/bad/$(1).log || { echo "checks-bad: $(1) stopped before judging"; exit 1; }; \
 	  grep '^FAIL' $(CHECK_BUILD)/bad/$(1).log | sed 's/^/checks-bad: $(1) refused: /'
 
-BAD_CHECKS := bad-slvt bad-outline
+BAD_CHECKS := bad-slvt bad-outline bad-clock bad-timing
 .PHONY: $(BAD_CHECKS) $(addprefix refuse-,$(BAD_CHECKS))
 
 checks-bad: $(addprefix refuse-,$(BAD_CHECKS))
@@ -75,3 +117,13 @@ bad-slvt:
 bad-outline:
 	$(call judged,tclsh $(CHECKS_DIR)/outline.tcl $(CHECK_TOP) $(CHECK_TOP)=$(CASES)/outline_bad/outline_bad.def \
 	  $(CASES)/outline_bad/tmu_bank.lef,$(CHECK_BUILD)/bad/outline.txt,outline)
+
+bad-clock:
+	@mkdir -p $(CHECK_BUILD)/bad
+	$(call flat_run,clock_tree,$(CHECK_BUILD)/bad/clock.txt,$(CASES)/flat_bad,bad_top,bad_block,slow,func,$(CASES)/flat_bad/bad.sdc) \
+	  || { $(call verdicts,$(CHECK_BUILD)/bad/clock.txt,clock); false; }
+
+bad-timing:
+	@mkdir -p $(CHECK_BUILD)/bad
+	$(call flat_run,flat_timing,$(CHECK_BUILD)/bad/timing.txt,$(CASES)/flat_bad,bad_top,bad_block,slow,func,$(CASES)/flat_bad/bad.sdc) \
+	  || { $(call verdicts,$(CHECK_BUILD)/bad/timing.txt,timing); false; }
