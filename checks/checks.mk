@@ -6,6 +6,7 @@
 #   make check-outline             outline, layers and the top's channels
 #   make check-clock               insertion delay and skew, flat across the levels (LEVEL=NAME: one level alone)
 #   make check-timing              setup and hold, flat, at the slow and fast corners (LEVEL=NAME likewise)
+#   make check-scan LEVEL=NAME     shift through every chain of the placed netlist
 #   make checks-bad                every check refuses its bad input
 #
 # The checks read the latest stage that every level has reached, or the one
@@ -27,9 +28,9 @@ MODES_CHECKED ?= func shift
 SLVT_LIMIT_PCT := 28
 CASES := tests/cases
 
-.PHONY: checks check-slvt check-outline check-views check-clock check-timing checks-bad FORCE
+.PHONY: checks check-slvt check-outline check-views check-clock check-timing check-scan checks-bad FORCE
 
-checks: check-slvt check-outline check-clock check-timing
+checks: check-slvt check-outline check-clock check-timing check-scan
 
 # A check that cannot find its input fails, and so does a report without a verdict.
 need_files = @for file in $(1); do test -f $$file || { echo "FAIL $(2): $$file is missing"; exit 1; }; done
@@ -43,6 +44,24 @@ endef
 
 # flat session at one corner: script, report, views, top, partitions, corner, mode, constraints
 flat_run = VIEWS=$(abspath $(3)) TOP=$(4) PARTITIONS="$(5)" CORNER=$(6) MODE=$(7) SDC=$(abspath $(8)) REPORT=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_init -log $(basename $(2)).log $(CHECKS_DIR)/$(1).tcl > /dev/null
+
+# file list of a simulation: folder, testbench, netlists
+define sim_files
+	@{ echo "+incdir+$(abspath $(1))"; echo $(abspath $(2)); \
+	  for file in $(3) $(SRAM_MODELS) $(CELL_MODELS); do echo $$(realpath $$file); done; } > $(1)/files.f
+endef
+
+# scan shift run: folder, top, clock ports, resets, netlists
+define scan_run
+	@mkdir -p $(1)
+	@PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(2) CLOCKS="$(3)" RESETS="$(4)" NETLISTS="$(abspath $(5))" \
+	  OUT=$(abspath $(1))/scan_dut.svh $(PNR) -exit -no_init -log $(1)/chains.log $(CHECKS_DIR)/scan_chains.tcl > /dev/null
+	$(call sim_files,$(1),$(CHECKS_DIR)/scan_shift_tb.sv,$(5))
+	@status=0; $(call four_state_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || status=1; \
+	  $(call verdicts,$(1)/sim.log,scan $(2)) || status=1; exit $$status
+endef
+
+design_field = $$(tclsh $(CHECKS_DIR)/design.tcl designs/$(1).json $(2))
 
 # stage database of each level
 stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
@@ -95,6 +114,33 @@ check-timing: check-views
 	  $(call verdicts,$$report,timing $$mode $$corner) || status=1; \
 	done; done; exit $$status
 
+# cell models for the simulator, one copy for each threshold flavour
+STDCELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+STDCELL_MODELS = $(addprefix $(STDCELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+CELL_MODELS = $(foreach vt,R L SL,$(CHECK_BUILD)/cells/asap7_$(vt).v)
+SRAM_MODELS = ip/fakeram_256x128.sv ip/fakeram7_64x28.sv
+
+$(CHECK_BUILD)/cells/asap7_R.v: $(STDCELL_MODELS)
+	@mkdir -p $(@D)
+	@cat $^ > $@
+
+# The kit ships models of the regular flavour only. The copies rename the
+# cells and leave out the shared primitives, which may be defined only once.
+$(CHECK_BUILD)/cells/asap7_%.v: $(STDCELL_MODELS)
+	@mkdir -p $(@D)
+	@cat $^ | sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# the top runs with its partitions' netlists, so its chains and controls reach through them
+with_partitions = $(if $(filter $(CHECK_TOP),$(1)),$(foreach p,$(PARTITIONS),$(2)/$(p)$(3)) $(2)/$(1)$(3),$(2)/$(1)$(3))
+
+# scan shift through every chain of the netlist written from the stage database
+check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+
+check-scan-%: $(CELL_MODELS) check-views
+	$(call scan_run,$(CHECK_BUILD)/scan/$*,$*,$(call design_field,$*,clock_ports),$(call design_field,$*,resets),\
+	  $(call with_partitions,$*,$(CHECK_VIEWS),.v))
+
 # Every check must refuse its bad input with a FAIL line, not pass it or stop
 # before judging.
 refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) > $(CHECK_BUILD)/bad/$(1).log 2>&1; then \
@@ -102,12 +148,12 @@ refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)
 	  grep -q '^FAIL' $(CHECK_BUILD)/bad/$(1).log || { echo "checks-bad: $(1) stopped before judging"; exit 1; }; \
 	  grep '^FAIL' $(CHECK_BUILD)/bad/$(1).log | sed 's/^/checks-bad: $(1) refused: /'
 
-BAD_CHECKS := bad-slvt bad-outline bad-clock bad-timing
+BAD_CHECKS := bad-slvt bad-outline bad-clock bad-timing bad-scan
 .PHONY: $(BAD_CHECKS) $(addprefix refuse-,$(BAD_CHECKS))
 
 checks-bad: $(addprefix refuse-,$(BAD_CHECKS))
 
-$(addprefix refuse-,$(BAD_CHECKS)): refuse-%:
+$(addprefix refuse-,$(BAD_CHECKS)): refuse-%: $(CELL_MODELS)
 	@mkdir -p $(CHECK_BUILD)/bad
 	$(call refused,$*)
 
@@ -127,3 +173,6 @@ bad-timing:
 	@mkdir -p $(CHECK_BUILD)/bad
 	$(call flat_run,flat_timing,$(CHECK_BUILD)/bad/timing.txt,$(CASES)/flat_bad,bad_top,bad_block,slow,func,$(CASES)/flat_bad/bad.sdc) \
 	  || { $(call verdicts,$(CHECK_BUILD)/bad/timing.txt,timing); false; }
+
+bad-scan:
+	$(call scan_run,$(CHECK_BUILD)/bad/scan,scan_bad,clk,rst_n,$(CASES)/scan_bad.v)
