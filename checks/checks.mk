@@ -7,6 +7,7 @@
 #   make check-clock               insertion delay and skew, flat across the levels (LEVEL=NAME: one level alone)
 #   make check-timing              setup and hold, flat, at the slow and fast corners (LEVEL=NAME likewise)
 #   make check-scan LEVEL=NAME     shift through every chain of the placed netlist
+#   make check-reset-x LEVEL=NAME  no unknown control output after reset
 #   make checks-bad                every check refuses its bad input
 #
 # The checks read the latest stage that every level has reached, or the one
@@ -28,9 +29,9 @@ MODES_CHECKED ?= func shift
 SLVT_LIMIT_PCT := 28
 CASES := tests/cases
 
-.PHONY: checks check-slvt check-outline check-views check-clock check-timing check-scan checks-bad FORCE
+.PHONY: checks check-slvt check-outline check-views check-clock check-timing check-scan check-reset-x checks-bad FORCE
 
-checks: check-slvt check-outline check-clock check-timing check-scan
+checks: check-slvt check-outline check-clock check-timing check-scan check-reset-x
 
 # A check that cannot find its input fails, and so does a report without a verdict.
 need_files = @for file in $(1); do test -f $$file || { echo "FAIL $(2): $$file is missing"; exit 1; }; done
@@ -59,6 +60,17 @@ define scan_run
 	$(call sim_files,$(1),$(CHECKS_DIR)/scan_shift_tb.sv,$(5))
 	@status=0; $(call four_state_sim,$(1)/files.f,scan_shift_tb,$(1)/sim.log) || status=1; \
 	  $(call verdicts,$(1)/sim.log,scan $(2)) || status=1; exit $$status
+endef
+
+# reset run: folder, top, clocks with periods, resets, RTL files, netlists
+define reset_x_run
+	@mkdir -p $(1)
+	@PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(2) CLOCKS="$(3)" RESETS="$(4)" RTL_FILES="$(5)" NETLISTS="$(abspath $(6))" \
+	  OUT=$(abspath $(1))/reset_x_dut.svh $(PNR) -exit -no_init -log $(1)/outputs.log $(CHECKS_DIR)/reset_x.tcl > /dev/null
+	$(call sim_files,$(1),$(CHECKS_DIR)/reset_x_tb.sv,$(6))
+	@status=0; $(call four_state_sim,$(1)/files.f,reset_x_tb,$(1)/sim.log) || status=1; \
+	  grep -E '^ +(from|through) register' $(1)/sim.log | sort -u; \
+	  $(call verdicts,$(1)/sim.log,reset-x $(2)) || status=1; exit $$status
 endef
 
 design_field = $$(tclsh $(CHECKS_DIR)/design.tcl designs/$(1).json $(2))
@@ -141,6 +153,14 @@ check-scan-%: $(CELL_MODELS) check-views
 	$(call scan_run,$(CHECK_BUILD)/scan/$*,$*,$(call design_field,$*,clock_ports),$(call design_field,$*,resets),\
 	  $(call with_partitions,$*,$(CHECK_VIEWS),.v))
 
+# four-state run of the synthesized netlist through reset
+check-reset-x: $(foreach level,$(CHECK_LEVELS),check-reset-x-$(level))
+
+check-reset-x-%: $(CELL_MODELS)
+	$(call need_files,$(foreach level,$(call with_partitions,$*,$(BUILD),),$(level)/synth.v),reset-x $*)
+	$(call reset_x_run,$(CHECK_BUILD)/reset_x/$*,$*,$(call design_field,$*,clocks),$(call design_field,$*,resets),\
+	  $(call design_field,$*,files),$(foreach level,$(call with_partitions,$*,$(BUILD),),$(level)/synth.v))
+
 # Every check must refuse its bad input with a FAIL line, not pass it or stop
 # before judging.
 refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) > $(CHECK_BUILD)/bad/$(1).log 2>&1; then \
@@ -148,7 +168,7 @@ refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)
 	  grep -q '^FAIL' $(CHECK_BUILD)/bad/$(1).log || { echo "checks-bad: $(1) stopped before judging"; exit 1; }; \
 	  grep '^FAIL' $(CHECK_BUILD)/bad/$(1).log | sed 's/^/checks-bad: $(1) refused: /'
 
-BAD_CHECKS := bad-slvt bad-outline bad-clock bad-timing bad-scan
+BAD_CHECKS := bad-slvt bad-outline bad-clock bad-timing bad-scan bad-reset-x
 .PHONY: $(BAD_CHECKS) $(addprefix refuse-,$(BAD_CHECKS))
 
 checks-bad: $(addprefix refuse-,$(BAD_CHECKS))
@@ -176,3 +196,7 @@ bad-timing:
 
 bad-scan:
 	$(call scan_run,$(CHECK_BUILD)/bad/scan,scan_bad,clk,rst_n,$(CASES)/scan_bad.v)
+
+bad-reset-x:
+	$(call reset_x_run,$(CHECK_BUILD)/bad/reset_x,reset_bad,clk 1.0667,rst_n,$(CASES)/reset_x_bad/reset_bad.sv,\
+	  $(CASES)/reset_x_bad/reset_bad.v)
