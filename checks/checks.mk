@@ -16,7 +16,7 @@
 
 CHECKS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CHECK_BUILD := $(BUILD)/checks
-CHECK_STAGES := final route cts place floorplan
+CHECK_STAGES := final route grt cts place floorplan
 stage_ready = $(if $(strip $(foreach level,$(sort $(CHECK_LEVELS) $(FLAT_PARTITIONS)),$(if $(wildcard $(BUILD)/$(level)/$(1).odb),,$(level)))),,$(1))
 CHECK_STAGE ?= $(or $(firstword $(foreach stage,$(CHECK_STAGES),$(call stage_ready,$(stage)))),place)
 CHECK_TOP := tmu
