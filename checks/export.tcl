@@ -15,7 +15,8 @@ source $platform/setRC.tcl
 
 write_verilog $out/$level.v
 
-# extracted once routed, else estimated from the placement
+# extracted once routed, else estimated from the global routes or, before
+# those, from the placement
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -26,6 +27,8 @@ if {$routed > 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/$level.spef
   set source "extracted from $routed routed nets"
+} elseif {![catch {estimate_parasitics -global_routing -spef_file $out/$level.spef}]} {
+  set source "estimated from the global routes"
 } else {
   estimate_parasitics -placement -spef_file $out/$level.spef
   set source "estimated from the placement"
