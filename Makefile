@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 -include model/murphi/murphi.mk
 
 .PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early
@@ -20,6 +21,7 @@ help:
 	@echo "make equiv LEVEL=NAME   equivalence of the synthesized netlist with the RTL"
 	@echo "make check-floorplan    floorplan and scan targets on every placed level"
 	@echo "make early              early sign-off of every level"
+	@echo "make checks             own checks of the targets that sign-off does not measure"
 	@echo "make ci                 what CI runs"
 
 synth-all: $(foreach level,$(LEVELS),build/$(level)/synth.v)
@@ -50,7 +52,7 @@ ci-bench-%:
 		|| { tail -60 build/ci/$*.log; exit 1; }
 	@tail -3 build/ci/$*.log
 
-ci-flow: build/tmu_bank/check.txt check-floorplan-bad
+ci-flow: build/tmu_bank/check.txt check-floorplan-bad checks-bad
 	$(MAKE) equiv LEVEL=tmu_bank
 
 ci-early: synth-all build/tmu_bank/place.def
