@@ -253,7 +253,7 @@ switch $level {
   tmu_wild {
     set wrong {}
     foreach sram $macros {
-      if {[$sram getOrient] ne "MY"} {
+      if {[$sram getOrient] ne "R0"} {
         lappend wrong "[$sram getName] [$sram getOrient]"
       }
     }

@@ -38,12 +38,14 @@ switch $level {
   }
 
   tmu_wild {
-    # handle SRAM against the east edge below the spine, pins facing west
+    # Handle SRAM against the east edge below the spine. Its pins lie on the
+    # west edge of its view, so it stays unturned to face the logic; mirrored,
+    # they would touch the die edge and the router finds no way in.
     set sram [lindex [block_instances] 0]
     set master [$sram getMaster]
     set x [expr {[$die xMax] - [$master getWidth]}]
-    lassign [origin_on_tracks $master MY $x [um $sram_bottom] -1] x y
-    place_fixed $sram $x $y MY
+    lassign [origin_on_tracks $master R0 $x [um $sram_bottom] -1] x y
+    place_fixed $sram $x $y R0
     set strip_x [expr {$x - [um $macro_halo] - $end_cap_width - [um $hold_strip]}]
     create_blockage -region [list [microns $strip_x] [microns $y] \
       [microns [expr {$strip_x + [um $hold_strip]}]] [microns [expr {$y + [$master getHeight]}]]] \

@@ -76,7 +76,8 @@ foreach group $pin_groups {
   set step [expr {[dict get $group step] * $pitch}]
   set along [snap_to_track [um [expr [dict get $group from]]] $layer_name $direction]
   set straps [strap_boxes $layer_name]
-  set spacing [$layer getSpacing]
+  # Straps are wide metal, which the spacing table keeps further away.
+  set spacing [$layer getSpacing [um 1.0]]
   foreach pattern [dict get $group ports] {
     foreach bterm [ports_of $pattern] {
       while 1 {

@@ -7,7 +7,8 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
-# electrical repair, also the buffer tree of scan_en
+# a buffer at every port, and electrical repair, also the buffer tree of scan_en
+buffer_ports
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

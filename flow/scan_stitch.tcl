@@ -42,6 +42,33 @@ proc output_net {inst} {
   return [$qn getNet]
 }
 
+# The tie cell that held a scan output low, and any buffers behind it, drive
+# nothing once the port moves to the chain. Left in, the old net keeps the
+# port's name and reads as a second driver of the port in a netlist.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 1 || ([llength $iterms] == 1 && ![[lindex $iterms 0] isOutputSignal])} {
+      return
+    }
+    set next "NULL"
+    if {[llength $iterms] == 1} {
+      set driver [[lindex $iterms 0] getInst]
+      if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        return
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set next [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {[$bterm getNet] eq "NULL"} {
@@ -171,18 +198,7 @@ dict for {clock chains} $chains_of {
     set old_net [$out_port getNet]
     if {$old_net ne "NULL"} {
       $out_port disconnect
-      if {[llength [$old_net getBTerms]] == 0} {
-        foreach iterm [$old_net getITerms] {
-          set driver [$iterm getInst]
-          if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]] &&
-              [llength [$old_net getITerms]] == 1} {
-            odb::dbInst_destroy $driver
-          }
-        }
-        if {[llength [$old_net getITerms]] == 0} {
-          odb::dbNet_destroy $old_net
-        }
-      }
+      remove_dead_driver $old_net
     }
     $out_port connect $previous
     lappend report "$scan_in -> $scan_out on $clock: [llength $order] flops"
