@@ -50,16 +50,20 @@ proc read_design {stage} {
   } else {
     read_db $build/$stage.odb
   }
+  read_constraints
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+}
 
-  # A constraint whose object is not found is dropped with a warning only,
-  # so we stop on it.
+# A constraint whose object is not found is dropped with a warning only,
+# so we stop on it. Read again once the tree is built, the port budgets
+# move to the registers' mean clock arrival.
+proc read_constraints {} {
   tee -variable messages "read_sdc $::env(SDC)"
   set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
   if {[llength $unmatched] > 0} {
     error "constraints: [llength $unmatched] objects in $::env(SDC) match nothing: [join $unmatched { }]"
   }
-  source $platform/setRC.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 }
 
 # Unconstrained endpoints, unclocked registers and loops stop the flow. Scan
@@ -171,7 +175,7 @@ proc report_stage {stage} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
@@ -190,6 +194,28 @@ proc report_stage {stage} {
   puts $report "cells $cells"
   puts $report [format "cell_area_um2 %.1f" $area]
   puts $report [format "slvt_pct %.1f" [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
+
+  # each corner once the clocks are propagated
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      puts $report [format "setup_slack_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+      puts $report [format "setup_tns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+      puts $report [format "hold_slack_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+      foreach clock [all_clocks] {
+        set name [get_name $clock]
+        tee -variable latency -quiet "report_clock_latency -clock $name -scenes $corner -digits 1"
+        tee -variable skew -quiet "report_clock_skew -clock $name -scenes $corner -digits 1"
+        if {[regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $latency -> early late]} {
+          puts $report "latency_${name}_${corner}_ps $early $late"
+        }
+        if {[regexp {(-?[0-9.]+) setup skew} $skew -> value]} {
+          puts $report "skew_${name}_${corner}_ps $value"
+        }
+      }
+    }
+    puts "$level $stage: worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  }
   close $report
   puts "$level $stage: worst slack [format %.1f $slack] ps, TNS [format %.1f $tns] ps, $cells cells, [format %.1f $area] um2, SLVT $slvt"
 }

@@ -15,12 +15,19 @@ NETLIST_tmu ?= $(BUILD)/tmu/synth.v
 SDC_tmu_bank ?= constraints/tmu_bank_func.sdc
 SDC_tmu_wild ?= constraints/tmu_wild_func.sdc
 SDC_tmu ?= constraints/tmu_func.sdc
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 EXTRA_SETTINGS_tmu_bank ?=
 EXTRA_SETTINGS_tmu_wild ?=
 EXTRA_SETTINGS_tmu ?=
 
+# Stages after placement follow their own script and the level's settings;
+# make -o with an earlier stage's database restarts from the one after it.
+STAGE_SETTINGS_tmu_bank = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/tmu_bank.tcl $(EXTRA_SETTINGS_tmu_bank)
+STAGE_SETTINGS_tmu_wild = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/tmu_wild.tcl $(EXTRA_SETTINGS_tmu_wild)
+STAGE_SETTINGS_tmu = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/tmu.tcl $(EXTRA_SETTINGS_tmu)
+
 LAYOUT_VIEWER ?= openroad
+KLAYOUT ?= klayout
 FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl \
   place.tcl spares.tcl scan_stitch.tcl tmu_bank.tcl tmu_wild.tcl tmu.tcl)
 
@@ -41,6 +48,26 @@ $(BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS) $(EXTRA
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/floorplan.odb
 	$$(call run_layout,$(1),place)
 
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(STAGE_SETTINGS_$(1))
+	$$(call run_layout,$(1),cts)
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb $(FLOW_DIR)/grt.tcl $(STAGE_SETTINGS_$(1))
+	$$(call run_layout,$(1),grt)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb $(FLOW_DIR)/route.tcl $(STAGE_SETTINGS_$(1))
+	$$(call run_layout,$(1),route)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(STAGE_SETTINGS_$(1))
+	$$(call run_layout,$(1),finish)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(GDS_BLOCKS_$(1))
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd design_def=$(abspath $(BUILD)/$(1)/final.def) -rd design=$(1) \
+	  -rd lefs="$(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd cells="$(CELL_GDS)" \
+	  -rd blocks="$(abspath $(GDS_BLOCKS_$(1)))" -rd allow_empty='fakeram.*' \
+	  -rd output=$(abspath $$@) > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(BUILD)/$(1)/gds.log
+
 $(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/check_floorplan.tcl
 	$$(call run_layout,$(1),check_floorplan,DESIGN_DEF=$(abspath $(BUILD)/$(1)/place.def) REPORT=$(abspath $$@))
 
@@ -50,14 +77,25 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/image.tcl
 	MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE=$(abspath $$@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
 	$(LAYOUT_VIEWER) -exit -no_init -no_splash $(FLOW_DIR)/image.tcl > $(BUILD)/$(1)/image.log 2>&1
 
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) image-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) check-floorplan-$(1) image-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 check-floorplan-$(1): $(BUILD)/$(1)/check.txt
 image-$(1): $(BUILD)/$(1)/place.png
 endef
 
-# macros drawn in the pictures, and microns a pixel
+# cell views for the GDS, and the partitions' own layouts at the top
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_tmu = $(BUILD)/tmu_bank/final.gds $(BUILD)/tmu_wild/final.gds
+
+# macros drawn in the pictures and streamed, and microns a pixel
 MACRO_LEFS_tmu_bank = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 MACRO_LEFS_tmu_wild = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 MACRO_LEFS_tmu = $(abspath $(BUILD)/tmu_bank/tmu_bank.lef $(BUILD)/tmu_wild/tmu_wild.lef)
@@ -67,14 +105,17 @@ IMAGE_RESOLUTION_tmu = 0.25
 
 # timing and abstract views of a partition for the top, one corner a session
 define view_rules
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
-	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=slow,abstract_slow)
+$(BUILD)/$(1)/views.sdc: $(SDC_$(1))
+	sed -e '/set_driving_cell/d' $$< > $$@
 
-$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
-	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=typical,abstract_typical)
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1)/views.sdc
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=slow SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_slow)
 
-$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb
-	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=fast,abstract_fast)
+$(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1)/views.sdc
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=typical SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_typical)
+
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1)/views.sdc
+	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=fast SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_fast)
 endef
 
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(p)/$(p)$(view)))

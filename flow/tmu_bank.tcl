@@ -54,3 +54,19 @@ set respin_groups 4
 set place_density 0.62
 set clock_min_layer M4
 set max_fanout 24
+
+# clock tree and repair after it (ps)
+set clock_max_skew 50
+set clock_cluster_size 24
+set port_clock_advance 30
+set setup_margin 10
+set hold_margin 6
+
+# routing
+set routing_adjustment 0.25
+set route_slack_limit 20
+set routed_setup_margin 5
+set routed_hold_margin 3
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

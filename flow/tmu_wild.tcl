@@ -51,9 +51,9 @@ set pin_groups [list \
   [list edge left layer M4 from [expr {$spine_low + 1.0}] direction up step 4 ports {clk rst_n}] \
   [list edge right layer M4 from [expr {$spine_high + 0.6}] direction up step 2 ports [bank_slice 1]] \
   [list edge right layer M4 from [expr {$spine_low - 0.6}] direction down step 2 ports [bank_slice 3]] \
-  [list edge right layer M4 from [expr {$spine_low + 0.6}] direction up step 1 ports \
+  [list edge right layer M4 from [expr {$spine_low + 0.6}] direction up step 2 ports \
     {res_valid res_data res_credit sts_ecc_fatal}] \
-  [list edge top layer M5 from 0.6 direction right step 1 ports {
+  [list edge top layer M5 from 0.6 direction right step 2 ports {
     op_lkp_valid op_lkp_key op_lkp_msg op_lkp_bank op_lkp_set
     op_pst_valid op_pst_kind op_pst_opcode op_pst_key op_pst_mask op_pst_anysrc op_pst_handle
     op_pst_gen op_pst_seq op_pst_bank op_pst_set
@@ -82,3 +82,21 @@ set respin_groups 0
 # placement
 set place_density 0.65
 set max_fanout 24
+
+# clock tree and repair after it (ps)
+set clock_max_skew 50
+set clock_cluster_size 24
+set port_clock_advance 30
+set setup_margin 10
+set hold_margin 6
+
+# routing
+# The hold buffers on the candidate inputs crowd M3 beside the west edge, where
+# one gcell read over capacity at the usual 0.25.
+set routing_adjustment 0.2
+set route_slack_limit 20
+set routed_setup_margin 5
+set routed_hold_margin 3
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
