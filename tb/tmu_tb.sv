@@ -976,7 +976,8 @@ module tmu_tb;
   endtask
 
   // Three copies of one key in every set of every bank. The first two lookups of a key come back
-  // to back and the third later, so every set's clear must land on its own way.
+  // to back and the third after about 48 other matches, so every set's clear must land on its own
+  // way: the removal table no longer hides a way that kept its valid bit.
   task automatic set_sweep();
     bit [63:0] keys[$];
     for (int s = 0; s < SETS; s++)
@@ -986,12 +987,12 @@ module tmu_tb;
       while (pst_queue.size() > 4) step();
     end
     wait_quiet();
-    for (int i = 0; i < keys.size() + 8; i++) begin
+    for (int i = 0; i < keys.size() + 16; i++) begin
       if (i < keys.size()) begin
         send_lookup(keys[i]);
         send_lookup(keys[i]);
       end
-      if (i >= 8) send_lookup(keys[i - 8]);
+      if (i >= 16) send_lookup(keys[i - 16]);
       while (lkp_queue.size() > 4) step();
     end
     wait_quiet();
@@ -1217,6 +1218,21 @@ module tmu_tb;
     send_lookup(other);
     wait_quiet();
 
+    // stale posts of one key that the bank stores for a few cycles, each with a lookup of the
+    // key right behind it: no lookup may match them, whatever their sequence
+    begin
+      bit [63:0] stale_key = fresh_key(CTX_DIRECT, 2'd3, 8'h1b);
+      int at;
+      send_lookup(fresh_key(CTX_MISS, 2'd3, 8'h1b));
+      wait_quiet();
+      at = cycle + 2;
+      for (int i = 0; i < 8; i++) begin
+        send_post_word(post_word(OPC_POST, host_reads[7:0] - 8'd1, stale_key, 22'h3b0030 + 22'(i), '1), 0, at + 2 * i);
+        send_lookup(stale_key, at + 2 * i + 1);
+      end
+      wait_quiet();
+    end
+
     // a sequence window reject, with the posts behind it
     send_config(config_flush());
     send_config(config_sequence(24'h3f_fffe));
@@ -1250,25 +1266,30 @@ module tmu_tb;
 
     // The history holds exactly the 32 newest records. With 32 misses in 32 sets, a post whose
     // generation leaves u records unread is stored when its set is that of the (u+1)-th newest,
-    // and is stale when u is 32 and its set is that of the oldest.
-    begin
-      bit [63:0] miss_key[$];
+    // and is stale when its set is that of the u-th newest. Each round starts the 32 misses at
+    // another place in the record numbering.
+    for (int round = 0; round < 4; round++) begin
       bit [7:0] count;
-      for (int i = 0; i < HISTORY_ENTRIES; i++) begin
-        miss_key.push_back(fresh_key(CTX_MISS, 2'(i % BANKS), 8'h80 + 8'(i)));
-        send_lookup(miss_key[i]);
-      end
+      int deepest = HISTORY_ENTRIES - 8 * round;
+      int rejected = board.main().posts_rejected;
+      for (int i = 0; i < 5 * round + 1; i++) send_miss();
+      for (int i = 0; i < HISTORY_ENTRIES; i++) send_lookup(fresh_key(CTX_MISS, 2'(i % BANKS), 8'h80 + 8'(i)));
       wait_quiet();
       count = board.main().gen_count;
       for (int u = 1; u < HISTORY_ENTRIES; u++) begin
-        bit [63:0] probe = fresh_key(CTX_DIRECT, 2'((HISTORY_ENTRIES - 1 - u) % BANKS), 8'h80 + 8'(HISTORY_ENTRIES - 1 - u));
-        send_post_word(post_word(OPC_POST, count - 8'(u), probe, new_handle(), '1), 0);
+        int j = HISTORY_ENTRIES - 1 - u;
+        send_post_word(post_word(OPC_POST, count - 8'(u), fresh_key(CTX_DIRECT, 2'(j % BANKS), 8'h80 + 8'(j)),
+                                 new_handle(), '1), 0);
       end
       wait_quiet();
-      if (board.main().posts_rejected != 0) fail("a post was rejected for a record beyond its unread ones");
-      send_post_word(post_word(OPC_POST, count - 8'(HISTORY_ENTRIES), fresh_key(CTX_DIRECT, 2'd0, 8'h80), new_handle(), '1), 0);
+      if (board.main().posts_rejected != rejected) fail("a post was rejected for a record beyond its unread ones");
+      begin
+        int j = HISTORY_ENTRIES - deepest;
+        send_post_word(post_word(OPC_POST, count - 8'(deepest), fresh_key(CTX_DIRECT, 2'(j % BANKS), 8'h80 + 8'(j)),
+                                 new_handle(), '1), 0);
+      end
       wait_quiet();
-      if (board.main().posts_rejected != 1) fail("a post was not rejected for the oldest record it had not read");
+      if (board.main().posts_rejected != rejected + 1) fail("a post was not rejected for the oldest record it had not read");
       acknowledge();
     end
 
@@ -1439,6 +1460,24 @@ module tmu_tb;
     send_config(config_sequence(24'h80_0010));
     same_cycle(b[0], fresh_key(CTX_DIRECT, 2'd3, 8'h16));
 
+    // and with the lookup one or two cycles ahead of the post
+    for (int delay = 1; delay <= 2; delay++) begin
+      send_config(config_flush());
+      send_config(config_sequence(24'h3f_ffff));
+      a[1] = fresh_key(CTX_DIRECT, 2'd0, 8'h19 + 8'(delay));
+      send_exact(a[1], new_handle());
+      wait_quiet();
+      send_config(config_sequence(24'h80_0000 + 24'(delay)));
+      same_cycle(a[1], fresh_key(CTX_DIRECT, 2'd1, 8'h19 + 8'(delay)), delay);
+      send_config(config_flush());
+      send_config(config_sequence(24'hc0_0000));
+      b[1] = fresh_key(CTX_DIRECT, 2'd2, 8'h1b + 8'(delay));
+      send_exact(b[1], new_handle());
+      wait_quiet();
+      send_config(config_sequence(24'h80_0030 + 24'(delay)));
+      same_cycle(b[1], fresh_key(CTX_DIRECT, 2'd3, 8'h1b + 8'(delay)), delay);
+    end
+
     // with two entries in the blocking quarter, freeing one is not enough
     send_config(config_flush());
     send_config(config_sequence(24'hc0_0000));
@@ -1450,10 +1489,10 @@ module tmu_tb;
     send_config(config_flush());
   endtask
 
-  task automatic same_cycle(bit [63:0] lookup_target, bit [63:0] post_target);
+  task automatic same_cycle(bit [63:0] lookup_target, bit [63:0] post_target, int post_delay = 0);
     int at = cycle + 2;
     send_lookup(lookup_target, at);
-    send_exact(post_target, new_handle(), at);
+    send_exact(post_target, new_handle(), at + post_delay);
     wait_quiet();
   endtask
 
