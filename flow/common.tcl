@@ -69,9 +69,42 @@ proc read_constraints {} {
 # Unconstrained endpoints, unclocked registers and loops stop the flow. Scan
 # inputs count as endpoints, so placement checks again once the chains are stitched.
 proc check_constraints {} {
-  if {![tee -variable report "check_setup -verbose"]} {
-    set counts [lmap line [regexp -all -inline -line {^Warning: .*$} $report] {string range $line 9 end}]
-    error "constraints: [join $counts { }] (listed above)"
+  if {[tee -variable report "check_setup -verbose"]} {
+    return
+  }
+
+  # Once the port delays refer to a register's clock pin, an input that
+  # nothing reads is listed as an unconstrained endpoint. It reaches no
+  # register, so it is left out.
+  set block [ord::get_db_block]
+  set listed {}
+  set heading ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+      dict set listed $heading {}
+    } elseif {$heading ne "" && [string trim $line] ne ""} {
+      dict lappend listed $heading [string trim $line]
+    }
+  }
+  if {[dict size $listed] == 0} {
+    error "constraints: check_setup failed without a finding: $report"
+  }
+  set faults {}
+  dict for {heading names} $listed {
+    if {[llength $names] == 0} {
+      lappend faults $heading
+    }
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {[string match "*unconstrained endpoints*" $heading] && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+          ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        continue
+      }
+      lappend faults "$heading $name"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "constraints: [llength $faults] findings, such as [lrange $faults 0 2] (listed above)"
   }
 }
 

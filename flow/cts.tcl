@@ -3,6 +3,18 @@ read_design place
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 estimate_parasitics -placement
 
+# Hardened partitions come off the clock net while the tree is built. The
+# builder takes their clock pins for clock gates and clocks them with the
+# registers here, so their own trees would come on top of that.
+set partition_clock_pins {}
+foreach inst [block_instances] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend partition_clock_pins $pin
+    $pin disconnect
+  }
+}
+
 # register tree
 # Clock wires are routed on M5 and above, whose resistance is well below the
 # platform's estimate for clocks.
@@ -63,6 +75,7 @@ proc port_registers {} {
 }
 set port_clock_pins [lmap name [port_registers] {get_pins $name/CLK}]
 puts "cts: [llength $port_clock_pins] registers behind input ports, clocked $port_clock_advance ps early"
+
 set_clock_latency -$port_clock_advance $port_clock_pins
 clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -apply_ndr none -latency_as_skew
@@ -71,6 +84,59 @@ read_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# Trunk to the partitions: a buffer on each side of the column, fed from
+# the clock port, drives the clock pins near the spine. A partition's own
+# tree then stands for the levels of the register tree here.
+proc view_insertion {master} {
+  foreach file [dict get $::macro_libs slow] {
+    if {[string match ${master}_* [file tail $file]]} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"\)} $text -> values]} {
+        error "cts: no clock tree delay in $file"
+      }
+      return [lindex [split $values ,] 2]
+    }
+  }
+  error "cts: no slow view of $master"
+}
+if {[llength $partition_clock_pins] > 0} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set sides {}
+  foreach pin $partition_clock_pins {
+    lassign [$pin getAvgXY] found x y
+    dict lappend sides [expr {$x < $middle ? "west" : "east"}] [list $pin $x $y]
+  }
+  dict for {side pins} $sides {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 1}]] / [llength $pins]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 2}]] / [llength $pins]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clk_trunk_$side]
+    set net [odb::dbNet_create $block clk_trunk_$side]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    foreach entry $pins {
+      [lindex $entry 0] connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+
+  # partitions' registers against the ones here, at the slow corner
+  foreach pin $partition_clock_pins {
+    set inst [$pin getInst]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set inside [view_insertion [[$inst getMaster] getName]]
+    puts [format "cts: %s clock pin at %.1f ps, its registers near %.1f ps" [$inst getName] $arrival [expr {$arrival + $inside}]]
+  }
+}
 
 # The SRAMs stay on the clock net while the tree is built, and the builder
 # gives each one a leaf buffer of its own among the registers' leaves. Taking

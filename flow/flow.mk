@@ -71,9 +71,9 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(GDS_BLOCKS
 $(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/check_floorplan.tcl
 	$$(call run_layout,$(1),check_floorplan,DESIGN_DEF=$(abspath $(BUILD)/$(1)/place.def) REPORT=$(abspath $$@))
 
-# picture for the run records, drawn by the open GUI build without a screen
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=$(abspath $(BUILD)/$(1)/place.def) \
+# pictures for the run records, drawn by the open GUI build without a screen
+$(BUILD)/$(1)/place.png $(BUILD)/$(1)/cts.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb $(FLOW_DIR)/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DEF=$(abspath $(BUILD)/$(1)/$$*.def) \
 	MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE=$(abspath $$@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
 	$(LAYOUT_VIEWER) -exit -no_init -no_splash $(FLOW_DIR)/image.tcl > $(BUILD)/$(1)/image.log 2>&1
 

@@ -9,6 +9,23 @@ source $flow_dir/scan_stitch.tcl
 
 # a buffer at every port, and electrical repair, also the buffer tree of scan_en
 buffer_ports
+
+# An input that nothing reads would leave its buffer driving nothing, an
+# endpoint without a constraint, so such buffers go again.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set output [$buffer findITerm Y]
+  if {[regexp {^BUF} [[$buffer getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" &&
+      [llength [[$output getNet] getITerms]] == 1 && [llength [[$output getNet] getBTerms]] == 0} {
+    set dead [$output getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $dead
+  }
+}
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

@@ -65,6 +65,7 @@ set max_fanout 24
 set clock_max_skew 30
 set clock_cluster_size 24
 set port_clock_advance 30
+set trunk_buffer BUFx12f_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 6
 
