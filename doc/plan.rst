@@ -20,48 +20,89 @@ Partitions
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 40 9 7
+   :widths: 16 14 16 46 8
 
    * - Level
      - Module
      - Instances
      - Contents
-     - Cells
      - SRAMs
    * - Top
      - ``tmu``
      -
      - Pin buffers, hash, sequence counter, arbiter and credits, operation
-       bus, four-entry result buffer, record FIFO (32 x 96 flops) and host
+       bus, six-entry result buffer, record FIFO (32 x 96 flops) and host
        port, status registers, reset synchronizers
-     - 13,000
      - 0
    * - Match bank
      - ``tmu_bank``
      - ``u_bank0`` to ``u_bank3``
      - 256 sets of ``WAYS`` ways with their valid bits in flops, SEC-DED
        encode and decode, key compare, age sort
-     - 20,000 each
-     - 4 each
+     - 5 each
    * - Wildcard and merge
      - ``tmu_wild``
      - ``u_wild``
      - 16-entry wildcard list, merge, removal table, record history and
-       generation, sequence quarter counts, handle SRAM with its write
-       buffer, 16-entry result FIFO
-     - 20,000
+       generation, 32-entry record queue, sequence quarter counts, handle
+       SRAM with its write buffer, 16-entry result FIFO
      - 1
-
-The cell counts are estimates and add up to about 113,000 placed cells. The
-sizing parameter ``WAYS`` (ways per bank, 256 receives each) moves the size
-most. We plan four ways, and three to five are acceptable after trial
-synthesis. With four ways there are 17 SRAMs.
 
 Every partition input and output is registered inside the partition, so each
 top-level net runs from a flop to a flop. Partition ports are grouped by prefix:
 ``op_`` for operations from the top, ``cand_`` for bank candidates, ``pcm_``
 for a bank's post commit, ``clr_`` for clears to a bank, ``res_`` and ``rec_``
 for results and records going to the top, ``sts_`` and ``scan_``.
+
+Cell counts
+-----------
+
+The number of ways a bank (``WAYS``, 256 receives each) moves the size most.
+Four were planned, and three to five were allowed after trial synthesis. Each
+way brings its own SRAM, its 256 valid flops, a SEC-DED decoder, a key compare
+and its stage registers. A bank synthesizes to 7,631 cells with three ways,
+10,001 with four and 12,491 with five, so a way costs about 2,400 cells. With
+four ways the placed design came to about 86,000 cells (run 07), well short
+of the planned 113,000, so ``WAYS`` is 5, the setting that comes closest. The
+design then has 21 SRAMs: five 256x128 in each bank and the 64x28 handle SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Plan (cells)
+     - Synthesis (cells)
+     - Placed, run 07 (cells)
+   * - ``tmu_bank``, each
+     - 20,000
+     - 12,491
+     - 14,227
+   * - ``tmu_wild``
+     - 20,000
+     - 27,466
+     - 31,272
+   * - ``tmu``, own cells
+     - 13,000
+     - 10,144
+     - 13,202
+   * - Whole design, four banks
+     - 113,000
+     - 87,574
+     - 101,382
+
+Placement adds the spare groups, the port buffers and the repair buffers.
+
+The design as a whole is about 10% under plan, but the split between the levels
+is off plan. A bank comes out at 62% of its estimate after synthesis and 71%
+after placement, because its entries live in SRAMs and a way adds little logic
+around them. The wildcard partition is 37% over its 20,000 cells after
+synthesis and 56% over after placement. Most of it is state that has to sit in
+flops, and its largest register groups are the record queue (2,933 flops), the
+list (2,271) and the result path (1,232). The plan had no record queue at all
+(see Results and records). The outlines in the Floorplan section are sized from
+these counts. No function was padded to reach the planned size, and none was
+cut to stay within it.
 
 
 Operation
@@ -77,9 +118,16 @@ lookup pin register holds its header for as long as the header is not accepted.
 In the next stage the arbiter hashes the keys of both heads into a bank and a
 set, gives each post its posting sequence and checks the credits. It accepts a
 lookup and a post in the same cycle unless the post is exact and both hash to
-one bank, in which case the lookup goes first. A configuration write is taken
-alone, after 16 quiet cycles, so that it lands between operations and never
-among them.
+one bank, in which case the lookup goes first. A configuration write at the
+head of the post port holds lookups back and waits until 16 cycles have passed
+without an accepted operation (``DRAIN_CYCLES``). It is then taken alone, so it
+lands between operations, after every earlier operation has passed the merge
+and every clear has reached its bank.
+
+After either reset the top keeps both input ports closed, waits for the same 16
+quiet cycles and issues one internal configuration on the post slot, the
+resync, which flushes every entry and makes the resync record. The ports open
+in the next cycle.
 
 Accepted operations leave on the operation bus from E1 registers. Each bank has
 its own port and receives the lookup or the exact post that hashed to it, or a
@@ -90,7 +138,7 @@ acceptance order.
 Match bank
 ----------
 
-A bank holds 256 sets of four ways, one 256x128 SRAM for each way, with the
+A bank holds 256 sets of five ways, one 256x128 SRAM for each way, with the
 valid bits in flops. Every operation reaches the SRAMs at the same stage (E3).
 There the bank reads the set's valid bits, and either reads every way for a
 lookup or writes the lowest free way for a post. Because each set is touched at
@@ -99,12 +147,30 @@ set without forwarding. In the next stage each way is corrected, compared with
 the key and masked by its valid bit. The per-way hit, corrected and
 uncorrectable flags are registered here, including the corrected flag of ways
 that did not hit, which the respin needs. The last stage sorts the hits by age
-and sends them to the merge as up to four candidates, with the ways that held an
+and sends them to the merge as up to five candidates, with the ways that held an
 uncorrectable word. A post reports the way it took, or that its set was full.
 
-Clears come back from the merge. A clear enters through an input register,
-clears its valid bits at the following edge, and is also applied to any
-operation of the same set that is then in E3 or E4.
+Clears come back from the merge for consumed entries and for rejected posts
+that the bank had already stored. A clear enters through an input register and
+clears its valid bits at the following edge. It is also applied to every
+operation of the same set that has passed E2 and not yet E5, so one that is
+reading the valid bits, comparing or sorting sees the way as empty.
+
+A way that holds an uncorrectable word is cleared by the bank itself, at the
+edge after the compare of the lookup that found it (that lookup's E5). The
+clear is forwarded into the operations behind it like a clear from the merge,
+so the lookups that follow never see the word and only the first one reports
+it. A post that writes the way at that same edge keeps it. The merge sends no
+clear for such a way, because two lookups in flight would both clear it, and
+the second clear could delete a post that had reused the way in between.
+
+One merge clear can still arrive late. When a lookup finds the word of a
+rejected post uncorrectable, the bank clears the way, and the merge's clear of
+the rejected post follows up to two edges later, when a new post may already
+hold the way. The bank therefore remembers its own clears for three edges and
+drops a merge clear of any of those ways, which can only be meant for the old
+word. A clear meant for a new post in that way comes five or more edges after
+the bank's own.
 
 Wildcard and merge
 ------------------
@@ -125,8 +191,9 @@ cycle added or removed. That leaves the following for the one-cycle loop:
 
 The removal table lists every entry that has been consumed or rejected but may
 still look valid in a bank's pipeline. A rejected post that the bank already
-stored is cleared in the same way, as is any way that held an uncorrectable
-word.
+stored is cleared and listed in the same way. For a way that held an
+uncorrectable word the merge only sets bit 16 of the result and
+``sts_ecc_fatal``, and leaves the clear to the bank.
 
 A list entry's handle lives in the 64x28 SRAM, in a slot taken from a free-slot
 mask. A slot is freed only after its handle has been read for a match or its
@@ -138,12 +205,20 @@ Results and records
 -------------------
 
 Results pass through the 16-entry result FIFO and a result register in
-``u_wild``, then into the top's four-entry result buffer at the east edge, which
+``u_wild``, then into the top's six-entry result buffer at the east edge, which
 drives ``res_valid`` and ``res_data`` from its registers. ``u_wild`` sends a
 result only against a credit for a free buffer entry, which the top returns as a
-registered pulse when an entry leaves. Records leave ``u_wild`` to the record
-FIFO in the top, an asynchronous FIFO of 32 flop rows with Gray pointers, whose
-read side on ``hst_clk`` feeds a two-entry output buffer at the host pins.
+registered pulse when an entry leaves. The Credits section derives the six
+entries.
+
+A lookup's miss and a post's reject can make two records in one cycle, while
+the record port to the top takes one a cycle. The merge therefore keeps its
+records in order in a 32-entry record queue and adds each record's generation
+number as it leaves. The queue cannot overflow, because the record credits hold
+the records outstanding, in the queue and the record FIFO together, to 32.
+Records go from the queue to the record FIFO in the top, an asynchronous FIFO of
+32 flop rows with Gray pointers, whose read side on ``hst_clk`` feeds a
+two-entry output buffer at the host pins.
 
 
 Pipeline
@@ -195,8 +270,12 @@ The edges are counted from the pin transfer of a lookup.
      - top
      - Result buffer, ``res_valid``.
 
-A result is thus presented 11 cycles after its header's transfer. The limit is
-12, which leaves one cycle for a stage that timing closure may still need.
+``res_valid`` rises at E11, and with ``res_ready`` high the result transfers at
+the next edge. The testbench counts latency from the header's transfer to the
+result's, so a result takes 12 cycles against a limit of 12. The workload run
+measures exactly that (FIGURE ``latency_max_cycles`` 12, ``+test=workload`` at
+``76a05dc``). No stage can be added, so timing closure has to work within this
+pipeline.
 
 
 Ordering rules and hazards
@@ -207,8 +286,8 @@ of every case at the ports. Here we list the mechanism behind each rule.
 
 * **One set, consecutive operations.** Every operation meets the SRAMs at E3 in
   acceptance order, so posts and lookups of one set need no forwarding. Only
-  clears arrive later. They are forwarded into E3 and E4, and the removal table
-  covers the candidates that were already past E4.
+  clears arrive later. They are forwarded into the operations between E2 and
+  E5, and the removal table covers the candidates that were already past them.
 * **Removal table.** A clear leaves the merge at E7 and takes effect in the
   bank two edges later, so a lookup that read the set before then can still
   offer the consumed entry. The table holds each sequence for eight cycles,
@@ -231,12 +310,16 @@ of every case at the ports. Here we list the mechanism behind each rule.
   24-bit sequence space and accepts a post only in the oldest live quarter or
   the one after it, so live entries never span 2^23 posts and the modulo age
   compare stays correct.
-* **Memory errors.** An uncorrectable way never hits. It is cleared like a
-  consumed entry, flagged in the result and in ``sts_ecc_fatal``, and makes no
-  record, so an operation still makes at most one record.
+* **Memory errors.** An uncorrectable way never hits. The bank clears it
+  itself, and only the first lookup that reads it flags it, in its result and
+  in ``sts_ecc_fatal``. It makes no record, so an operation still makes at most
+  one record. Its entry stays counted in its sequence quarter until the next
+  flush, because the sequence read from a bad word cannot be trusted.
 * **Resets.** After either reset the entries are flushed and a resync record
   restarts the generation. Posts are refused until software writes resume, so
-  an old generation can never be taken for a new one.
+  an old generation can never be taken for a new one. The resync also empties
+  the record queue, and the record FIFO takes nothing until the resync record,
+  so no record of the lost generation reaches software.
 
 The Murphi models (``make model``, run outside CI) check these rules. One
 models the messages between software and the block (posts, records,
@@ -266,36 +349,53 @@ interface specification. Here we derive the sizes.
        credits in flight. Sixteen leave six more, so ``res_ready`` can stay low
        for about seven cycles before lookups slow down.
    * - Result buffer
-     - 4
-     - When an entry leaves at edge *t*, the credit pulse is registered at *t*,
-       reaches ``u_wild``'s input register at *t* + 1 and its result register
-       at *t* + 2, and the new result lands in the buffer at *t* + 3, ready to
-       leave at *t* + 4. Four entries cover that loop at one result a cycle.
-       With two entries the port would give one result every two cycles.
-   * - Record FIFO
+     - 6
+     - When an entry leaves at edge *t*, the top registers the credit pulse
+       at *t*, and ``u_wild`` registers it at *t* + 1 and adds it to its
+       credit count at *t* + 2. The next result then leaves ``u_wild``'s
+       result register at *t* + 3, lands in the buffer at *t* + 4 and can
+       leave the port at *t* + 5. Each entry thus carries one result every
+       five cycles. Four entries gave four results in five cycles, or 750 M/s
+       against the 781.25 M/s needed, and the workload run measured 750.9 M/s
+       with them. Five entries are the fewest that carry one result a cycle,
+       and the buffer has six.
+   * - Record FIFO and record queue
      - 32
      - An operation that makes no record returns its credit from the merge
-       about nine cycles after acceptance. At up to two operations a cycle that
-       is 18 credits in flight. The rest covers records on their way across to
+       seven cycles after acceptance. At up to two operations a cycle that is
+       14 credits in flight. The rest covers records on their way across to
        ``hst_clk``, where the credit comes back through the Gray pointer
-       synchronizers a few cycles after each pop.
+       synchronizers a few cycles after each pop. The same count bounds the
+       merge's record queue.
    * - Acknowledge
      - 127, 254
      - The record count may run at most 255 ahead of the acknowledged value
        before the 8-bit generation compare breaks. Lookups, which software
        cannot pace, stop at half of that, and the posts that carry the
-       acknowledgements may use the rest.
+       acknowledgements may use the rest. Holding posts at the lookup limit
+       would deadlock the post port, because the write that acknowledges can
+       wait behind a post.
    * - Handle write buffer
      - 8
-     - A post's credit comes back from the merge about eight cycles after
-       acceptance, so eight credits carry nearly one post a cycle, more than
-       the arbiter can accept under the workload. When list matches hold the
-       SRAM, the buffer also absorbs the writes that wait behind them.
+     - A post's credit comes back from the merge seven cycles after acceptance
+       when it needs no handle write, and eight when its write drains at once,
+       so eight credits carry about one post a cycle, more than the arbiter
+       can accept under the workload. When list matches hold the SRAM, the
+       buffer also absorbs the writes that wait behind them.
    * - List
      - 16
      - One credit for each list entry, taken by wildcard posts. Exact posts that
        spill from a full set take no credit and are rejected when they find the
        list full.
+
+A flush removes the list's entries without returning their credits, so the
+arbiter refills the list credit itself when it accepts a flush. A resync also
+drops the records that software will never see. The arbiter then sets the
+record credit to 31 and the acknowledge count to one, both for the resync
+record, and refills the list credit. The result and handle write credits are
+never refilled. The 16 quiet cycles before a flush or a resync let every handle
+write drain, and results keep leaving the result port through a host reset,
+each returning its credit as usual.
 
 
 Throughput
@@ -322,6 +422,32 @@ Two further bounds are stated rather than designed away:
 * the handle SRAM has one port, so wildcard receives that are matched and
   reposted at once run at one match every two cycles.
 
+The testbench measured these figures at ``76a05dc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Target or bound
+     - Measured
+     - Testbench run
+   * - ``lookup_mlps``
+     - 781.25 M/s
+     - 781.74 M/s
+     - ``+test=workload``
+   * - ``all_miss_mlps``
+     - 700 M/s
+     - 700.44 M/s
+     - ``+test=record_backpressure``
+   * - ``latency_max_cycles``
+     - 12
+     - 12
+     - ``+test=workload``
+
+The repost bound of one wildcard match every two cycles is exercised by
+``+test=wildcard_repost`` but not measured as a rate.
+
 
 Memories
 ========
@@ -335,9 +461,9 @@ Memories
      - Size (um)
      - Notes
    * - ``fakeram_256x128``
-     - 16
+     - 20
      - 16.72 x 84.00
-     - Four in each bank, one for each way. Pins on the left edge on M4.
+     - Five in each bank, one for each way. Pins on the left edge on M4.
        Typical timing only (218 ps clock to output, 50 ps setup and hold), so
        sign-off derates it by 10%. Power estimate 2.0 mW.
    * - ``fakeram7_64x28``
@@ -509,16 +635,16 @@ at the typical 0.7 V supply is 14 mV and 7 mV.
      - SRAM current at 0.7 V
      - Drop budget
    * - Each bank
-     - 4 x 2.0 = 8.0 mW
-     - 11.4 mA
+     - 5 x 2.0 = 10.0 mW
+     - 14.3 mA
      - 1% (7 mV)
    * - ``u_wild``
      - 0.4 mW
      - 0.6 mA
      - 1% (7 mV)
-   * - Top, all 17 SRAMs
-     - 32.4 mW
-     - 46.3 mA
+   * - Top, all 21 SRAMs
+     - 40.4 mW
+     - 57.7 mA
      - 2% (14 mV)
 
 The logic power comes from the activity of the testbench's workload run. A
@@ -531,9 +657,8 @@ chip's M8 straps rather than over whole straps.
 Spare cells
 ===========
 
-Each level carries spare cells worth at least 3% of its standard-cell area, as
-groups of gates and scan flops. We size the spares at 3.1% of the functional
-cell area, so that they are still 3% once counted in. A group is:
+Each level carries spare cells worth at least 3% of the area of its other
+standard cells, as groups of gates and scan flops. A group is:
 
 .. list-table::
    :header-rows: 1
@@ -542,73 +667,57 @@ cell area, so that they are still 3% once counted in. A group is:
    * - Cell
      - Count
      - Area each (um2)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.087
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.087
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.044
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 0.117
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 0.117
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0.131
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 0.073
    * - ``SDFHx1_ASAP7_75t_R``
      - 2
      - 0.365
-   * - ``NAND2xp33_ASAP7_75t_R``
-     - 2
-     - 0.058
-   * - ``NOR2xp33_ASAP7_75t_R``
-     - 2
-     - 0.058
-   * - ``AOI21xp33_ASAP7_75t_R``
-     - 1
-     - 0.073
-   * - ``OAI21xp33_ASAP7_75t_R``
-     - 1
-     - 0.073
-   * - ``XOR2xp5_ASAP7_75t_R``
-     - 1
-     - 0.131
-   * - ``INVx1_ASAP7_75t_R``
-     - 1
-     - 0.044
    * - ``TIELOx1_ASAP7_75t_R``
      - 1
      - 0.044
 
-That is 11 cells and 1.33 um2 a group. The gate inputs are tied to the group's
-own tie cell, so a respin only has to cut and add metal.
+That is 1.75 um2 a group without its tie cell, which holds every gate input of
+the group low, so a respin only has to cut and add metal. The library has no
+two-input multiplexer, so the AO22 and an inverter stand in for one.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 30 22 22
+The flow adds the groups after global placement. It first puts four groups
+beside the logic that the respin touches:
 
-   * - Level
-     - Standard-cell area (first cut)
-     - Spare area
-     - Groups
-   * - Each bank
-     - 3,029 um2
-     - 93.9 um2
-     - 71
-   * - ``u_wild``
-     - 2,874 um2
-     - 89.1 um2
-     - 68
-   * - Top
-     - 1,969 um2 (estimate)
-     - 61.0 um2
-     - 46
+* in the top, at the arbiter's credit counters and the registers that its
+  grant terms drive, for the eight-loss counter,
+* in each bank, at the ways' registered corrected flags and the
+  ``sts_ecc_corr`` flop, for the sticky flag.
 
-The top's area is estimated from the bank's mean cell size. All three rows are
-recomputed from the first synthesis.
+It then adds a group wherever a flop would otherwise lie more than 20 um from
+one, which leaves 5 um of the 25 um rule for legalization to move a group. If
+that gives less than 3% of the other cells' area, the remaining groups go to the
+flops farthest from a group until the share is reached.
 
-Every flop must lie within 25 um of a spare group, which a grid of groups at
-most 35 um apart guarantees. The groups are spread evenly over every area that
-holds flops. At the first-cut counts that puts one group about every 12 um in a
-bank, every 9 um in ``u_wild`` and every 18 um along the top's channels, well
-inside the grid the rule needs. Some of them are placed as clusters next to the
-logic that the respin touches:
-
-* four groups beside the top's arbiter, at its conflict and grant terms and the
-  lookup pin register, for the eight-loss counter,
-* in each bank, one group beside each way's registered corrected flag and one
-  beside the ``sts_ecc_corr`` output flop, for the sticky flag.
-
-Spare flops are clocked from the nearest existing leaf of their domain and are
-stitched into the scan chains with the other flops, so the respin changes
-neither the clock tree nor the chains.
+Spare flops join their domain's clock net and ``scan_en`` before the clock
+tree is built, so the tree and the scan chains take them in like any other flop,
+and the respin changes neither.
 
 
 Scan
@@ -642,9 +751,9 @@ storage flops.
 
 ASAP7's scan flop has only an inverted output (QN), so every stage inverts the
 shifted data. The scan shift simulation expects the pattern to come out
-inverted on a chain of odd length. The scan flop also has no reset pin, so the design's flops take their reset
-synchronously from the reset synchronizers, whose own flops stay off the
-chains.
+inverted on a chain of odd length. The scan flop also has no reset pin, so the
+design's flops take their reset synchronously from the reset synchronizers,
+whose own flops stay off the chains.
 
 
 Floorplan
@@ -887,8 +996,8 @@ or moved later:
 * an ``sts_ecc_corr`` flop in each bank and a matching register at the east end
   of the top, both kept although the base drives them with a constant, and the
   buffers on the nets between them,
-* the spare groups described above, next to the arbiter and to each way's
-  flag.
+* the spare groups described above, next to the arbiter's grant registers and
+  to the ways' corrected flags.
 
 ASAP7's scan flops have no reset pin, so the sticky flop's reset is made from
 spare gates. Each change is proved equivalent to the patched RTL and signed off
