@@ -488,7 +488,7 @@ when the block accepts it, whether it is later kept or rejected. The sequence is
 entry *b* when (*b* - *a*) mod 2^24 < 2^23.
 
 An exact post is stored in the bank and set that its key hashes to, in the
-lowest free way. Each set has four ways. When all four hold live entries, the
+lowest free way. Each set has five ways. When all five hold live entries, the
 post goes to the wildcard list as an exact entry instead, and it matches just as
 it would in its bank. A wildcard post goes to the wildcard list, which holds 16
 entries. An entry is live from the time its post is kept until it is matched,
@@ -530,11 +530,13 @@ be read back.
      - 0
      - Hash seed.
    * - injection
-     - 19
+     - 5 x 16
      - not armed
-     - Target, two bit enables and two bit indices. When armed, the next word
-       written into the target memory has the chosen bits flipped, and the
-       injection disarms. A new inject write replaces an armed one.
+     - One for each bank and one for the handle memory, each with two bit
+       enables and two bit indices. An inject write arms the one of its
+       target. When armed, the next word written into that memory has the
+       chosen bits flipped, and the injection disarms. A new inject write to
+       the same target replaces an armed one, and the others stay armed.
    * - posting sequence
      - 24
      - 0
@@ -565,9 +567,9 @@ operation has been accepted. While it waits at the head of the post port, no
 lookup is accepted either. Every operation accepted before the write has
 therefore finished in the block when it takes effect (its result or record may
 still be queued at a port), and the write applies to every operation accepted
-after it. Each write costs the lookup port at least 17 cycles, so in normal
-traffic software acknowledges records with the generation of its posts rather
-than with configuration writes.
+after it. While lookups are offered back to back, each write stops the lookup
+port for 17 cycles, so in normal traffic software acknowledges records with the
+generation of its posts rather than with configuration writes.
 
 A typical start after a core reset is:
 
@@ -628,6 +630,12 @@ below 127. Posts and configuration writes are accepted while it is below 254,
 so that the post or configuration write that acknowledges records still gets
 through after lookups have stopped.
 
+Every record made before a resync is lost by the reset that caused it, and no
+longer counts. After the resync, the resync record is the only record held
+against the record and acknowledge credits, and every list credit is free. A
+flush also frees every list credit. The result and handle write credits are
+not affected by either.
+
 A lookup at the head of the lookup port is held while:
 
 * ``enable`` is 0,
@@ -636,7 +644,8 @@ A lookup at the head of the lookup port is held while:
 
 A post at the head of the post port is held while:
 
-* a record, acknowledge or handle write credit is missing,
+* a record, acknowledge or handle write credit is missing, or a lookup
+  accepted in the same cycle takes the last record credit,
 * it is a wildcard post and no list credit is left,
 * it is an exact post and the lookup accepted in the same cycle needs the same
   bank (in the respin, not after it has lost eight times in a row).
@@ -667,7 +676,9 @@ Latency and throughput
 ----------------------
 
 Without contention, a lookup transferred at edge *t* has its result presented
-(``res_valid`` 1) after edge *t* + 11. That is 11 cycles against a limit of 12.
+(``res_valid`` 1) after edge *t* + 11, and with ``res_ready`` at 1 the result
+transfers at edge *t* + 12. Latency is counted from the lookup's transfer to the
+result's, so it is 12 cycles, and the limit is 12.
 
 The block accepts one lookup and one post in a cycle unless they need the same
 bank. Records leave at most one a host cycle (700 M/s), so a stream of lookups
@@ -743,6 +754,9 @@ We give the outcome below wherever requests meet on one entry or resource.
        have spilled into it, the post is accepted and rejected with reason 2.
    * - Two lookups that match one list entry in consecutive cycles
      - The first takes it. The second does not see it.
+   * - Two lookups of a set that holds an uncorrectable bank word
+     - Only the first one sets bit 16, however close together they are. See
+       Memory errors.
    * - A post that is rejected, and a lookup of its key right after it
      - The lookup never matches the rejected post, even where the bank stored
        it for a few cycles.
@@ -828,17 +842,21 @@ next flush.
 Memory errors
 =============
 
-Every lookup reads all four ways of its set, and every match from the wildcard
+Every lookup reads all five ways of its set, and every match from the wildcard
 list reads that entry's handle word. A single flipped bit in any of the
 protected bits is corrected. If the corrected word is the one that matched,
 result bit 17 is set. The word is not rewritten, so the next read corrects it
 again.
 
-A bank word with two flipped bits is uncorrectable. That way never matches.
-The block removes its entry, sets ``sts_ecc_fatal`` and sets bit 16 in the
-result of the lookup that found it, whether the lookup matched another way or
-missed. No record is made for the error itself. The receive in that entry is
-lost, and software is expected to flush and post its receives again.
+A bank word with two flipped bits is uncorrectable, and its way never matches.
+The first lookup of that bank and set accepted after the word was stored finds
+it. That lookup's result has bit 16 set, whether it matched another way or
+missed, and ``sts_ecc_fatal`` is set. The block removes the entry at once, so
+no later lookup finds the word or sets bit 16 for it. A post to that set
+accepted in the cycle right after the lookup may still find the way taken, and
+from the second cycle on the way is free. No record is made for the error
+itself. The receive in that entry is lost, and software is expected to flush
+and post its receives again.
 
 A handle word with two flipped bits also sets bit 16 and ``sts_ecc_fatal``.
 The lookup's result still has hit and wildcard set, but its handle field holds
@@ -850,7 +868,8 @@ a core reset.
 
 Error injection flips bits of the next word written into the target memory:
 
-* for a bank, the next exact post stored in that bank, in any set and way,
+* for a bank, the next exact post that the bank stores, in any set and way,
+  even one that the block then rejects,
 * for the handle memory, the next handle written for a list entry.
 
 Bit indices count in the memory word (see Memory words). An index above 117 in
@@ -876,12 +895,12 @@ software before it opens its input ports again.
      - While ``hst_rst_n`` is low
    * - ``lkp_ready``, ``pst_ready``
      - 0 at every ``clk`` edge
-     - 0 from at most three ``clk`` cycles after ``hst_rst_n`` falls
+     - 0 at every ``clk`` edge
    * - ``res_valid``
      - 0 at every ``clk`` edge
      - as usual
    * - ``hst_rec_valid``
-     - 0 from at most three ``hst_clk`` cycles after ``rst_n`` falls
+     - 0 at every ``hst_clk`` edge
      - 0 at every ``hst_clk`` edge
    * - ``sts_ecc_corr``, ``sts_ecc_fatal``
      - 0
@@ -892,37 +911,40 @@ Core reset
 
 A core reset loses everything in the block: the words in the input buffers, the
 operations in flight, every entry, the results not yet transferred and the
-records not yet transferred. The host side drops its records as soon as it sees
-the core reset. A result or record that is presented when the reset begins
+records not yet transferred. The host side is reset with the core and drops its
+records at once. A result or record that is presented when the reset begins
 may be withdrawn without a transfer. Every register returns to its reset value.
 
 When ``rst_n`` rises, the block waits for its pipeline to settle and then issues
 a resync. The resync flushes every entry, clears the record count, the
 acknowledged value and the record history, and makes a resync record with
 generation 0 and cause 1. The input ports open in the cycle after the resync is
-issued, within 32 ``clk`` cycles of the reset ending. A word offered in the
-first cycle after the reset ends therefore sees ready at 0 and waits, with
-nothing lost. Once the ports are open, lookups wait until software sets
-``enable``, and every post is rejected with reason 3 until software writes
-resume.
+issued, and ``lkp_ready`` and ``pst_ready`` rise at the 19th ``clk`` edge after
+the reset ends, counting the first edge that samples ``rst_n`` high as the
+first. A release too close to an edge for the reset synchronizer can add one
+edge. A word offered in the first cycle after the reset ends therefore sees
+ready at 0 and waits, with nothing lost. Once the ports are open, lookups wait
+until software sets ``enable``, and every post is rejected with reason 3 until
+software writes resume.
 
 Host reset
 ----------
 
 A host reset drops every record in the record FIFO and in the host side's
 output buffer. The core carries on with what it has accepted, and results are
-never lost by a host reset. The core sees the reset through a synchronizer and
-then closes both input ports. A word transferred before the ports closed either
-finishes before the resync, with its result as usual and its record (if any)
-dropped, or is accepted after the resync like a new operation. Which of the two
-happens is free.
+never lost by a host reset. Both input ports close as soon as ``hst_rst_n``
+falls. A word transferred before the ports closed either finishes before the
+resync, with its result as usual and its record (if any) dropped, or is
+accepted after the resync like a new operation. Which of the two happens is
+free.
 
-When ``hst_rst_n`` rises, the core issues the same resync with cause 2, within
-32 ``clk`` cycles, and opens the input ports in the next cycle. The resync flushes every entry because software has lost the records
-that described them. ``enable``, the seed, the posting sequence and an armed
-injection are kept. ``hst_rec_valid`` stays 0 until the resync record arrives,
-and that is always the first record after a host reset, so a ready in the
-first host cycle after the reset ends finds nothing. Lookups are accepted again
+When ``hst_rst_n`` rises, the core issues the same resync with cause 2 and opens
+the input ports in the next cycle, again at the 19th ``clk`` edge after the
+reset ends. The resync flushes every entry because software has lost the
+records that described them. ``enable``, the seed, the posting sequence and an
+armed injection are kept. ``hst_rec_valid`` stays 0 until the resync record
+arrives, and that is always the first record after a host reset, so a ready in
+the first host cycle after the reset ends finds nothing. Lookups are accepted again
 as soon as the ports open, and they miss until software has resumed and posted
 again. Posts are rejected with reason 3 until the resume write.
 
