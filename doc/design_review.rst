@@ -39,8 +39,8 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
        cannot stall, dropped a record.
      - serious
      - Every operation takes a record credit and makes at most one record.
-       Uncorrectable words are flagged in the result and in ``sts_ecc_fatal``
-       and make no record.
+       Uncorrectable words are cleared by the bank, flagged in the result and
+       in ``sts_ecc_fatal``, and make no record.
      - ``+test=record_backpressure``, ``+test=ecc``
    * - 4
      - Two posts share a key and a full set. The list is full when the first
@@ -99,14 +99,15 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
      - Each bit leaves its bank from a flop and reaches a top register at the
        east end through buffers laid in the base, kept although the base
        drives a constant.
-     - Base and respin sign-off of the ``sts_`` paths (next milestone)
+     - Base and respin sign-off of the ``sts_`` paths (not yet run)
    * - 11
      - ``res_valid`` from a register in ``u_wild`` with ``res_ready``
        registered shows a result twice or drops one when ``res_ready``
        toggles.
      - serious
      - A result buffer in the top at the east edge, with a credit loop to
-       ``u_wild``. The latency becomes 11 cycles.
+       ``u_wild``. ``res_valid`` rises 11 cycles after the lookup's transfer,
+       and the result transfers at the 12th edge, within the limit of 12.
      - ``+test=result_backpressure``
    * - 12
      - A flush sent only to ``u_wild`` reaches the banks about eight cycles
@@ -123,29 +124,37 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
      - serious
      - Both bounds are stated. The target is met on the workload of exact
        receives that the specification defines.
-     - ``+test=workload``, figures ``lookup_mlps`` and ``all_miss_mlps``
+     - ``+test=workload`` (``lookup_mlps`` 781.74) and
+       ``+test=record_backpressure`` (``all_miss_mlps`` 700.44), at
+       ``76a05dc``
    * - 14
      - The floorplan widths add to 405 um rather than 404, and a 175 x 95 um
        bank puts its mirrored copies off the top's tracks.
      - minor
      - Bank width and height are multiples of the track pitches, and the
        column width makes the outline exactly 2:1.
-     - Floorplan check in CI, ``flow/check_floorplan`` (to come)
+     - Floorplan check in CI (``make check-floorplan``), passed at run 07
    * - 15
      - The merge loop was estimated at about 920 ps at the slow corner, which
        fits only in SLVT.
      - minor
      - The list's masked compare moves a cycle earlier and is corrected at
        the commit.
-     - Placed timing of ``u_wild`` at the slow corner (``runs/``)
+     - Placed timing of ``u_wild`` at the slow corner, run 07 (worst slack
+       +47.9 ps, at the list)
    * - 16
-     - A two-entry result buffer cannot cover the credit round trip to
-       ``u_wild``, which is four cycles across the registered partition ports,
-       so the result port gives one result every two cycles.
+     - The credit round trip from a result leaving the result port to the
+       next result that its entry carries is five cycles across the registered
+       partition ports, so a buffer of *n* entries gives at most *n* results in
+       five cycles. Two entries gave two. Four gave four, 750 M/s against the
+       781.25 M/s target (750.9 M/s in the workload run).
      - serious
-     - The result buffer has four entries.
-     - ``+test=result_backpressure``, ``+test=workload``
+     - The result buffer has six entries (``RESULT_BUFFER_DEPTH``). Five are
+       the fewest that carry one result a cycle.
+     - ``+test=result_backpressure``, and ``+test=workload`` at ``76a05dc``
+       (``lookup_mlps`` 781.74, ``latency_max_cycles`` 12)
 
 Rows 4, 5 and 6 are also covered by the Murphi models, which ``make model``
-runs outside CI. Row 16 is a change made to the plan after the review, while
-the interface was being specified.
+runs outside CI. Row 16 was found after the review, first while the interface
+was being specified, when the buffer went from two entries to four, and again
+by the workload run, which took it to six.
