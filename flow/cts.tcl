@@ -85,9 +85,11 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
-# Trunk to the partitions: a buffer on each side of the column, fed from
-# the clock port, drives the clock pins near the spine. A partition's own
-# tree then stands for the levels of the register tree here.
+# Trunk to the partitions: a buffer at the clock pin feeds one buffer on each
+# side of the column, which drives the partitions' clock pins near the spine.
+# A partition's own tree stands for the lower levels of the register tree
+# here, so each side gets delay buffers until its partitions' registers are
+# clocked with the registers here.
 proc view_insertion {master} {
   foreach file [dict get $::macro_libs slow] {
     if {[string match ${master}_* [file tail $file]]} {
@@ -102,34 +104,73 @@ proc view_insertion {master} {
   }
   error "cts: no slow view of $master"
 }
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc trunk_buffer {name net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
 if {[llength $partition_clock_pins] > 0} {
   set block [ord::get_db_block]
-  set root [[$block findBTerm clk] getNet]
+  set port [$block findBTerm clk]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set root [trunk_buffer clk_trunk [$port getNet] [$box xMin] [expr {[$box yMax] + [um 2.0]}]]
   set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
   set sides {}
   foreach pin $partition_clock_pins {
     lassign [$pin getAvgXY] found x y
     dict lappend sides [expr {$x < $middle ? "west" : "east"}] [list $pin $x $y]
   }
+  set trunk {}
   dict for {side pins} $sides {
-    set x [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 1}]] / [llength $pins]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 2}]] / [llength $pins]}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clk_trunk_$side]
-    set net [odb::dbNet_create $block clk_trunk_$side]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
+    set x [mean [lmap entry $pins {lindex $entry 1}]]
+    set y [mean [lmap entry $pins {lindex $entry 2}]]
+    set buffer [trunk_buffer clk_trunk_$side [[$root findITerm Y] getNet] $x $y]
     foreach entry $pins {
-      [lindex $entry 0] connect $net
+      [lindex $entry 0] connect [[$buffer findITerm Y] getNet]
     }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
+    lappend trunk [list $side $buffer [lmap entry $pins {lindex $entry 0}] $x $y]
   }
   detailed_placement
-  global_connect
   estimate_parasitics -placement
 
-  # partitions' registers against the ones here, at the slow corner
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend registers $pin
+    }
+  }
+  foreach entry $trunk {
+    lassign $entry side buffer pins x y
+    set inside [mean [lmap pin $pins {view_insertion [[[$pin getInst] getMaster] getName]}]]
+    for {set added 0} {$added <= $trunk_delay_limit} {incr added} {
+      set here [mean [lmap pin $registers {get_property $pin arrival_max_rise}]]
+      set there [mean [lmap pin $pins {get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise}]]
+      set short [expr {$here - $inside - $there}]
+      puts [format "cts: %s trunk with %d delay buffers, partitions' registers %.1f ps before the ones here" $side $added $short]
+      if {$short < $trunk_delay_step / 2.0} {
+        break
+      }
+      if {$added == $trunk_delay_limit} {
+        error "cts: the $side trunk is still $short ps early after $added delay buffers"
+      }
+      insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [microns $x] [microns $y]] -buffer_name clk_trunk_${side}_delay -net_name clk_trunk_${side}_delay
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+  global_connect
+
+  # partitions' registers against the ones here
   foreach pin $partition_clock_pins {
     set inst [$pin getInst]
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]

@@ -66,6 +66,9 @@ set clock_max_skew 30
 set clock_cluster_size 24
 set port_clock_advance 30
 set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_delay_buffer BUFx4_ASAP7_75t_R
+set trunk_delay_step 40.0
+set trunk_delay_limit 8
 set setup_margin 10
 set hold_margin 6
 
