@@ -862,7 +862,13 @@ A handle word with two flipped bits also sets bit 16 and ``sts_ecc_fatal``.
 The lookup's result still has hit and wildcard set, but its handle field holds
 the uncorrected bits and must not be used.
 
-Only words in live entries are checked. ``sts_ecc_fatal`` is raised no later
+Only words that the bank holds are checked. This includes, for a few cycles, the
+word of an exact post that the bank has stored and the block then rejects: a
+lookup of that bank and set accepted within three cycles of the post reads the
+word before its entry is removed, and reports it with bit 16 and
+``sts_ecc_fatal`` although the receive was never live. Which of those lookups
+sees it depends on timing, so a testbench must accept bit 16 there.
+``sts_ecc_fatal`` is raised no later
 than the result that carries bit 16 and stays at 1 until a flush, a resync or
 a core reset.
 
