@@ -29,7 +29,7 @@ module tmu_wild_results
 );
 
   localparam int DEPTH = RESULT_FIFO_DEPTH;
-  // pointers carry a wrap bit over the 16 entries; credits count up to 4
+  // pointers carry a wrap bit over the 16 entries; credits count up to the top buffer's depth
   localparam int POINTER_BITS = 5;
   localparam int CREDIT_BITS = $clog2(RESULT_BUFFER_DEPTH + 1);
 
