@@ -81,11 +81,11 @@ module tmu_arbiter
 
   localparam int DESC_KEY_LSB = PST_TAG_MSB - TAG_BITS + 1;
 
-  // Lookups are held at ACK_CREDITS unacknowledged records, posts and
-  // configuration writes only at twice that. The write that acknowledges
-  // records can sit behind a post, and holding posts at the lookup limit would
-  // deadlock the post port. Below 256 the 8-bit generation still cannot wrap.
-  localparam logic [7:0] POST_ACK_LIMIT = 8'(2 * ACK_CREDITS);
+  // Only lookups are held on unacknowledged records. Posts and configuration
+  // writes are never held, because the write that acknowledges records can sit
+  // behind a post. The merge rejects posts without a record once 254 records are
+  // unacknowledged, so the count stays below 254 plus the operations in flight.
+  localparam int ACK_COUNT_BITS = GEN_BITS + 1;
 
   // descriptor fields
   logic [1:0] post_opcode;
@@ -139,7 +139,7 @@ module tmu_arbiter
   // credits
   logic [4:0] result_credit;
   logic [5:0] record_credit;
-  logic [7:0] unacknowledged;
+  logic [ACK_COUNT_BITS-1:0] unacknowledged;
   logic [3:0] wbuf_credit;
   logic [4:0] list_credit;
   logic record_one;
@@ -158,9 +158,9 @@ module tmu_arbiter
   assign config_waiting = post_valid & post_is_config;
 
   assign lookup_request = open & enable & lookup_valid & !config_waiting
-                        & (result_credit != '0) & record_one & (unacknowledged < 8'(ACK_CREDITS));
+                        & (result_credit != '0) & record_one & (unacknowledged < ACK_COUNT_BITS'(ACK_CREDITS));
 
-  assign post_credits = (lookup_request ? record_two : record_one) & (unacknowledged < POST_ACK_LIMIT);
+  assign post_credits = lookup_request ? record_two : record_one;
 
   always_comb begin
     if (post_is_config) begin
@@ -191,10 +191,11 @@ module tmu_arbiter
       // the resync record is the first one charged after the FIFO was emptied
       if (resync_issue) begin
         record_credit <= 6'(RECORD_FIFO_DEPTH - 1);
-        unacknowledged <= 8'd1;
+        unacknowledged <= ACK_COUNT_BITS'(1);
       end else begin
         record_credit <= record_credit - 6'(lookup_grant) - 6'(post_grant) + 6'(rec_none) + record_pops;
-        unacknowledged <= unacknowledged + 8'(lookup_grant) + 8'(post_grant) - 8'(rec_none) - rec_ack;
+        unacknowledged <= unacknowledged + ACK_COUNT_BITS'(lookup_grant) + ACK_COUNT_BITS'(post_grant)
+                        - ACK_COUNT_BITS'(rec_none) - ACK_COUNT_BITS'(rec_ack);
       end
 
       wbuf_credit <= wbuf_credit - 4'(post_sequenced) + 4'(wbuf_free);

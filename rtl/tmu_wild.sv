@@ -324,7 +324,9 @@ module tmu_wild
   // staleness and acknowledge
   logic stale_after_hit;
   logic stale_after_miss;
+  logic flooded;
   logic post_reject;
+  logic reject_record;
   logic [GEN_BITS-1:0] acknowledged;
 
   tmu_wild_history u_history (
@@ -339,8 +341,9 @@ module tmu_wild
     .lookup_set(lookup.set),
     .stale_after_hit(stale_after_hit),
     .stale_after_miss(stale_after_miss),
+    .flooded(flooded),
     .miss_record(lookup_miss),
-    .reject_record(post_reject),
+    .reject_record(reject_record),
     .resync(cfg_resync),
     .acknowledge(post_op || (config_op && post.ack)),
     .acknowledged(acknowledged)
@@ -386,6 +389,7 @@ module tmu_wild
     .post_stored(post_stored),
     .stale_after_hit(stale_after_hit),
     .stale_after_miss(stale_after_miss),
+    .flooded(flooded),
     .resumed(resumed_q),
     .list_full(list_full),
     .quarter_empty(quarter_empty),
@@ -401,6 +405,9 @@ module tmu_wild
     .post_keep(post_keep),
     .post_clear(post_clear)
   );
+
+  // a post rejected at the record limit makes no record
+  assign reject_record = post_reject && !flooded;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -508,7 +515,7 @@ module tmu_wild
     .first_valid(lookup_miss || cfg_resync),
     .first_kind(cfg_resync ? REC_RESYNC : REC_MISS),
     .first_payload(first_payload),
-    .second_valid(post_reject),
+    .second_valid(reject_record),
     .second_kind(REC_REJECT),
     .second_payload(second_payload),
     .rec_valid(rec_valid),
@@ -562,7 +569,7 @@ module tmu_wild
       op_wbuf_free <= '0;
       op_list_free <= '0;
     end else begin
-      op_rec_none <= 2'(lookup_valid && !lookup_miss) + 2'(post_op && !post_reject) + 2'(config_op && !cfg_resync);
+      op_rec_none <= 2'(lookup_valid && !lookup_miss) + 2'(post_op && !reject_record) + 2'(config_op && !cfg_resync);
       op_rec_ack <= acknowledged;
       op_wbuf_free <= 2'(post_op && !post_append) + 2'(drained);
       op_list_free <= 2'(list_win && list_credit) + 2'(post_op && post.kind == POP_WILD && post_reject);

@@ -23,6 +23,7 @@ module tmu_wild_history
 
   output logic stale_after_hit,
   output logic stale_after_miss,
+  output logic flooded,
 
   // merge decisions
   input  logic miss_record,
@@ -97,6 +98,20 @@ module tmu_wild_history
   assign ack_distance = post_gen - ack_q;
   assign ack_ok = ack_distance <= gen_q - ack_q || (miss_record && ahead);
   assign acknowledged = acknowledge && ack_ok ? ack_distance : '0;
+
+  // record limit
+  // A post that leaves 254 or more records unacknowledged after its own
+  // acknowledge is rejected without a record, so the generation cannot wrap.
+  // Such counts are only reached by reject records, because lookups stop at
+  // 127, so the post always has an unread reject behind it and software posts
+  // it again. A miss record of the same cycle cannot occur that high, and the
+  // check leaves it out to stay off the merge loop.
+  logic ack_ok_early;
+  logic [GEN_BITS-1:0] ack_after;
+
+  assign ack_ok_early = ack_distance <= gen_q - ack_q;
+  assign ack_after = ack_ok_early ? post_gen : ack_q;
+  assign flooded = GEN_BITS'(gen_q - ack_after) >= GEN_BITS'(2 * ACK_CREDITS);
 
   // counters
   always_ff @(posedge clk) begin

@@ -27,6 +27,7 @@ module tmu_wild_merge
   input  logic post_stored,
   input  logic stale_after_hit,
   input  logic stale_after_miss,
+  input  logic flooded,
   input  logic resumed,
   input  logic list_full,
   input  logic [3:0] quarter_empty,
@@ -151,7 +152,7 @@ module tmu_wild_merge
   assign exact = post_kind == POP_EXACT;
   assign invalid = post_kind == POP_INVALID;
   assign needs_list = post_kind == POP_WILD || (exact && !post_stored);
-  assign barred = invalid || !resumed;
+  assign barred = invalid || !resumed || flooded;
   assign no_room = needs_list && list_full;
 
   assign reject_if_idle = barred || stale_after_hit || !open_none || no_room;
