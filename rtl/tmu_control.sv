@@ -70,8 +70,11 @@ module tmu_control
   end
 
   // configuration registers
+  // Every resync returns them to their reset values, so a host reset leaves the
+  // same state as a core reset. A core reset's resync record can be lost to a
+  // host reset that follows it, and software then sees only cause 2.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || resync_issue) begin
       enable <= 1'b0;
       seed <= '0;
       next_seq <= '0;
