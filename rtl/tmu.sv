@@ -132,6 +132,7 @@ module tmu
   logic [SEQ_BITS-1:0] next_seq;
   logic open;
   logic drained;
+  logic resync_pending;
   logic resync_issue;
   logic [1:0] resync_cause;
 
@@ -150,6 +151,7 @@ module tmu
     .open           (open),
     .open_next      (open_next),
     .drained        (drained),
+    .resync_pending (resync_pending),
     .resync_issue   (resync_issue),
     .resync_cause   (resync_cause)
   );
@@ -494,17 +496,20 @@ module tmu
 
   // records
   tmu_record_fifo u_record_fifo (
-    .clk        (clk),
-    .write_rst_n(record_rst_n),
-    .scan_mode  (scan_mode),
-    .rec_valid  (wild_rec_valid),
-    .rec_data   (wild_rec_data),
-    .record_pops(record_pops),
-    .hst_clk    (hst_clk),
-    .host_rst_n (host_rst_n),
-    .out_valid  (hst_rec_valid),
-    .out_ready  (hst_rec_ready),
-    .out_data   (hst_rec_data)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .write_rst_n   (record_rst_n),
+    .scan_mode     (scan_mode),
+    .resync_pending(resync_pending),
+    .resync_issue  (resync_issue),
+    .rec_valid     (wild_rec_valid),
+    .rec_data      (wild_rec_data),
+    .record_pops   (record_pops),
+    .hst_clk       (hst_clk),
+    .host_rst_n    (host_rst_n),
+    .out_valid     (hst_rec_valid),
+    .out_ready     (hst_rec_ready),
+    .out_data      (hst_rec_data)
   );
 
   // Status registers at the east end. They are kept although the base banks

@@ -22,12 +22,12 @@ module tmu_control
   output logic open,
   output logic open_next,
   output logic drained,
+  output logic resync_pending,
   output logic resync_issue,
   output logic [1:0] resync_cause
 );
 
   logic running;
-  logic resync_pending;
   logic [4:0] quiet_count;
   logic host_down;
   logic quiet_restart;

@@ -7,8 +7,11 @@ module tmu_record_fifo
   import tmu_pkg::*;
 (
   input  logic clk,
+  input  logic rst_n,
   input  logic write_rst_n,
   input  logic scan_mode,
+  input  logic resync_pending,
+  input  logic resync_issue,
   input  logic rec_valid,
   input  logic [95:0] rec_data,
   output logic [5:0] record_pops,
@@ -38,7 +41,7 @@ module tmu_record_fifo
   endfunction
 
   // write side
-  logic resynced;
+  logic [1:0] resyncs_unseen;
   logic rec_resync;
   logic write;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -46,20 +49,31 @@ module tmu_record_fifo
   logic [POINTER_BITS-1:0] write_gray;
   logic [95:0] storage [RECORD_FIFO_DEPTH];
 
-  // Records queued in the merge before a host reset can still come out in the
-  // few cycles between the resync and its commit. They belong to the lost
-  // generation, so nothing is written until the resync record itself.
+  // Records queued in the merge before a host reset still come out after it,
+  // and so can the record of an earlier resync when host resets follow each
+  // other closely. Nothing is written while a resync is pending, and then every
+  // record up to the resync record of the latest resync is dropped, so the FIFO
+  // holds exactly what the credits set at that resync expect. The count is
+  // kept over a host reset, because it must see the records of resyncs issued
+  // before it. Resyncs are at least 16 quiet cycles apart and a record leaves
+  // the merge within about 40, so two bits are enough.
   assign rec_resync = rec_data[REC_KIND_MSB -: 2] == REC_RESYNC;
-  assign write = rec_valid & (resynced | rec_resync);
+  assign write = rec_valid & !resync_pending & ((resyncs_unseen == 2'd0) | (resyncs_unseen == 2'd1 & rec_resync));
   assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resyncs_unseen <= '0;
+    end else begin
+      resyncs_unseen <= resyncs_unseen + 2'(resync_issue) - 2'(rec_valid & rec_resync);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!write_rst_n) begin
-      resynced <= 1'b0;
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write) begin
-      resynced <= 1'b1;
       write_pointer <= write_pointer_next;
       write_gray <= to_gray(write_pointer_next);
     end
