@@ -345,6 +345,7 @@ module tmu_wild
     .miss_record(lookup_miss),
     .reject_record(reject_record),
     .resync(cfg_resync),
+    .flush(cfg_flush),
     .acknowledge(post_op || (config_op && post.ack)),
     .acknowledged(acknowledged)
   );

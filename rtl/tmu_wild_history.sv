@@ -29,6 +29,7 @@ module tmu_wild_history
   input  logic miss_record,
   input  logic reject_record,
   input  logic resync,
+  input  logic flush,
   input  logic acknowledge,
   output logic [GEN_BITS-1:0] acknowledged
 );
@@ -130,8 +131,10 @@ module tmu_wild_history
   end
 
   // history entries
-  // A miss record keeps the lookup's bank and set; reject and resync records
-  // concern every post.
+  // A miss record keeps the lookup's bank and set, and reject and resync records
+  // concern every post. A flush turns every entry into one that concerns every
+  // post, because a seed change (which always flushes) leaves the kept bank and
+  // set under the old hash.
   logic [POSITION_BITS-1:0] miss_at;
   logic [POSITION_BITS-1:0] reject_at;
 
@@ -146,7 +149,7 @@ module tmu_wild_history
     logic [BANK_BITS+SET_BITS-1:0] place_q;
 
     assign write_miss = miss_record && miss_at == POSITION_BITS'(k);
-    assign write_all = (reject_record && reject_at == POSITION_BITS'(k)) || (resync && k == 0);
+    assign write_all = (reject_record && reject_at == POSITION_BITS'(k)) || (resync && k == 0) || flush;
 
     tmu_clock_gate u_gate (
       .clk(clk),
