@@ -56,7 +56,8 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
        software's pace makes every post stale.
      - serious
      - Posts and configuration writes acknowledge records. Lookups stop at
-       127 unacknowledged records and posts at 254, so the generation never
+       127 unacknowledged records, and a post that would take the count past
+       254 is rejected without a record (row 17), so the generation never
        wraps past software. The merge rejects only posts that one of the last
        32 records may concern.
      - ``+test=generation``, Murphi models
@@ -158,3 +159,120 @@ Rows 4, 5 and 6 are also covered by the Murphi models, which ``make model``
 runs outside CI. Row 16 was found after the review, first while the interface
 was being specified, when the buffer went from two entries to four, and again
 by the workload run, which took it to six.
+
+Review of the changes after the first build
+===========================================
+
+The changes that the first build made to the plan (five ways, the six-entry
+result buffer, the bank's own clears of uncorrectable words, the record queue,
+the acknowledge limits, the configuration drain, the resync sequence and the
+resized floorplan) were reviewed in the same way, by a reviewer who had only
+the requirements, the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Posts were held at 254 unacknowledged records. With lookups stopped at
+       127, one rejected post makes the 127 posts already queued behind it
+       stale, each with a record, so the count reaches 254. The write that
+       acknowledges waits behind a held post, and both ports stop for good.
+     - serious
+     - Posts and configuration writes are no longer held on the count. A post
+       that leaves 254 records unacknowledged after its own acknowledge is
+       rejected without a record. At that count every record past the 127th
+       is a reject, so software reposts that post anyway.
+     - Merge self-check with 127 misses and 254 old-generation posts;
+       testbench case to be added to ``+test=generation``
+   * - 18
+     - A core reset's resync record can be lost to a host reset that follows
+       it, and the second resync then reports cause 2, after which software
+       would keep ``enable`` at 0 for ever.
+     - serious
+     - Every resync returns ``enable``, the seed and the posting sequence to
+       0, whatever its cause.
+     - ``+test=host_reset`` (model change to be made)
+   * - 19
+     - After two host resets in quick succession the record FIFO reopened on
+       the first resync's record, and the record credit set at the second
+       resync no longer matched the FIFO's content.
+     - serious
+     - The top counts resyncs issued against resync records seen and opens
+       the FIFO only on the latest one's record.
+     - Top-level self-check with a second host reset right after the first
+       resync; testbench case to be added to ``+test=host_reset``
+   * - 20
+     - A seed write moves every key's bank and set, so an unread miss no
+       longer matches a post of the same key, which is then stored twice over.
+     - serious
+     - Every flush, and so every seed write, marks every unread record as
+       concerning every post.
+     - Merge self-check (a miss, a flush, an old-generation post);
+       testbench case to be added to ``+test=generation``
+   * - 21
+     - A resume or acknowledge written in answer to one resync and accepted
+       after a second one acknowledges the second resync record unread and
+       reopens posting, so a post can be stored twice. Old-generation posts
+       rejected after a resync also acknowledge in the new numbering.
+     - serious
+     - Planned, not yet built: a 4-bit resync number in the resync record and
+       in the configuration write, which resumes or acknowledges only when the
+       numbers agree, and no acknowledge from posts until the resume.
+     - Open
+   * - 22
+     - The lookup accept loop (pin buffer at the west edge, arbiter about
+       300 um away, enable back to the buffer) was estimated at 1,210 ps at
+       the slow corner.
+     - minor
+     - None needed: the top's placed timing at the slow corner has a worst
+       slack of +100.9 ps with the buffer's logic placed beside the arbiter.
+     - Run 07
+   * - 23
+     - The record FIFO (about 1,620 um2) does not fit in the south end
+       channel (833 um2).
+     - minor
+     - None needed: placement spreads the FIFO through the channels beside
+       the column, which hold the top's cells at 32% density.
+     - Run 07
+   * - 24
+     - The outline was sized from synthesis, and the placed bank (53.2%) and
+       column (58.8%) exceed the 52% and 55% targets.
+     - minor
+     - The targets are the floorplan's utilization, where the outlines meet
+       them (51.7% and 54.7%). The growth in placement is tracked by the
+       floorplan check, which allows six points.
+     - ``make check-floorplan``, run 07
+   * - 25
+     - An uncorrectable word in an exact post that the bank stored and the
+       merge then rejects can still be reported by a lookup right behind it,
+       which the interface denied.
+     - minor
+     - The interface now states that outcome.
+     - Interface, Memory errors
+   * - 26
+     - The ready outputs could still read 1 at the first edge of a reset,
+       because scan flops have no reset pin.
+     - minor
+     - None needed: ``lkp_ready``, ``pst_ready``, ``res_valid`` and
+       ``hst_rec_valid`` are gated by the reset synchronizers' outputs, which
+       fall as the reset is asserted.
+     - ``+test=core_reset``, ``+test=host_reset``
+   * - 27
+     - The 10% derate on the SRAMs is less than the library's ratio of slow to
+       typical delay for standard cells (about 1.45).
+     - minor
+     - None in the design: 10% is the sign-off rule for a macro with only a
+       typical view. Every SRAM timing figure is marked as an estimate.
+     - Sign-off timing
+   * - 28
+     - The plan cited run 07 for both the four-way trial and the five-way
+       placement.
+     - minor
+     - The four-way figures now cite the runs that made them.
+     - This document set

@@ -556,8 +556,11 @@ be read back.
        by software.
 
 A flush removes every bank and list entry, clears the sequence quarter counts
-used by the sequence window, and clears ``sts_ecc_fatal``. It leaves every
-register above as it is.
+used by the sequence window, and clears ``sts_ecc_fatal``. It also marks every
+record still unread as concerning every post, so a post with any of them unread
+is stale. Without that, a seed write (which flushes) would hide an unread miss
+of a key from a post of the same key, whose bank and set have moved. A flush
+leaves every register above as it is.
 
 Within one write the effects take place in this order: acknowledge, flush,
 seed, enable, arm injection, sequence preset, resume.
@@ -610,7 +613,7 @@ these places as credits.
      - when it has finished without making a record, or when its record has
        passed from the record FIFO to the host side
    * - acknowledge
-     - 127 or 254
+     - 127
      - every operation
      - when it has finished without making a record, or when software
        acknowledges its record
@@ -626,9 +629,15 @@ these places as credits.
 
 The acknowledge credit counts records that software has not acknowledged, plus
 operations still in the block. A lookup is accepted only while that count is
-below 127. Posts and configuration writes are accepted while it is below 254,
-so that the post or configuration write that acknowledges records still gets
-through after lookups have stopped.
+below 127. Posts and configuration writes are never held by it, so the write
+that acknowledges records always gets through. Instead, a post that still
+leaves 254 or more records unacknowledged after its own acknowledge is
+rejected without a record: it does not advance the generation and no record
+tells software about it. This is safe because at that count every record past
+the 127th is a rejected post (lookups have stopped), so an unread reject
+newer than the post's generation always exists, and software posts again
+every receive behind a reject. The count therefore never passes 254, and the
+8-bit generation stays unambiguous.
 
 Every record made before a resync is lost by the reset that caused it, and no
 longer counts. After the resync, the resync record is the only record held
@@ -644,14 +653,14 @@ A lookup at the head of the lookup port is held while:
 
 A post at the head of the post port is held while:
 
-* a record, acknowledge or handle write credit is missing, or a lookup
+* a record or handle write credit is missing, or a lookup
   accepted in the same cycle takes the last record credit,
 * it is a wildcard post and no list credit is left,
 * it is an exact post and the lookup accepted in the same cycle needs the same
   bank (in the respin, not after it has lost eight times in a row).
 
-A configuration write is held while a record or acknowledge credit is missing,
-and until 16 cycles have passed without an accepted operation.
+A configuration write is held while a record credit is missing, and until 16
+cycles have passed without an accepted operation.
 
 Apart from these, both ports are held while they are closed after a reset.
 
@@ -786,7 +795,8 @@ records is *u* = (*c* - *g*) mod 256. A post is stale when:
 * *u* > 32,
 * it is a wildcard post and *u* > 0,
 * it is an exact post and one of the *u* newest records is a miss with the
-  post's bank and set, or is a rejected-post or resync record.
+  post's bank and set, or is a rejected-post or resync record, or was made
+  before the last flush.
 
 A generation ahead of the record count gives a large *u* and is stale too.
 
@@ -794,7 +804,8 @@ Each post, and each configuration write with ack, also acknowledges records. If
 *a* is the acknowledged value, generation *g* raises it to *g* when
 (*g* - *a*) mod 256 <= (*c* - *a*) mod 256, and is ignored otherwise.
 
-Every rejected post makes a record, and a rejected-post record concerns every
+Every rejected post makes a record (apart from the one case at 254
+unacknowledged records described under flow control), and a rejected-post record concerns every
 post. The posts that follow a reject are therefore stale until software has read
 it, so a younger receive can never overtake an older one. After software sees a
 rejected post it stops posting until it has read every record up to that one,
@@ -947,8 +958,9 @@ free.
 When ``hst_rst_n`` rises, the core issues the same resync with cause 2 and opens
 the input ports in the next cycle, again at the 19th ``clk`` edge after the
 reset ends. The resync flushes every entry because software has lost the
-records that described them. ``enable``, the seed, the posting sequence and an
-armed injection are kept. ``hst_rec_valid`` stays 0 until the resync record
+records that described them. Like a core reset's resync, it returns
+``enable``, the seed and the posting sequence to 0, so that software answers
+every resync record alike whatever its cause. Only an armed injection is kept. ``hst_rec_valid`` stays 0 until the resync record
 arrives, and that is always the first record after a host reset, so a ready in
 the first host cycle after the reset ends finds nothing. Lookups are accepted again
 as soon as the ports open, and they miss until software has resumed and posted

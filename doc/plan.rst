@@ -62,7 +62,7 @@ Four were planned, and three to five were allowed after trial synthesis. Each
 way brings its own SRAM, its 256 valid flops, a SEC-DED decoder, a key compare
 and its stage registers. A bank synthesizes to 7,631 cells with three ways,
 10,001 with four and 12,491 with five, so a way costs about 2,400 cells. With
-four ways the placed design came to about 86,000 cells (run 07), well short
+four ways the placed design came to about 86,000 cells (run 06), well short
 of the planned 113,000, so ``WAYS`` is 5, the setting that comes closest. The
 design then has 21 SRAMs: five 256x128 in each bank and the 64x28 handle SRAM.
 
@@ -302,10 +302,11 @@ of every case at the ports. Here we list the mechanism behind each rule.
 * **Stale posts.** The merge keeps the bank and set of the last 32 records and
   rejects a post that an unread record may concern. Every reject makes a record,
   which concerns every post, so the posts behind a reject come back too and
-  software reposts them in order. Lookups stop at 127 unacknowledged records,
-  posts and configuration writes at 254. Both stay below the 256 at which the
-  8-bit generation would wrap, and the post limit leaves room for the write that
-  acknowledges.
+  software reposts them in order. Lookups stop at 127 unacknowledged records.
+  Posts and configuration writes are never held on that count, so the write
+  that acknowledges always gets through. A post that still leaves 254 records
+  unacknowledged after its own acknowledge is rejected without a record, which
+  keeps the count below the 256 at which the 8-bit generation would wrap.
 * **Sequence window.** The merge counts live entries in each quarter of the
   24-bit sequence space and accepts a post only in the oldest live quarter or
   the one after it, so live entries never span 2^23 posts and the modulo age
@@ -368,13 +369,14 @@ interface specification. Here we derive the sizes.
        synchronizers a few cycles after each pop. The same count bounds the
        merge's record queue.
    * - Acknowledge
-     - 127, 254
+     - 127
      - The record count may run at most 255 ahead of the acknowledged value
        before the 8-bit generation compare breaks. Lookups, which software
-       cannot pace, stop at half of that, and the posts that carry the
-       acknowledgements may use the rest. Holding posts at the lookup limit
-       would deadlock the post port, because the write that acknowledges can
-       wait behind a post.
+       cannot pace, stop at half of that. Posts are not held on this count,
+       because the write that acknowledges can wait behind a post: a hold at
+       any limit deadlocks the post port once stale posts fill it (review row
+       17). The merge instead rejects, without a record, a post that would
+       take the count past 254.
    * - Handle write buffer
      - 8
      - A post's credit comes back from the merge seven cycles after acceptance
