@@ -5,6 +5,12 @@ package tmu_model_pkg;
   // a clear reaches the bank's valid flops this many cycles after the operation that caused it
   localparam int CLEAR_WINDOW = 12;
 
+  // lookups this close behind a rejected post may still read its stored word
+  localparam int REJECTED_WORD_WINDOW = 3;
+
+  // a post that leaves this many records unacknowledged is dropped without a record
+  localparam int SILENT_REJECT = 254;
+
   typedef struct packed {
     logic [63:0] value;
     logic [63:0] care;
@@ -117,6 +123,7 @@ package tmu_model_pkg;
     // counters the bench reads
     int posts_kept;
     int posts_rejected;
+    int posts_dropped;
     int lookups_hit;
     int lookups_missed;
     bit last_kept;
@@ -152,6 +159,7 @@ package tmu_model_pkg;
       records.delete();
       posts_kept = 0;
       posts_rejected = 0;
+      posts_dropped = 0;
       lookups_hit = 0;
       lookups_missed = 0;
       last_kept = 0;
@@ -177,6 +185,7 @@ package tmu_model_pkg;
       c.records = records;
       c.posts_kept = posts_kept;
       c.posts_rejected = posts_rejected;
+      c.posts_dropped = posts_dropped;
       c.lookups_hit = lookups_hit;
       c.lookups_missed = lookups_missed;
       c.last_kept = last_kept;
@@ -292,6 +301,7 @@ package tmu_model_pkg;
       if (ahead <= made) ack = g;
     endfunction
 
+    // Records made before a flush concern every post, because the seed may have moved their keys.
     function void flush();
       foreach (bank[i]) begin
         bank[i].valid = 0;
@@ -301,6 +311,7 @@ package tmu_model_pkg;
       list.delete();
       foreach (quarter[q]) quarter[q] = 0;
       fatal = 0;
+      foreach (history[i]) history[i].all = 1;
     endfunction
 
     function void resync(bit [1:0] cause, bit any_cause = 0);
@@ -309,6 +320,9 @@ package tmu_model_pkg;
       ack = 0;
       history.delete();
       resumed = 0;
+      enable = 0;
+      seed = 0;
+      seq_next = 0;
       record_resync(cause, any_cause);
     endfunction
 
@@ -369,7 +383,7 @@ package tmu_model_pkg;
         way_t e = bank[way_index(b, s, w)];
         int n;
         if (!e.valid) begin
-          if (e.fatal_clear && t - e.cleared_at <= CLEAR_WINDOW) fatal_maybe = 1;
+          if (e.fatal_clear && t - e.cleared_at <= REJECTED_WORD_WINDOW) fatal_maybe = 1;
           continue;
         end
         n = count_flips(e.flips, ENTRY_CODE_BITS);
@@ -378,7 +392,7 @@ package tmu_model_pkg;
           fatal_seen = 1;
           fatal = 1;
           bank[way_index(b, s, w)].valid = 0;
-          bank[way_index(b, s, w)].fatal_clear = 1;
+          bank[way_index(b, s, w)].fatal_clear = 0;
           bank[way_index(b, s, w)].cleared_at = t;
           continue;
         end
@@ -456,8 +470,9 @@ package tmu_model_pkg;
       bit [1:0] b;
       bit [7:0] s;
       int way = -1;
-      bit [3:0] reason;
+      bit [3:0] reason = RSN_STALE;
       bit rejected = 0;
+      bit silent = 0;
 
       if (opcode == OPC_CONFIG) begin
         do_config(desc);
@@ -468,13 +483,6 @@ package tmu_model_pkg;
       seq_next++;
       acknowledge(g);
       last_kept = 0;
-
-      if (opcode == OPC_INVALID) begin
-        record_reject(handle, RSN_OPCODE, seq, opcode);
-        posts_rejected++;
-        last_reason = RSN_OPCODE;
-        return;
-      end
 
       // the bank stores an exact post before the merge judges it
       exact = post_is_exact(desc);
@@ -499,7 +507,13 @@ package tmu_model_pkg;
       end
 
       // merge
-      if (!resumed) begin
+      if (unacked() >= SILENT_REJECT) begin
+        rejected = 1;
+        silent = 1;
+      end else if (opcode == OPC_INVALID) begin
+        rejected = 1;
+        reason = RSN_OPCODE;
+      end else if (!resumed) begin
         rejected = 1;
         reason = RSN_NOT_RESUMED;
       end else if (is_stale(exact, b, s, g)) begin
@@ -530,10 +544,14 @@ package tmu_model_pkg;
       if (rejected) begin
         if (way >= 0) begin
           bank[way_index(b, s, way)].valid = 0;
+          bank[way_index(b, s, way)].fatal_clear = count_flips(bank[way_index(b, s, way)].flips, ENTRY_CODE_BITS) >= 2;
           bank[way_index(b, s, way)].cleared_at = t;
         end
-        record_reject(handle, reason, seq, opcode);
-        posts_rejected++;
+        if (silent) posts_dropped++;
+        else begin
+          record_reject(handle, reason, seq, opcode);
+          posts_rejected++;
+        end
         last_reason = reason;
       end else begin
         posts_kept++;

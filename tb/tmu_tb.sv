@@ -256,7 +256,7 @@ module tmu_tb;
   endtask
 
   task automatic monitor_ports();
-    bit closed = core_reset_cycles >= 2 || host_reset_cycles >= 4;
+    bit closed = core_reset_cycles >= 1 || host_reset_cycles >= 1;
 
     if (!rst_n) begin
       if (closed && (lkp_valid && lkp_ready === 1'b1 || pst_valid && pst_ready === 1'b1))
@@ -287,8 +287,8 @@ module tmu_tb;
       pst_showing = 1'b0;
     end
 
-    if (core_reset_cycles >= 2 && res_valid !== 1'b0) fail("res_valid while the core is in reset");
-    if (core_reset_cycles >= 2 && sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal while the core is in reset");
+    if (core_reset_cycles >= 1 && res_valid !== 1'b0) fail("res_valid while the core is in reset");
+    if (core_reset_cycles >= 1 && sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal while the core is in reset");
     if (rst_n && res_valid === 1'b1 && res_ready) begin
       int lat;
       if (lookups_fed == results_seen && lkp_pending.size() != 0) feed_lookup();
@@ -427,10 +427,10 @@ module tmu_tb;
     if (!rst_n) core_reset_host_cycles++;
     else core_reset_host_cycles = 0;
 
-    if (running && core_reset_host_cycles > 3 && hst_rec_valid !== 1'b0)
-      fail("hst_rec_valid three host cycles into a core reset");
+    if (running && core_reset_host_cycles >= 1 && hst_rec_valid !== 1'b0)
+      fail("hst_rec_valid while the core is in reset");
 
-    if (running && host_reset_host_cycles >= 2 && hst_rec_valid !== 1'b0)
+    if (running && host_reset_host_cycles >= 1 && hst_rec_valid !== 1'b0)
       fail("hst_rec_valid while the host side is in reset");
 
     if (running && hst_rst_n && hst_rec_valid === 1'b1 && hst_rec_ready) begin
@@ -579,12 +579,15 @@ module tmu_tb;
     send_config(config_resume(host_reads[7:0], seed));
   endtask
 
-  // a word offered while the block is in reset must be taken soon after the resync
+  // A word offered while the block is in reset is taken once ready rises at the 19th clk edge
+  // after the reset ends, or the 20th when the release is close to an edge.
   task automatic wait_port_open(bit lookup_port, int released);
     while (lookup_port ? lkp_showing : pst_showing) begin
-      if (cycle - released > 40) fail($sformatf("%s port still closed 40 cycles after the reset", lookup_port ? "lookup" : "post"));
+      if (cycle - released > 22) fail($sformatf("%s port still closed 22 cycles after the reset", lookup_port ? "lookup" : "post"));
       step();
     end
+    if (cycle - released < 20)
+      fail($sformatf("%s port open %0d cycles after the reset", lookup_port ? "lookup" : "post", cycle - released));
   endtask
 
   task automatic wait_resync(int limit = 2000);
@@ -975,25 +978,23 @@ module tmu_tb;
     wait_quiet();
   endtask
 
-  // Three copies of one key in every set of every bank. The first two lookups of a key come back
-  // to back and the third after about 48 other matches, so every set's clear must land on its own
-  // way: the removal table no longer hides a way that kept its valid bit.
+  // One key in every way of every set of every bank. The first two lookups of a key come back to
+  // back and the others after about 80 other matches, so every set's clears must land on their own
+  // ways: the removal table no longer hides a way that kept its valid bit. Posts run 48 keys ahead.
   task automatic set_sweep();
     bit [63:0] keys[$];
     for (int s = 0; s < SETS; s++)
       for (int b = 0; b < BANKS; b++) keys.push_back(fresh_key(CTX_DIRECT + 16'h10, 2'(b), 8'(s)));
-    foreach (keys[i]) begin
-      for (int c = 0; c < 3; c++) send_exact(keys[i], new_handle());
-      while (pst_queue.size() > 4) step();
-    end
-    wait_quiet();
-    for (int i = 0; i < keys.size() + 16; i++) begin
-      if (i < keys.size()) begin
-        send_lookup(keys[i]);
-        send_lookup(keys[i]);
+    for (int i = 0; i < keys.size() + 64; i++) begin
+      if (i < keys.size())
+        for (int c = 0; c < WAYS; c++) send_exact(keys[i], new_handle());
+      if (i >= 48 && i - 48 < keys.size()) begin
+        send_lookup(keys[i - 48]);
+        send_lookup(keys[i - 48]);
       end
-      if (i >= 16) send_lookup(keys[i - 16]);
-      while (lkp_queue.size() > 4) step();
+      if (i >= 64)
+        for (int c = 2; c < WAYS; c++) send_lookup(keys[i - 64]);
+      while (pst_queue.size() > 6 || lkp_queue.size() > 6) step();
     end
     wait_quiet();
   endtask
@@ -1218,19 +1219,36 @@ module tmu_tb;
     send_lookup(other);
     wait_quiet();
 
-    // stale posts of one key that the bank stores for a few cycles, each with a lookup of the
-    // key right behind it: no lookup may match them, whatever their sequence
+    // stale posts of one key that the bank stores for a few cycles, each with a lookup of the key
+    // 1 to 8 cycles behind it and a post elsewhere now and then to vary the sequence: no lookup may
+    // match them
     begin
       bit [63:0] stale_key = fresh_key(CTX_DIRECT, 2'd3, 8'h1b);
-      int at;
       send_lookup(fresh_key(CTX_MISS, 2'd3, 8'h1b));
       wait_quiet();
-      at = cycle + 2;
-      for (int i = 0; i < 8; i++) begin
-        send_post_word(post_word(OPC_POST, host_reads[7:0] - 8'd1, stale_key, 22'h3b0030 + 22'(i), '1), 0, at + 2 * i);
-        send_lookup(stale_key, at + 2 * i + 1);
+      for (int i = 0; i < 24; i++) begin
+        int at = cycle + 2;
+        if (i % 3 == 1) send_exact(fresh_key(CTX_DIRECT, 2'd0, 8'h1c), new_handle(), at - 1);
+        send_post_word(post_word(OPC_POST, host_reads[7:0] - 8'd1, stale_key, new_handle(), '1), 0, at);
+        send_lookup(stale_key, at + 1 + i % 8);
+        wait_quiet();
       end
-      wait_quiet();
+    end
+
+    // two copies of one key, the second lookup 1 to 10 cycles after the first, in both parities
+    for (int d = 1; d <= 10; d++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        bit [63:0] twin = fresh_key(CTX_DIRECT, 2'(d % BANKS), 8'h1d + 8'(d));
+        int at;
+        if (parity == 1) send_exact(fresh_key(CTX_DIRECT, 2'd0, 8'h1c), new_handle());
+        send_exact(twin, new_handle());
+        send_exact(twin, new_handle());
+        wait_quiet();
+        at = cycle + 2;
+        send_lookup(twin, at);
+        send_lookup(twin, at + d);
+        wait_quiet();
+      end
     end
 
     // a sequence window reject, with the posts behind it
@@ -1293,8 +1311,33 @@ module tmu_tb;
       acknowledge();
     end
 
+    // One stale probe a round, at a depth and ring slot that move from round to round: the post
+    // is stale for the oldest of its unread records and stored for the one just beyond.
+    for (int round = 0; round < 24; round++) begin
+      int u = 1 + (round * 11) % HISTORY_ENTRIES;
+      int rejected = board.main().posts_rejected;
+      bit [7:0] count;
+      bit [63:0] recent[$];
+      for (int i = 0; i < round % 3; i++) send_miss();
+      for (int i = 0; i <= u; i++) begin
+        recent.push_back(fresh_key(CTX_MISS, 2'((round + i) % BANKS), 8'h40 + 8'(i)));
+        send_lookup(recent[i]);
+      end
+      wait_quiet();
+      count = board.main().gen_count;
+      send_post_word(post_word(OPC_POST, count - 8'(u), fresh_key(CTX_DIRECT, 2'(round % BANKS), 8'h40),
+                               new_handle(), '1), 0);
+      wait_quiet();
+      send_post_word(post_word(OPC_POST, count - 8'(u), fresh_key(CTX_DIRECT, 2'((round + 1) % BANKS), 8'h41),
+                               new_handle(), '1), 0);
+      wait_quiet();
+      if (board.main().posts_rejected != rejected + 1) fail("a post was judged wrongly against its oldest unread record");
+      if (8'(host_reads[7:0] - board.main().ack) > 64) acknowledge();
+    end
+
     // 300 misses that software does not acknowledge, then a post built before them
     key = fresh_key(CTX_DIRECT, 2'd1, 8'h66);
+    acknowledge();
     old_gen = host_reads[7:0];
     last_accepted = lookup_handshakes;
     quiet_since = cycle;
@@ -1313,19 +1356,24 @@ module tmu_tb;
       if (8'(host_reads[7:0] - board.main().ack) > ACK_CREDITS)
         fail($sformatf("%0d records read without an acknowledge", 8'(host_reads[7:0] - board.main().ack)));
 
-      // The acknowledge limit stops the lookups at exactly 127 unacknowledged records. Posts still
-      // pass below 254, so the old post goes in now and comes back stale; software then catches up.
+      // The acknowledge limit stops the lookups at exactly 127 unacknowledged records. Posts are
+      // not held, so old posts go in now and come back stale, until 254 records are unacknowledged;
+      // the posts after that are dropped without a record. Software then catches up.
       if (cycle - quiet_since > 60) begin
         int stalled = lookup_handshakes;
         step(40);
         if (8'(host_reads[7:0] - board.main().ack) != ACK_CREDITS)
           fail($sformatf("lookups stopped at %0d unacknowledged records", 8'(host_reads[7:0] - board.main().ack)));
         if (!old_sent) begin
-          send_post_word(post_word(OPC_POST, old_gen, key, 22'h3d0000, '1), 0);
+          int rejects_before = rejects_read;
+          for (int i = 0; i < ACK_CREDITS + 8; i++)
+            send_post_word(post_word(OPC_POST, old_gen, key, 22'h3d0000 + 22'(i), '1), 0);
           old_sent = 1;
-          step(40);
-          if (last_record[REC_KIND_MSB -: 2] != REC_REJECT || last_record[REC_REASON_MSB -: 4] != RSN_STALE)
-            fail("a post was not taken and rejected at the acknowledge limit");
+          while (pst_queue.size() != 0 || pst_showing || pst_pending.size() != 0 || board.records_due()) step();
+          step(8);
+          if (rejects_read != rejects_before + ACK_CREDITS || board.main().posts_dropped != 8 || lookup_handshakes != stalled)
+            fail($sformatf("%0d rejects and %0d dropped posts at the acknowledge limit",
+                           rejects_read - rejects_before, board.main().posts_dropped));
         end
         send_config(config_ack(host_reads[7:0]));
         quiet_since = cycle;
@@ -1478,6 +1526,33 @@ module tmu_tb;
       same_cycle(b[1], fresh_key(CTX_DIRECT, 2'd3, 8'h1b + 8'(delay)), delay);
     end
 
+    // random lookups and posts around quarter boundaries, with the live entries few
+    for (int round = 0; round < 24; round++) begin
+      bit [63:0] live[$];
+      int base_quarter = rng.below(4);
+      send_config(config_flush());
+      send_config(config_sequence({2'(base_quarter), 22'h3f_fffe}));
+      for (int i = 0; i < 1 + rng.below(3); i++) begin
+        live.push_back(fresh_key(CTX_DIRECT, 2'(i), 8'h30 + 8'(round)));
+        send_exact(live[i], new_handle());
+      end
+      wait_quiet();
+      send_config(config_sequence({2'(base_quarter + 1 + rng.below(2)), 22'h3f_fffe - 22'(rng.below(3))}));
+      begin
+        int at = cycle + 2;
+        for (int i = 0; i < 6; i++) begin
+          if (rng.chance(50) && live.size() != 0) begin
+            int pick = rng.below(live.size());
+            send_lookup(live[pick], at + rng.below(3));
+            live.delete(pick);
+          end
+          send_exact(fresh_key(CTX_DIRECT + 16'h20, 2'(rng.below(BANKS)), 8'(rng.below(SETS))), new_handle(), at + rng.below(3));
+          at += 1 + rng.below(3);
+        end
+      end
+      wait_quiet();
+    end
+
     // with two entries in the blocking quarter, freeing one is not enough
     send_config(config_flush());
     send_config(config_sequence(24'hc0_0000));
@@ -1545,10 +1620,10 @@ module tmu_tb;
       join
     end
     wait_resync();
-    wait_quiet();
     pool.delete();
-    send_config(config_resume(host_reads[7:0], 10'h152));
     hash_seed = 10'h152;
+    send_config(config_resume(host_reads[7:0], 10'h152));
+    wait_quiet();
     for (int i = 0; i < 60; i++) void'(pool_post());
     wait_quiet();
     mixed_traffic(150);
