@@ -40,6 +40,6 @@ stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chain; the RTL ties scan_out low"
 
 [[allow]]
-what = "constant_output"
-names = ["sts_ecc_corr"]
-reason = "the base revision drives the corrected-ECC status from a kept flop with D tied low; the respin connects it"
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
