@@ -1,10 +1,16 @@
 Layout runs
 ===========
 
-Each row is a run that decided something. Hold, overflow and DRC stay empty
-until a run reaches the clock tree and routing. Area is the standard-cell area
-after the last stage reached; WNS and TNS are at the slow corner with the
-functional constraints.
+Each row is a run that decided something. Area is the standard-cell area
+after the last stage reached. WNS and TNS are at the slow corner and hold at
+the fast corner, with the functional constraints, on placement estimates up
+to the clock tree, on global routes at the global route and on extracted
+wires after detailed routing. DRC counts the router's markers; the kit's
+deck is in the run records.
+
+Each stage writes its database, so a run can restart after the last one that
+did not change: ``make -o build/tmu_bank/cts.odb route-tmu_bank`` keeps the
+clock tree and routes again.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +168,48 @@ functional constraints.
      - not run
      - not run
      - none
+   * - `09 <09-partition-clock-trees.rst>`_
+     - tmu_bank
+     - clock tree
+     - 0 (+14.1)
+     - 0
+     - +6.1
+     - not run
+     - not run
+     - 2,167
+   * - `09 <09-partition-clock-trees.rst>`_
+     - tmu_wild
+     - clock tree
+     - 0 (+0.2)
+     - 0
+     - +6.0
+     - not run
+     - not run
+     - 6,462
+   * - `10 <10-partition-routing.rst>`_
+     - tmu_bank
+     - GDS
+     - 0 (+18.9)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,175
+   * - `10 <10-partition-routing.rst>`_
+     - tmu_wild
+     - GDS
+     - 0 (+2.1)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 6,548
+   * - `11 <11-top-clock-and-global-route.rst>`_
+     - tmu
+     - global route (overflow)
+     - 0 (+7.4)
+     - 0
+     - +1.4
+     - 20,603 gcells
+     - not run
+     - 3,381
