@@ -1,5 +1,4 @@
 # Stream a level's final DEF out with the layouts of its cells and partitions.
-# Run by KLayout: klayout -zz -r gds.py -rd tech=... -rd def=... and so on.
 import re
 import sys
 
