@@ -213,3 +213,12 @@ clock tree and routes again.
      - 20,603 gcells
      - not run
      - 3,381
+   * - `12 <12-bank-signoff.rst>`_
+     - tmu_bank
+     - whole sign-off
+     - 0 (+18.8)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,175
