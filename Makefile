@@ -18,6 +18,7 @@ help:
 	@echo "make model              ordering models (Murphi), outside CI"
 	@echo "make synth LEVEL=NAME   synthesis of one level (tmu_bank, tmu_wild, tmu)"
 	@echo "make place-NAME         floorplan and placement of one level"
+	@echo "make gds-NAME           clock tree, routing, fill and GDS of a partition"
 	@echo "make equiv LEVEL=NAME   equivalence of the synthesized netlist with the RTL"
 	@echo "make check-floorplan    floorplan and scan targets on every placed level"
 	@echo "make early              early sign-off of every level"
