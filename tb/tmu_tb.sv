@@ -1751,6 +1751,36 @@ module tmu_tb;
     end
     send_config(config_flush());
 
+    // uncorrectable word in each way of a full set
+    for (int w = 0; w < WAYS; w++) begin
+      bit [63:0] target;
+
+      for (int i = 0; i < w; i++) send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h70), new_handle());
+      send_config(config_inject(3'd2, 1, 7'd5, 1, 7'd70));
+      target = fresh_key(CTX_DIRECT, 2'd2, 8'h70);
+      send_exact(target, new_handle());
+      for (int i = w + 1; i < WAYS; i++) send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h70), new_handle());
+      wait_quiet();
+
+      send_lookup(target);
+      wait_quiet(24);
+      if (last_result[RES_HIT] || !last_result[RES_FATAL])
+        fail($sformatf("uncorrectable way %0d gave result %h", w, last_result));
+      if (sts_ecc_fatal !== 1'b1) fail($sformatf("sts_ecc_fatal not set by way %0d", w));
+
+      // The set was full, so this post stays in the bank only if the way was cleared.
+      p = fresh_key(CTX_DIRECT, 2'd2, 8'h70);
+      send_exact(p, new_handle());
+      wait_quiet();
+      send_lookup(p);
+      wait_quiet();
+      if (!last_result[RES_HIT] || last_result[RES_WILD])
+        fail($sformatf("post after clearing way %0d gave result %h", w, last_result));
+
+      send_config(config_flush());
+      if (sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal not cleared by a flush");
+    end
+
     // both bit enables on one index flip it once; an inject target above 4 arms nothing
     p = fresh_key(CTX_DIRECT, 2'd1, 8'h34);
     send_config(config_inject(3'd1, 1, 7'd40, 1, 7'd40));
