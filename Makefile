@@ -34,6 +34,9 @@ EARLY_INPUT_tmu = build/tmu/synth.v
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
+# placement writes its DEF beside the database
+build/tmu_bank/place.def: build/tmu_bank/place.odb ;
+
 early-%: $$(EARLY_INPUT_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $< --out build/ci/$*.early > build/ci/$*.early.log 2>&1 \
 		|| { tail -40 build/ci/$*.early.log; exit 1; }
