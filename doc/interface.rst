@@ -669,9 +669,10 @@ These are the consequences that a user sees:
 * With ``res_ready`` held at 0, the block accepts 16 lookups beyond the last
   transferred result, and ``lkp_ready`` falls once two more headers wait in
   its buffer. Posts continue.
-* With ``hst_rec_ready`` held at 0, records collect in the 32-entry record FIFO
-  and in the host side's two-entry output buffer. Both input ports stop once
-  the records waiting and the operations in flight use up the record credit.
+* With ``hst_rec_ready`` held at 0, records collect in the 16-entry record FIFO,
+  in the host side's two-entry output buffer and behind them in the merge's
+  32-entry record queue. Both input ports stop once the records waiting and the
+  operations in flight use up the record credit of 32.
 * The 17th wildcard receive waits at the head of the post port until one of
   the 16 before it has been matched or flushed, and every descriptor behind it
   waits too. Software should therefore keep at most 16 wildcard receives

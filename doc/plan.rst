@@ -31,7 +31,7 @@ Partitions
      - ``tmu``
      -
      - Pin buffers, hash, sequence counter, arbiter and credits, operation
-       bus, six-entry result buffer, record FIFO (32 x 96 flops) and host
+       bus, six-entry result buffer, record FIFO (16 x 96 flops) and host
        port, status registers, reset synchronizers
      - 0
    * - Match bank
@@ -217,8 +217,22 @@ records in order in a 32-entry record queue and adds each record's generation
 number as it leaves. The queue cannot overflow, because the record credits hold
 the records outstanding, in the queue and the record FIFO together, to 32.
 Records go from the queue to the record FIFO in the top, an asynchronous FIFO of
-32 flop rows with Gray pointers, whose read side on ``hst_clk`` feeds a
+16 flop rows with Gray pointers, whose read side on ``hst_clk`` feeds a
 two-entry output buffer at the host pins.
+
+The queue holds the backlog and the FIFO only covers the crossing. The top
+sends ``rec_ready`` to ``u_wild`` from a register, and the queue lets a record
+go only while it is set. ``rec_ready`` is registered again inside ``u_wild``,
+and the record is registered once more on its way out, so up to three records
+are already on their way when the top decides ``rec_ready``. The top therefore
+sets it only while at most 12 of the 16 rows are in use, counted against the
+read pointer as synchronized to ``clk``, which is late and so never gives too
+low a count. A simulation check in the FIFO stops on a write to a full FIFO.
+At 700 M records/s a record leaves every 1.34 core cycles, and the round trip
+from a write through both pointer synchronizers and back to the queue is
+about 12 core cycles, so 9 rows in use keep the host side busy. (Sixteen rows
+with the 32-entry queue behind them replaced 32 rows in run 13, to take half
+of the record FIFO out of the channels.)
 
 
 Pipeline
@@ -360,14 +374,15 @@ interface specification. Here we derive the sizes.
        against the 781.25 M/s needed, and the workload run measured 750.9 M/s
        with them. Five entries are the fewest that carry one result a cycle,
        and the buffer has six.
-   * - Record FIFO and record queue
+   * - Record queue and record FIFO
      - 32
      - An operation that makes no record returns its credit from the merge
        seven cycles after acceptance. At up to two operations a cycle that is
        14 credits in flight. The rest covers records on their way across to
        ``hst_clk``, where the credit comes back through the Gray pointer
        synchronizers a few cycles after each pop. The same count bounds the
-       merge's record queue.
+       merge's record queue, which holds every record not yet in the 16-row
+       record FIFO.
    * - Acknowledge
      - 127
      - The record count may run at most 255 ahead of the acknowledged value
@@ -748,7 +763,7 @@ Scan
 Synthesis maps plain flops. After the floorplan, the flow swaps every flop for a
 scan flop and, once the cells are placed, stitches each chain by location, so
 chain wiring stays short. Chains never cross a clock domain or a partition
-boundary. Chain 6 is the longest because it holds the record FIFO's 3,072
+boundary. Chain 6 is the longest because it holds the record FIFO's 1,536
 storage flops.
 
 ASAP7's scan flop has only an inverted output (QN), so every stage inverts the

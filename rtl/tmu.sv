@@ -418,6 +418,7 @@ module tmu
   logic [63:0] wild_res_data;
   logic wild_rec_valid;
   logic [95:0] wild_rec_data;
+  logic wild_rec_ready;
   logic wild_ecc_fatal;
 
   tmu_wild u_wild (
@@ -471,6 +472,7 @@ module tmu
     .res_credit        (result_free),
     .rec_valid         (wild_rec_valid),
     .rec_data          (wild_rec_data),
+    .rec_ready         (wild_rec_ready),
     .op_rec_none       (op_rec_none),
     .op_rec_ack        (op_rec_ack),
     .op_wbuf_free      (op_wbuf_free),
@@ -504,6 +506,7 @@ module tmu
     .resync_issue  (resync_issue),
     .rec_valid     (wild_rec_valid),
     .rec_data      (wild_rec_data),
+    .rec_ready     (wild_rec_ready),
     .record_pops   (record_pops),
     .hst_clk       (hst_clk),
     .host_rst_n    (host_rst_n),

@@ -181,7 +181,7 @@ module tmu_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_credit <= 5'(RESULT_FIFO_DEPTH);
-      record_credit <= 6'(RECORD_FIFO_DEPTH);
+      record_credit <= 6'(RECORD_QUEUE_DEPTH);
       unacknowledged <= '0;
       wbuf_credit <= 4'(WBUF_DEPTH);
       list_credit <= 5'(LIST_ENTRIES);
@@ -190,7 +190,7 @@ module tmu_arbiter
 
       // the resync record is the first one charged after the FIFO was emptied
       if (resync_issue) begin
-        record_credit <= 6'(RECORD_FIFO_DEPTH - 1);
+        record_credit <= 6'(RECORD_QUEUE_DEPTH - 1);
         unacknowledged <= ACK_COUNT_BITS'(1);
       end else begin
         record_credit <= record_credit - 6'(lookup_grant) - 6'(post_grant) + 6'(rec_none) + record_pops;

@@ -1,8 +1,10 @@
 // Record FIFO from the core clock to the host clock, and the host port.
 // Records are written into flop rows on clk, one clock gate a row, and read
 // through a mux on hst_clk once the Gray write pointer has crossed. The read
-// pointer crosses back so the arbiter's record credits return. A two-entry
-// output buffer keeps hst_rec_ready away from the read pointer.
+// pointer crosses back so the arbiter's record credits return. The merge's
+// record queue holds the backlog and sends only while rec_ready says there is
+// room here. A two-entry output buffer keeps hst_rec_ready away from the read
+// pointer.
 module tmu_record_fifo
   import tmu_pkg::*;
 (
@@ -14,6 +16,7 @@ module tmu_record_fifo
   input  logic resync_issue,
   input  logic rec_valid,
   input  logic [95:0] rec_data,
+  output logic rec_ready,
   output logic [5:0] record_pops,
 
   input  logic hst_clk,
@@ -24,7 +27,7 @@ module tmu_record_fifo
 );
 
   // RECORD_FIFO_DEPTH rows
-  localparam int INDEX_BITS = 5;
+  localparam int INDEX_BITS = $clog2(RECORD_FIFO_DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
@@ -128,9 +131,34 @@ module tmu_record_fifo
       record_pops <= '0;
     end else begin
       read_pointer_seen <= read_pointer_core;
-      record_pops <= read_pointer_core - read_pointer_seen;
+      record_pops <= 6'(POINTER_BITS'(read_pointer_core - read_pointer_seen));
     end
   end
+
+  // Room for the merge. Ready leaves here registered, is registered again in
+  // the merge, and the record it lets go is registered once more before it is
+  // written, so three records can be on their way when ready is decided. Ready
+  // therefore asks for four free rows. The read pointer seen here is late, so
+  // the count of used rows is never too low.
+  logic [POINTER_BITS-1:0] used_rows;
+
+  assign used_rows = write_pointer - read_pointer_core;
+
+  always_ff @(posedge clk) begin
+    if (!write_rst_n) begin
+      rec_ready <= 1'b0;
+    end else begin
+      rec_ready <= used_rows <= POINTER_BITS'(RECORD_FIFO_DEPTH - 4);
+    end
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (write_rst_n && write && used_rows == POINTER_BITS'(RECORD_FIFO_DEPTH)) begin
+      $error("record FIFO written while full");
+    end
+  end
+  // synthesis translate_on
 
   // read side
   logic [POINTER_BITS-1:0] read_pointer;

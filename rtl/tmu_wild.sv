@@ -74,6 +74,7 @@ module tmu_wild
   // records
   output logic rec_valid,
   output logic [95:0] rec_data,
+  input  logic rec_ready,
 
   // credit returns
   output logic [1:0] op_rec_none,
@@ -184,16 +185,19 @@ module tmu_wild
   logic [BANKS-1:0] pcm_full_q;
   logic [BANKS*WAY_BITS-1:0] pcm_way_q;
   logic res_credit_q;
+  logic rec_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       cand_valid_q <= '0;
       pcm_valid_q <= '0;
       res_credit_q <= 1'b0;
+      rec_ready_q <= 1'b0;
     end else begin
       cand_valid_q <= cand_valid;
       pcm_valid_q <= pcm_valid;
       res_credit_q <= res_credit;
+      rec_ready_q <= rec_ready;
     end
   end
 
@@ -519,6 +523,7 @@ module tmu_wild
     .second_valid(reject_record),
     .second_kind(REC_REJECT),
     .second_payload(second_payload),
+    .rec_ready(rec_ready_q),
     .rec_valid(rec_valid),
     .rec_data(rec_data)
   );

@@ -1,9 +1,10 @@
 // Record queue of the merge
 // A cycle can make two records, the lookup's miss and the post's reject, while the
-// record port takes one a cycle, so records wait here in order. The arbiter's record
-// credits hold the records outstanding to RECORD_FIFO_DEPTH, so the queue of that
-// depth never overflows. Consecutive records go to alternate halves, so each half
-// takes at most one record a cycle, and the generation is added at the output.
+// record port takes one a cycle, and only while the top's record FIFO has room, so
+// records wait here in order. The arbiter's record credits hold the records
+// outstanding to RECORD_QUEUE_DEPTH, so the queue of that depth never overflows.
+// Consecutive records go to alternate halves, so each half takes at most one record
+// a cycle, and the generation is added at the output.
 module tmu_wild_records
   import tmu_pkg::*;
 (
@@ -22,13 +23,14 @@ module tmu_wild_records
   input  logic [1:0] second_kind,
   input  logic [REC_GEN_MSB-GEN_BITS:0] second_payload,
 
-  // record port
+  // record port; ready is the top FIFO's registered room
+  input  logic rec_ready,
   output logic rec_valid,
   output logic [95:0] rec_data
 );
 
   localparam int PAYLOAD_BITS = REC_GEN_MSB - GEN_BITS + 1;
-  localparam int HALF = RECORD_FIFO_DEPTH / 2;
+  localparam int HALF = RECORD_QUEUE_DEPTH / 2;
   // index bits of the 32 entries, and a wrap bit
   localparam int INDEX_BITS = 5;
 
@@ -57,6 +59,7 @@ module tmu_wild_records
   record_t stored [2][HALF];
   record_t head;
   logic empty;
+  logic send;
 
   assign write_next = write_q[INDEX_BITS-1:0] + 1'b1;
 
@@ -87,6 +90,7 @@ module tmu_wild_records
 
   assign head = stored[read_q[0]][read_q[INDEX_BITS-1:1]];
   assign empty = write_q == read_q;
+  assign send = !empty && rec_ready;
 
   // pointers and output
   logic [GEN_BITS-1:0] gen_q;
@@ -99,9 +103,9 @@ module tmu_wild_records
       rec_valid <= 1'b0;
     end else begin
       write_q <= write_q + (INDEX_BITS + 1)'(early_valid) + (INDEX_BITS + 1)'(late_valid);
-      read_q <= clear ? write_q : read_q + (INDEX_BITS + 1)'(!empty);
-      gen_q <= clear ? '0 : gen_q + GEN_BITS'(!empty);
-      rec_valid <= !empty;
+      read_q <= clear ? write_q : read_q + (INDEX_BITS + 1)'(send);
+      gen_q <= clear ? '0 : gen_q + GEN_BITS'(send);
+      rec_valid <= send;
     end
   end
 

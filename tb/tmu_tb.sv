@@ -1125,7 +1125,7 @@ module tmu_tb;
     // more misses than the record FIFO holds: they wait at the port
     for (int i = 0; i < 24; i++) send_miss();
     step(300);
-    if (lookup_handshakes + post_handshakes - handshakes_before != RECORD_FIFO_DEPTH + 2 + 2)
+    if (lookup_handshakes + post_handshakes - handshakes_before != RECORD_QUEUE_DEPTH + 2 + 2)
       fail($sformatf("%0d operations taken with the host stalled", lookup_handshakes + post_handshakes - handshakes_before));
     host_mode = READY_HIGH;
     wait_quiet();
@@ -1145,8 +1145,8 @@ module tmu_tb;
       int first = lookup_handshakes;
       realtime t0 = 0;
       host_mode = READY_LOW;
-      for (int i = 0; i < RECORD_FIFO_DEPTH + 4; i++) send_miss();
-      step(3 * RECORD_FIFO_DEPTH);
+      for (int i = 0; i < RECORD_QUEUE_DEPTH + 4; i++) send_miss();
+      step(3 * RECORD_QUEUE_DEPTH);
       host_mode = READY_HIGH;
       while (lookup_handshakes - first < 116) begin
         if (lkp_queue.size() < 2 && lookup_handshakes - first + lkp_queue.size() < 116) send_miss();
