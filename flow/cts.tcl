@@ -85,11 +85,13 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
-# Trunk to the partitions: a buffer at the clock pin feeds one buffer on each
-# side of the column, which drives the partitions' clock pins near the spine.
-# A partition's own tree stands for the lower levels of the register tree
-# here, so each side gets delay buffers until its partitions' registers are
-# clocked with the registers here.
+# Trunk to the partitions: a buffer at the clock pin feeds one branch buffer
+# for the banks on each side of the column and one for u_wild, each beside its
+# partitions' clock pins near the spine. A partition's own tree stands for the
+# lower levels of the register tree here, so each branch gets delay buffers
+# until its partitions' registers are clocked with the registers here. u_wild
+# has a branch of its own because its tree is about 35 ps longer than a
+# bank's, and the candidates from the banks would otherwise need hold buffers.
 proc view_insertion {master} {
   foreach file [dict get $::macro_libs slow] {
     if {[string match ${master}_* [file tail $file]]} {
@@ -127,7 +129,9 @@ if {[llength $partition_clock_pins] > 0} {
   set sides {}
   foreach pin $partition_clock_pins {
     lassign [$pin getAvgXY] found x y
-    dict lappend sides [expr {$x < $middle ? "west" : "east"}] [list $pin $x $y]
+    set master [[[$pin getInst] getMaster] getName]
+    set side [expr {$master eq "tmu_wild" ? "wild" : $x < $middle ? "west" : "east"}]
+    dict lappend sides $side [list $pin $x $y]
   }
   set trunk {}
   dict for {side pins} $sides {

@@ -31,7 +31,7 @@ set tap_distance 25
 set pin_groups {
   {edge left layer M4 from {$spine_low + 0.3} direction up step 1 ports {
     lkp_valid lkp_ready lkp_data}}
-  {edge top layer M5 from {$column_west + 0.6} direction right step 2 ports {
+  {edge top layer M5 from {$column_west + 0.6} direction right step 4 ports {
     pst_valid pst_ready pst_data}}
   {edge right layer M4 from {$spine_low + 0.3} direction up step 1 ports {
     res_valid res_ready res_data sts_ecc_corr sts_ecc_fatal}}

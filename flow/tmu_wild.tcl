@@ -53,7 +53,7 @@ set pin_groups [list \
   [list edge right layer M4 from [expr {$spine_low - 0.6}] direction down step 2 ports [bank_slice 3]] \
   [list edge right layer M4 from [expr {$spine_low + 0.6}] direction up step 2 ports \
     {res_valid res_data res_credit sts_ecc_fatal}] \
-  [list edge top layer M5 from 0.6 direction right step 2 ports {
+  [list edge top layer M5 from 0.6 direction right step 3 ports {
     op_lkp_valid op_lkp_key op_lkp_msg op_lkp_bank op_lkp_set
     op_pst_valid op_pst_kind op_pst_opcode op_pst_key op_pst_mask op_pst_anysrc op_pst_handle
     op_pst_gen op_pst_seq op_pst_bank op_pst_set
@@ -61,7 +61,7 @@ set pin_groups [list \
     op_cfg_inject_en0 op_cfg_inject_bit0 op_cfg_inject_en1 op_cfg_inject_bit1
     op_rec_none op_rec_ack op_wbuf_free op_list_free}] \
   [list edge bottom layer M5 from 0.6 direction right step 2 ports {
-    rec_valid rec_data scan_en scan_mode scan_in scan_out}] \
+    rec_valid rec_data rec_ready scan_en scan_mode scan_in scan_out}] \
 ]
 
 # power grid
