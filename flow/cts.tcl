@@ -152,6 +152,39 @@ if {[llength $partition_clock_pins] > 0} {
       lappend registers $pin
     }
   }
+  # When even a bare branch clocks a partition's registers after the ones
+  # here, the register tree here is delayed at its root instead. A delay
+  # buffer there drives the whole tree and adds about 70 ps, so it goes in
+  # only for a larger gap, and the branches make up the rest.
+  set root_loads {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm getInst] ne $root && [$iterm isInputSignal]} {
+      lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  for {set added 0} {$added <= $trunk_delay_limit} {incr added} {
+    set here [mean [lmap pin $registers {get_property $pin arrival_max_rise}]]
+    set latest [tcl::mathfunc::max {*}[lmap entry $trunk {
+      lassign $entry side buffer pins x y
+      expr {[mean [lmap pin $pins {view_insertion [[[$pin getInst] getMaster] getName]}]] +
+            [mean [lmap pin $pins {get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise}]]}
+    }]]
+    puts [format "cts: register tree with %d delay buffers, latest partition registers %.1f ps after the ones here" \
+      $added [expr {$latest - $here}]]
+    if {$latest - $here < $trunk_delay_step} {
+      break
+    }
+    if {$added == $trunk_delay_limit} {
+      error "cts: the register tree is still [expr {$latest - $here}] ps early after $added delay buffers"
+    }
+    insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $root_loads \
+      -location [list [microns [$box xMin]] [microns [expr {[$box yMax] + [um 4.0]}]]] \
+      -buffer_name clk_tree_delay -net_name clk_tree_delay
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
   foreach entry $trunk {
     lassign $entry side buffer pins x y
     set inside [mean [lmap pin $pins {view_insertion [[[$pin getInst] getMaster] getName]}]]

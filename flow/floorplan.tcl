@@ -26,7 +26,8 @@ set site asap7sc7p5t
 if {$level eq "tmu"} {
   # Stack the south bank on its tracks, add the spine, and put the north bank
   # on its tracks no higher than the spine limit allows and with its top on a
-  # row boundary, so that the rows fill the die.
+  # row boundary, so that the rows fill the die. A thin channel above the north
+  # banks lets the top reach M7 over them.
   set bank [[ord::get_db] findMaster tmu_bank]
   set wild [[ord::get_db] findMaster tmu_wild]
 
@@ -46,7 +47,7 @@ if {$level eq "tmu"} {
   while {($north_y + [$bank getHeight]) % $row_height != 0} {
     set north_y [expr {$north_y - $pitch}]
   }
-  set die_height [expr {$north_y + [$bank getHeight]}]
+  set die_height [expr {$north_y + [$bank getHeight] + [um $north_channel]}]
   set die_width [expr {2 * $die_height}]
   set spine_low [microns [expr {$south_y + [$bank getHeight]}]]
   set spine_high [microns $north_y]

@@ -29,7 +29,7 @@ STAGE_SETTINGS_tmu = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/tmu.tcl $(EXTRA_SETTINGS
 LAYOUT_VIEWER ?= openroad
 KLAYOUT ?= klayout
 FLOW_SCRIPTS := $(addprefix $(FLOW_DIR)/,common.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl \
-  place.tcl spares.tcl scan_stitch.tcl tmu_bank.tcl tmu_wild.tcl tmu.tcl)
+  place.tcl spares.tcl scan_stitch.tcl)
 
 # one run: level, stage script, extra environment, and the log's name if not the script's
 define run_layout
@@ -42,7 +42,7 @@ define run_layout
 endef
 
 define level_rules
-$(BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS) $(EXTRA_SETTINGS_$(1)) $(2)
+$(BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS) $(FLOW_DIR)/$(1).tcl $(EXTRA_SETTINGS_$(1)) $(2)
 	$$(call run_layout,$(1),floorplan)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/floorplan.odb

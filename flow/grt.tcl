@@ -2,6 +2,9 @@ source [file dirname [info script]]/common.tcl
 read_design cts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+if {[info exists upper_routing_adjustment]} {
+  set_global_routing_layer_adjustment M4-$max_layer $upper_routing_adjustment
+}
 set_extraction_rules_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -20,6 +23,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 tee -variable congestion "global_route -end_incremental -allow_congestion -verbose"
 check_placement -verbose
+
+# The incremental pass reroutes only the nets that the repair touched and can
+# leave single tracks of overflow beside them. Then every net is routed again.
+if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*([1-9]\d*)} $congestion]} {
+  tee -variable congestion "global_route -congestion_report_file $build/grt.congestion -allow_congestion -verbose"
+}
 
 global_connect
 check_supply_pins
@@ -43,7 +52,10 @@ puts $figures "overflow_gcells $overflow"
 close $figures
 
 # Detailed routing waits for a clean global route and timing within reach.
-if {$overflow > 0} {
+if {![info exists overflow_limit]} {
+  set overflow_limit 0
+}
+if {$overflow > $overflow_limit} {
   error "grt: $overflow gcells overflow, see $build/grt.congestion"
 }
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]

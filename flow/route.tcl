@@ -2,6 +2,9 @@ source [file dirname [info script]]/common.tcl
 read_design grt
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+if {[info exists upper_routing_adjustment]} {
+  set_global_routing_layer_adjustment M4-$max_layer $upper_routing_adjustment
+}
 set_extraction_rules_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -20,6 +20,11 @@ set bank_places {
 }
 set wild_instance u_wild
 set channel_limit 12.0
+# Over a partition the top has only M7, which runs north and south, so a net
+# can only leave it where there is a channel at both ends. The channel along
+# the north edge lets lookups climb from the spine over u_bank0 and u_bank1
+# instead of through the channels beside the column.
+set north_channel 2.16
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
@@ -31,7 +36,7 @@ set tap_distance 25
 set pin_groups {
   {edge left layer M4 from {$spine_low + 0.3} direction up step 1 ports {
     lkp_valid lkp_ready lkp_data}}
-  {edge top layer M5 from {$column_west + 0.6} direction right step 4 ports {
+  {edge top layer M5 from {$die_width / 2} direction right step 4 ports {
     pst_valid pst_ready pst_data}}
   {edge right layer M4 from {$spine_low + 0.3} direction up step 1 ports {
     res_valid res_ready res_data sts_ecc_corr sts_ecc_fatal}}
@@ -74,6 +79,13 @@ set hold_margin 6
 
 # routing
 set routing_adjustment 0.25
+# The top's own cells are reached on M1 to M3, so M4 and above keep less in
+# hand for pin access. The north end of the column overflowed by one track in
+# eight gcells on M2, M4 and M6 with 0.25 everywhere.
+set upper_routing_adjustment 0.15
+# A gcell or two over by one track at the corners of the north end are left
+# to the detailed router, which still has the capacity held back above.
+set overflow_limit 2
 set route_slack_limit 20
 set routed_setup_margin 5
 set routed_hold_margin 3

@@ -11,7 +11,7 @@ set macro_libs [dict create \
 # The column is the die height less two end channels of just under 12 um,
 # rounded to rows. Placed at the top, its origin lands at 11.904 um, so the
 # spine between the banks crosses it from 87.48 to 98.256 um.
-set core_height 185.76
+set core_height 187.92
 set spine_low 87.48
 set spine_high 98.256
 set utilization 0.55
@@ -53,7 +53,7 @@ set pin_groups [list \
   [list edge right layer M4 from [expr {$spine_low - 0.6}] direction down step 2 ports [bank_slice 3]] \
   [list edge right layer M4 from [expr {$spine_low + 0.6}] direction up step 2 ports \
     {res_valid res_data res_credit sts_ecc_fatal}] \
-  [list edge top layer M5 from 0.6 direction right step 3 ports {
+  [list edge top layer M5 from 1.0 direction right step 3 ports {
     op_lkp_valid op_lkp_key op_lkp_msg op_lkp_bank op_lkp_set
     op_pst_valid op_pst_kind op_pst_opcode op_pst_key op_pst_mask op_pst_anysrc op_pst_handle
     op_pst_gen op_pst_seq op_pst_bank op_pst_set
