@@ -156,7 +156,7 @@ switch $level {
         lappend sides $pattern $side
       }
     }
-    lappend sides op_* top rec_* bottom scan_* bottom res_* right sts_* right clk left rst_n left
+    lappend sides op_lkp_* left op_cfg_* left op_* right rec_* right scan_* left res_* right sts_* right clk left rst_n left
   }
   tmu {
     set sides {lkp_* left pst_* top res_* right sts_* right hst_* bottom clk bottom rst_n bottom scan_* bottom}

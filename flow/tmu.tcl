@@ -81,8 +81,9 @@ set hold_margin 6
 set routing_adjustment 0.25
 # The top's own cells are reached on M1 to M3, so M4 and above keep less in
 # hand for pin access. The north end of the column overflowed by one track in
-# eight gcells on M2, M4 and M6 with 0.25 everywhere.
-set upper_routing_adjustment 0.15
+# eight gcells on M2, M4 and M6 with 0.25 everywhere, and in 19 with 0.15 once
+# the operation bus entered u_wild from the sides.
+set upper_routing_adjustment 0.10
 # A gcell or two over by one track at the corners of the north end are left
 # to the detailed router, which still has the capacity held back above.
 set overflow_limit 2

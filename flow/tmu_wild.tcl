@@ -33,6 +33,9 @@ if {![regexp {localparam int WAYS = ([0-9]+);} [read $package] -> ways]} {
 close $package
 
 # pins
+# Every pin is on M4 on the long edges. The top reaches M5 pins on the short
+# edges only through the end channels, right against the partition's
+# obstruction, and its router left shorts there that it could not mend.
 # Each bank's slice faces that bank's ports across the channel, in the bank's
 # own order, and runs away from the spine as the bank's pins do.
 proc bank_slice {bank} {
@@ -53,15 +56,16 @@ set pin_groups [list \
   [list edge right layer M4 from [expr {$spine_low - 0.6}] direction down step 2 ports [bank_slice 3]] \
   [list edge right layer M4 from [expr {$spine_low + 0.6}] direction up step 2 ports \
     {res_valid res_data res_credit sts_ecc_fatal}] \
-  [list edge top layer M5 from 1.0 direction right step 3 ports {
+  [list edge left layer M4 from [expr {$core_height - 0.6}] direction down step 2 ports {
     op_lkp_valid op_lkp_key op_lkp_msg op_lkp_bank op_lkp_set
+    op_cfg_ack op_cfg_resume op_cfg_flush op_cfg_resync op_cfg_cause op_cfg_inject
+    op_cfg_inject_en0 op_cfg_inject_bit0 op_cfg_inject_en1 op_cfg_inject_bit1}] \
+  [list edge right layer M4 from [expr {$core_height - 0.6}] direction down step 2 ports {
     op_pst_valid op_pst_kind op_pst_opcode op_pst_key op_pst_mask op_pst_anysrc op_pst_handle
     op_pst_gen op_pst_seq op_pst_bank op_pst_set
-    op_cfg_ack op_cfg_resume op_cfg_flush op_cfg_resync op_cfg_cause op_cfg_inject
-    op_cfg_inject_en0 op_cfg_inject_bit0 op_cfg_inject_en1 op_cfg_inject_bit1
     op_rec_none op_rec_ack op_wbuf_free op_list_free}] \
-  [list edge bottom layer M5 from 0.6 direction right step 2 ports {
-    rec_valid rec_data rec_ready scan_en scan_mode scan_in scan_out}] \
+  [list edge right layer M4 from 0.6 direction up step 2 ports {rec_valid rec_data rec_ready}] \
+  [list edge left layer M4 from 0.6 direction up step 2 ports {scan_en scan_mode scan_in scan_out}] \
 ]
 
 # power grid
@@ -94,6 +98,9 @@ set hold_margin 6
 # The hold buffers on the candidate inputs crowd M3 beside the west edge, where
 # one gcell read over capacity at the usual 0.25.
 set routing_adjustment 0.2
+# Two gcells beside the merge, over by one track each, are left to the
+# detailed router.
+set overflow_limit 2
 set route_slack_limit 20
 set routed_setup_margin 5
 set routed_hold_margin 3
