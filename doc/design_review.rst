@@ -276,3 +276,60 @@ the requirements, the plan and the interface specification.
      - minor
      - The four-way figures now cite the runs that made them.
      - This document set
+
+Review of the routing change at the top
+=======================================
+
+The top level's global route overflowed in the channels beside the column
+(run 11). The change that followed halves the record FIFO and lets the merge's
+record queue hold the backlog behind a registered ready, gives ``u_wild`` a
+clock branch of its own, spreads the operation and post pins, and opens a
+2.16 um channel along the north edge (run 13). It was reviewed in the same way,
+by a reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Both resets overlap and the core reset ends first. If the ports opened
+       and the core issued its resync while the host side was still in reset,
+       the resync record would wait in the queue, stop the FIFO's dropping
+       when the host reset ends, and let records of the lost generation
+       through.
+     - serious
+     - None needed in the design, which already does what the fix asks: the
+       input ports stay closed while either reset is active, one resync is
+       issued after both have ended, and the FIFO drops everything until the
+       record of the latest resync. The plan now says so next to the FIFO.
+     - ``+test=host_reset``, ``+test=core_reset``
+   * - 30
+     - A core reset that reset only the FIFO's write side would leave the host
+       side with a read pointer ahead of the write pointer, read stale rows
+       and return record credits for them, so the 32-entry queue could
+       overflow.
+     - serious
+     - None needed: both sides of the FIFO are reset by either reset, and the
+       host side is released only after the write side.
+     - ``+test=core_reset``
+   * - 31
+     - The testbench's clock runs at 1,066 ps, because half of 1.0667 ns is
+       rounded to whole picoseconds, so measured rates read 0.06% high
+       (700.44 M records/s is more than one a host cycle).
+     - minor
+     - The testbench keeps femtoseconds, so the period is 1,066.7 ps.
+     - ``+test=workload``, ``+test=record_backpressure``
+   * - 32
+     - The clock budget table gave the top 150 ps to each partition's clock
+       pin and 25 ps between pins, but the balanced trunk reaches the banks'
+       pins at about 130 ps and ``u_wild``'s a few picoseconds apart, with the
+       top's own registers delayed at their root instead.
+     - minor
+     - The table states the pin arrivals that the trunk gives and keeps the
+       600 ps and 100 ps limits at the leaves, flat.
+     - ``make check-clock`` on the routed design

@@ -228,6 +228,10 @@ are already on their way when the top decides ``rec_ready``. The top therefore
 sets it only while at most 12 of the 16 rows are in use, counted against the
 read pointer as synchronized to ``clk``, which is late and so never gives too
 low a count. A simulation check in the FIFO stops on a write to a full FIFO.
+Both sides of the FIFO are reset by either reset, the input ports stay closed
+while either reset is active, and after both have ended the FIFO drops every
+record up to the record of the one resync that follows, so nothing queued
+before a reset reaches the host.
 At 700 M records/s a record leaves every 1.34 core cycles, and the round trip
 from a write through both pointer synchronizers and back to the queue is
 about 12 core cycles, so 9 rows in use keep the host side busy. (Sixteen rows
@@ -779,8 +783,9 @@ Floorplan
 The die is a 2:1 rectangle, long edge east and west. The four banks sit at the
 corners around a centre column that holds ``u_wild``. A spine just under 12 um
 tall runs east and west between the upper and lower banks, and a channel of at
-most 12 um runs on each side of the column. The top's own cells live in these
-channels and at the two ends of the column.
+most 12 um runs on each side of the column. A channel of 2.16 um runs along the
+north edge above the north banks. The top's own cells live in these channels
+and at the two ends of the column.
 
 ::
 
@@ -802,10 +807,15 @@ channels and at the two ends of the column.
 Data flows from the edges to the centre and back. Posts enter at the north end
 of the column, where the post pin buffers, the hash and the arbiter sit.
 Lookups enter at the west end of the spine and reach the arbiter in the cycle
-after their pin registers. The operation bus runs down both channels beside the
+after their pin registers. Over a partition the top routes only on M7, which
+runs north and south, so a wire can leave M7 only where a channel lies at both
+ends of its run. The north channel gives the lookups such a place: they climb
+on M7 over ``u_bank0`` and turn east along the north edge, which keeps them out
+of the channel beside the column. Without it the lookups and the operation bus
+shared that channel, and the global route overflowed there (run 11). The operation bus runs down both channels beside the
 column, so every bank gets it over the same distance. Each bank's ports sit at
 its inner corner, next to the spine and the column, so the candidate buses (the
-widest) and the clears only cross a channel of about 7 um. Results leave
+widest) and the clears only cross a channel of about 9.5 um. Results leave
 ``u_wild`` along the east half of the spine, and records leave its south end
 for the record FIFO and the host pins.
 
@@ -836,20 +846,19 @@ A bank holds 5 x 16.72 x 84 = 7,022 um2 of SRAM and 1,934 um2 of cells, and at
 174.528 um (101 x 1.728). The south banks stand 0.024 um above the die edge,
 which puts their mirrored pins on the top's M4 tracks. The north banks stand at
 110.16 um, the highest place under a 12 um spine that keeps their pins on the
-tracks and their top edge on a row, so the spine is 10.776 um tall. The die is
-then 110.16 + 99.36 = 209.52 um tall and 419.04 um wide, and the banks leave
-419.04 - 2 x 174.528 = 69.984 um for the column and its channels.
+tracks and their top edge on a row, so the spine is 10.776 um tall. The north
+channel of 2.16 um comes on top, so the die is 110.16 + 99.36 + 2.16 =
+211.68 um tall and 423.36 um wide, and the banks leave
+423.36 - 2 x 174.528 = 74.304 um for the column and its channels.
 
 The column is the die height less two end channels just under 12 um, that is
-209.52 - 2 x 11.88 = 185.76 um (86 x 2.16). ``u_wild`` holds 5,580 um2 of cells
-and 88 um2 of SRAM, and at 55% it needs 10,304 um2, which is 55.47 um wide over
-that height, rounded up to 55.728 um (129 x 0.432). That leaves
-(69.984 - 55.728) / 2 = 7.128 um on each side. The column's origin then moves
-0.024 um east to put its M5 pins on the top's tracks, so the west channel is
-7.152 um and the east one 7.104 um.
+211.68 - 2 x 11.88 = 187.92 um (87 x 2.16). ``u_wild`` holds 5,585 um2 of cells
+and 88 um2 of SRAM, and at 55% it needs 10,314 um2, which is 54.89 um wide over
+that height, rounded up to 55.296 um (128 x 0.432). That leaves
+(74.304 - 55.296) / 2 = 9.504 um on each side.
 
 The bank height of 99.36 um is the only one on the 2.16 um steps that gives
-channels between 0 and 12 um:
+channels between 0 and 12 um without the north channel:
 
 .. list-table::
    :header-rows: 1
@@ -898,52 +907,59 @@ channels between 0 and 12 um:
      - 8,957 um2 over 17,341 um2, just under 52% because the width is
        rounded up; 53.2% after placement
    * - ``u_wild``, width x height
-     - 55.728 x 185.76 um
-     - 129 x 0.432 um and 86 x 2.16 um
+     - 55.296 x 187.92 um
+     - 128 x 0.432 um and 87 x 2.16 um
    * - ``u_wild`` utilization
-     - 54.7%
-     - 5,667 um2 over 10,352 um2; 58.8% after placement
+     - 54.6%
+     - 5,673 um2 over 10,391 um2; 59.7% after placement
    * - Die, width x height
-     - 419.04 x 209.52 um
-     - 2 x (110.16 + 99.36) and 110.16 + 99.36
+     - 423.36 x 211.68 um
+     - 2 x 211.68 and 110.16 + 99.36 + 2.16
    * - Spine
      - 10.776 um
      - 110.16 - (0.024 + 99.36)
+   * - North channel
+     - 2.16 um
+     - 211.68 - (110.16 + 99.36)
    * - Channels beside the column
-     - 7.152 um west, 7.104 um east
-     - 181.68 - 174.528 and 244.512 - (181.68 + 55.728)
+     - 9.504 um
+     - 184.032 - 174.528 and 248.832 - (184.032 + 55.296)
    * - End channels
      - 11.904 um south, 11.856 um north
-     - 209.52 - 11.904 - 185.76 at the north
+     - 211.68 - 11.904 - 187.92 at the north
    * - Top's cells
-     - 28% of 8,081 um2
-     - 2,275 um2 in the channels and the spine; 32% after placement
+     - 17% of 9,862 um2
+     - 1,682 um2 in the channels and the spine; 23% after global routing
+       (run 13)
    * - ``u_bank0`` (R0), origin
      - 0, 110.16
      -
    * - ``u_bank1`` (MY), origin
-     - 244.512, 110.16
-     - 419.04 - 174.528
+     - 248.832, 110.16
+     - 423.36 - 174.528
    * - ``u_bank2`` (MX), origin
      - 0, 0.024
      -
    * - ``u_bank3`` (R180), origin
-     - 244.512, 0.024
+     - 248.832, 0.024
      -
    * - ``u_wild`` (R0), origin
-     - 181.68, 11.904
-     - (419.04 - 55.728) / 2 and (209.52 - 185.76) / 2, each moved up to
-       the next track
+     - 184.032, 11.904
+     - (423.36 - 55.296) / 2 and (211.68 - 187.92) / 2, the latter moved up
+       to the next track
 
 The floorplan script places every macro on the top's own track grid, and stops
 on a macro that lies outside the core, overlaps another, is turned in a way that
 its LEF does not allow or has a signal pin off the tracks.
 
-The channels have 7.1 um each in hand. The banks may grow by up to 7.1 um of
-width (about 370 um2 of cells at 52%) or ``u_wild`` by up to 14.2 um (about
-1,450 um2 at 55%) before the column no longer fits. Beyond that the bank height
-must go to 101.52 um, where the channels only stay within 12 um if the
-partitions have grown enough to fill them.
+The north channel can only be one step of 2.16 um. With two steps the die is
+213.84 um tall and 427.68 um wide, ``u_wild`` must be 190.08 um tall to keep
+its end channels within 12 um, and at 54.432 um wide it leaves channels of
+12.096 um beside it, over the limit.
+
+The channels have 9.5 um each in hand. The banks may grow by up to 9.5 um of
+width (about 490 um2 of cells at 52%) or ``u_wild`` by up to 19 um (about
+1,960 um2 at 55%) before the column no longer fits.
 
 Pins
 ----
@@ -979,9 +995,13 @@ A bank has 426 ports, on M4 at twice its pitch up the edge that faces the
 column, from the spine. They take the lowest 41 um of that 99.36 um edge.
 ``u_wild`` has 1,592. Each bank's 280 candidate, commit and clear ports face
 that bank's ports across the channel on the long edges, the 67 result and
-status ports leave the east edge at the spine, the 300 ports of the operation
-bus and the credit returns sit on the north edge, and the 103 record and scan
-ports on the south edge.
+status ports leave the east edge at the spine, and every other port is on M4
+too. The operation bus enters at the north end of the long edges, lookups and
+configuration on the west and posts and the credit returns on the east, and the
+record port leaves the east edge at the south end, with the scan ports opposite.
+Pins on the short edges would be on M5, and the top could reach them only
+through the end channels against the partition's obstruction, where the router
+left shorts that it could not mend (run 13).
 
 Layers
 ------
