@@ -8,9 +8,6 @@ package tmu_model_pkg;
   // lookups this close behind a rejected post may still read its stored word
   localparam int REJECTED_WORD_WINDOW = 3;
 
-  // a post that leaves this many records unacknowledged is dropped without a record
-  localparam int SILENT_REJECT = 254;
-
   typedef struct packed {
     logic [63:0] value;
     logic [63:0] care;
@@ -111,6 +108,9 @@ package tmu_model_pkg;
     bit [7:0] gen_count;
     bit [7:0] ack;
     bit resumed;
+    bit [RESYNC_NUMBER_BITS-1:0] resync_number;
+    bit reject_made;
+    bit [7:0] reject_number;
     bit enable;
     bit [9:0] seed;
     bit fatal;
@@ -124,9 +124,11 @@ package tmu_model_pkg;
     int posts_kept;
     int posts_rejected;
     int posts_dropped;
+    int posts_unresumed;
     int lookups_hit;
     int lookups_missed;
     bit last_kept;
+    bit last_dropped;
     bit [3:0] last_reason;
 
     function new();
@@ -150,6 +152,9 @@ package tmu_model_pkg;
       gen_count = 0;
       ack = 0;
       resumed = 0;
+      resync_number = 0;
+      reject_made = 0;
+      reject_number = 0;
       enable = 0;
       seed = 0;
       fatal = 0;
@@ -160,9 +165,11 @@ package tmu_model_pkg;
       posts_kept = 0;
       posts_rejected = 0;
       posts_dropped = 0;
+      posts_unresumed = 0;
       lookups_hit = 0;
       lookups_missed = 0;
       last_kept = 0;
+      last_dropped = 0;
       last_reason = 0;
     endfunction
 
@@ -176,6 +183,9 @@ package tmu_model_pkg;
       c.gen_count = gen_count;
       c.ack = ack;
       c.resumed = resumed;
+      c.resync_number = resync_number;
+      c.reject_made = reject_made;
+      c.reject_number = reject_number;
       c.enable = enable;
       c.seed = seed;
       c.fatal = fatal;
@@ -186,9 +196,11 @@ package tmu_model_pkg;
       c.posts_kept = posts_kept;
       c.posts_rejected = posts_rejected;
       c.posts_dropped = posts_dropped;
+      c.posts_unresumed = posts_unresumed;
       c.lookups_hit = lookups_hit;
       c.lookups_missed = lookups_missed;
       c.last_kept = last_kept;
+      c.last_dropped = last_dropped;
       c.last_reason = last_reason;
       return c;
     endfunction
@@ -200,6 +212,7 @@ package tmu_model_pkg;
       if (results.size() != o.results.size() || records.size() != o.records.size()) return 0;
       if (seq_next != o.seq_next || gen_count != o.gen_count || ack != o.ack) return 0;
       if (resumed != o.resumed || enable != o.enable || seed != o.seed || fatal != o.fatal) return 0;
+      if (resync_number != o.resync_number || reject_made != o.reject_made || reject_number != o.reject_number) return 0;
       foreach (quarter[q]) if (quarter[q] != o.quarter[q]) return 0;
       foreach (inject[i]) if (inject[i] != o.inject[i]) return 0;
       foreach (corrected_read[i]) if (corrected_read[i] != o.corrected_read[i]) return 0;
@@ -279,6 +292,8 @@ package tmu_model_pkg;
       r.care = '1;
       records.push_back(r);
       push_history(1, 0, 0);
+      reject_made = 1;
+      reject_number = gen_count;
       gen_count++;
     endfunction
 
@@ -288,6 +303,7 @@ package tmu_model_pkg;
       r.value[REC_KIND_MSB -: 2] = REC_RESYNC;
       r.value[REC_GEN_MSB -: 8] = gen_count;
       r.value[REC_CAUSE_MSB -: 2] = cause;
+      r.value[REC_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS] = resync_number;
       r.care = '1;
       if (any_cause) r.care[REC_CAUSE_MSB -: 2] = 2'b00;
       records.push_back(r);
@@ -314,11 +330,14 @@ package tmu_model_pkg;
       foreach (history[i]) history[i].all = 1;
     endfunction
 
+    // A host reset's resync takes the next number, and a core reset starts again at 0.
     function void resync(bit [1:0] cause, bit any_cause = 0);
       flush();
       gen_count = 0;
       ack = 0;
       history.delete();
+      reject_made = 0;
+      resync_number = cause == CAUSE_HOST_RESET ? resync_number + 1'b1 : '0;
       resumed = 0;
       enable = 0;
       seed = 0;
@@ -341,6 +360,13 @@ package tmu_model_pkg;
         if (history[i].bank == b && history[i].set == s) return 1;
       end
       return 0;
+    endfunction
+
+    // the newest reject record lies among the post's unread records
+    function bit behind_reject(bit [7:0] g);
+      bit [7:0] to_reject = reject_number - g;
+      bit [7:0] unread = gen_count - g;
+      return reject_made && to_reject < unread;
     endfunction
 
     function bit window_blocks(bit [23:0] seq);
@@ -472,7 +498,7 @@ package tmu_model_pkg;
       int way = -1;
       bit [3:0] reason = RSN_STALE;
       bit rejected = 0;
-      bit silent = 0;
+      bit dropped = 0;
 
       if (opcode == OPC_CONFIG) begin
         do_config(desc);
@@ -481,8 +507,9 @@ package tmu_model_pkg;
 
       seq = seq_next;
       seq_next++;
-      acknowledge(g);
+      if (resumed) acknowledge(g);
       last_kept = 0;
+      last_dropped = 0;
 
       // the bank stores an exact post before the merge judges it
       exact = post_is_exact(desc);
@@ -506,16 +533,17 @@ package tmu_model_pkg;
         end
       end
 
-      // merge
-      if (unacked() >= SILENT_REJECT) begin
+      // merge: drops first, then the reject reasons
+      if (!resumed) begin
         rejected = 1;
-        silent = 1;
+        dropped = 1;
+        posts_unresumed++;
+      end else if (behind_reject(g)) begin
+        rejected = 1;
+        dropped = 1;
       end else if (opcode == OPC_INVALID) begin
         rejected = 1;
         reason = RSN_OPCODE;
-      end else if (!resumed) begin
-        rejected = 1;
-        reason = RSN_NOT_RESUMED;
       end else if (is_stale(exact, b, s, g)) begin
         rejected = 1;
         reason = RSN_STALE;
@@ -547,7 +575,8 @@ package tmu_model_pkg;
           bank[way_index(b, s, way)].fatal_clear = count_flips(bank[way_index(b, s, way)].flips, ENTRY_CODE_BITS) >= 2;
           bank[way_index(b, s, way)].cleared_at = t;
         end
-        if (silent) posts_dropped++;
+        last_dropped = dropped;
+        if (dropped) posts_dropped++;
         else begin
           record_reject(handle, reason, seq, opcode);
           posts_rejected++;
@@ -559,8 +588,10 @@ package tmu_model_pkg;
       end
     endfunction
 
+    // acknowledge and resume answer one resync, named by its number
     function void do_config(logic [127:0] desc);
-      if (desc[CFG_ACK]) acknowledge(desc[PST_GEN_MSB -: GEN_BITS]);
+      bit answers = desc[CFG_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS] == resync_number;
+      if (desc[CFG_ACK] && answers) acknowledge(desc[PST_GEN_MSB -: GEN_BITS]);
       if (desc[CFG_FLUSH] || desc[CFG_SET_SEED]) flush();
       if (desc[CFG_SET_SEED]) seed = desc[CFG_SEED_MSB -: SEED_BITS];
       if (desc[CFG_SET_ENABLE]) enable = desc[CFG_ENABLE];
@@ -575,7 +606,7 @@ package tmu_model_pkg;
         end
       end
       if (desc[CFG_SEQ_PRESET]) seq_next = desc[CFG_SEQ_MSB -: SEQ_BITS];
-      if (desc[CFG_RESUME]) resumed = 1;
+      if (desc[CFG_RESUME] && answers) resumed = 1;
     endfunction
   endclass
 
