@@ -56,9 +56,9 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
        software's pace makes every post stale.
      - serious
      - Posts and configuration writes acknowledge records. Lookups stop at
-       127 unacknowledged records, and a post that would take the count past
-       254 is rejected without a record (row 17), so the generation never
-       wraps past software. The merge rejects only posts that one of the last
+       127 unacknowledged records, and a post made before software read the
+       newest reject record is dropped without a record (rows 17 and 21), so
+       the generation never wraps past software. The merge rejects only posts that one of the last
        32 records may concern.
      - ``+test=generation``, Murphi models
    * - 6
@@ -185,11 +185,10 @@ the requirements, the plan and the interface specification.
        acknowledges waits behind a held post, and both ports stop for good.
      - serious
      - Posts and configuration writes are no longer held on the count. A post
-       that leaves 254 records unacknowledged after its own acknowledge is
-       rejected without a record. At that count every record past the 127th
-       is a reject, so software reposts that post anyway.
-     - Merge self-check with 127 misses and 254 old-generation posts;
-       testbench case to be added to ``+test=generation``
+       made before software read the newest reject record is dropped without
+       a record (row 21), so at most one reject stands above the 127 and
+       software reposts the dropped posts anyway.
+     - ``+test=reject_drop``, ``+test=generation``
    * - 18
      - A core reset's resync record can be lost to a host reset that follows
        it, and the second resync then reports cause 2, after which software
@@ -221,10 +220,18 @@ the requirements, the plan and the interface specification.
        reopens posting, so a post can be stored twice. Old-generation posts
        rejected after a resync also acknowledge in the new numbering.
      - serious
-     - Planned, not yet built: a 4-bit resync number in the resync record and
-       in the configuration write, which resumes or acknowledges only when the
-       numbers agree, and no acknowledge from posts until the resume.
-     - Open
+     - A 4-bit resync number, 0 after a core reset and one more after each
+       host reset, is carried in the resync record (bits 83:80) and in the
+       configuration write (bits 56:53). A write acknowledges or resumes only
+       when the two agree. Until the resume every post is dropped without a
+       record and acknowledges nothing. The ordering models also showed that a
+       post made before software read the newest reject record must be dropped
+       without a record, and that the resync must wait until every result
+       credit is back, so both are built too. A resume that waits outside the
+       block through a core reset is still taken, so the post source must be
+       reset with the core.
+     - ``+test=resync_number``, ``+test=resume_drop``, ``+test=reject_drop``,
+       ``+test=resync_result_drain``
    * - 22
      - The lookup accept loop (pin buffer at the west edge, arbiter about
        300 um away, enable back to the buffer) was estimated at 1,210 ps at

@@ -247,7 +247,7 @@ Configuration descriptor
      - Acknowledge the records up to ``generation``.
    * - 116
      - resume
-     - Stop rejecting posts as not resumed.
+     - End the dropping of posts that follows a resync.
    * - 115
      - flush
      - Remove every entry.
@@ -288,7 +288,10 @@ Configuration descriptor
    * - 80:57
      - sequence
      - Sequence that the next post will get.
-   * - 56:0
+   * - 56:53
+     - resync number
+     - Number of the resync that ``ack`` and ``resume`` answer.
+   * - 52:0
      -
      - Ignored.
 
@@ -409,7 +412,11 @@ leave in the order they were made. The other bits depend on the kind.
      - cause
      - 1 core reset, 2 host reset.
    * -
-     - 83:0
+     - 83:80
+     - resync number
+     - 0 after a core reset, one more (modulo 16) after each host reset.
+   * -
+     - 79:0
      -
      - Zero.
 
@@ -432,14 +439,15 @@ leave in the order they were made. The other bits depend on the kind.
      - list full
      - The post needed a wildcard list entry and none was free.
    * - 3
-     - not resumed
-     - No resume write has been accepted since the last resync.
+     - not used
+     - Reserved. Posts made before the resume are dropped without a record
+       (see Resets).
    * - 4
      - invalid opcode
      - The descriptor had opcode 3.
 
 When more than one reason applies, the record gives the first of: invalid
-opcode, not resumed, stale, sequence window, list full.
+opcode, stale, sequence window, list full.
 
 Memory words
 ------------
@@ -544,7 +552,11 @@ be read back.
    * - resumed
      - 1
      - 0
-     - While it is 0 every post is rejected as not resumed.
+     - While it is 0 every post is dropped without a record.
+   * - resync number
+     - 4
+     - 0
+     - Number of the last resync. Not written by software.
    * - acknowledged
      - 8
      - 0
@@ -565,6 +577,13 @@ leaves every register above as it is.
 Within one write the effects take place in this order: acknowledge, flush,
 seed, enable, arm injection, sequence preset, resume.
 
+The acknowledge and the resume take effect only when the write's resync
+number equals the resync number register, and are ignored otherwise. The other
+effects take place whatever the number. Software copies the number from the
+last resync record it has read. A resume or acknowledge written in answer to
+one resync and accepted after a later one is therefore ignored, and software
+answers the later resync when it reads its record.
+
 A configuration write is accepted on its own, after 16 cycles in which no
 operation has been accepted. While it waits at the head of the post port, no
 lookup is accepted either. Every operation accepted before the write has
@@ -576,11 +595,16 @@ generation of its posts rather than with configuration writes.
 
 A typical start after a core reset is:
 
-#. Wait for the resync record (kind 2, generation 0, cause 1). Software has now
-   read one record.
+#. Wait for the resync record (kind 2, generation 0, cause 1, resync
+   number 0). Software has now read one record.
 #. Write ``0x00775540000000000000000000000000``. That is ack with generation 1,
-   resume, set_enable with enable 1, and set_seed with seed 0x155.
+   resume, set_enable with enable 1, and set_seed with seed 0x155, for resync
+   number 0.
 #. Post receives with generation 1, or with the number of records read by then.
+
+After the first host reset the resync record has cause 2 and resync number 1,
+and the same write answers it as
+``0x00775540000000000020000000000000`` (bit 53 set).
 
 The posting sequence can be preset for tests that need to reach the sequence
 window quickly. A preset must not give new posts sequences older than a live
@@ -630,14 +654,16 @@ these places as credits.
 The acknowledge credit counts records that software has not acknowledged, plus
 operations still in the block. A lookup is accepted only while that count is
 below 127. Posts and configuration writes are never held by it, so the write
-that acknowledges records always gets through. Instead, a post that still
-leaves 254 or more records unacknowledged after its own acknowledge is
-rejected without a record: it does not advance the generation and no record
-tells software about it. This is safe because at that count every record past
-the 127th is a rejected post (lookups have stopped), so an unread reject
-newer than the post's generation always exists, and software posts again
-every receive behind a reject. The count therefore never passes 254, and the
-8-bit generation stays unambiguous.
+that acknowledges records always gets through. Once lookups have stopped, the
+only records that can still be made are rejected posts, and a post made before
+software read the newest of them is dropped without a record (see Generation
+and stale posts). At most one rejected-post record therefore stands above the
+127, and the 8-bit generation stays unambiguous.
+
+A dropped post, whether behind an unread reject or before the resume, gives
+back its credits like an operation that made no record: record and
+acknowledge credits when it finishes, its handle write credit, and its list
+credit if it is a wildcard post.
 
 Every record made before a resync is lost by the reset that caused it, and no
 longer counts. After the resync, the resync record is the only record held
@@ -803,14 +829,23 @@ A generation ahead of the record count gives a large *u* and is stale too.
 
 Each post, and each configuration write with ack, also acknowledges records. If
 *a* is the acknowledged value, generation *g* raises it to *g* when
-(*g* - *a*) mod 256 <= (*c* - *a*) mod 256, and is ignored otherwise.
+(*g* - *a*) mod 256 <= (*c* - *a*) mod 256, and is ignored otherwise. Between a
+resync and its resume only the configuration write acknowledges, and only with
+the current resync number (see Configuration and Resets).
 
-Every rejected post makes a record (apart from the one case at 254
-unacknowledged records described under flow control), and a rejected-post record concerns every
-post. The posts that follow a reject are therefore stale until software has read
-it, so a younger receive can never overtake an older one. After software sees a
-rejected post it stops posting until it has read every record up to that one,
-then posts the rejected receives again in their order.
+A rejected post makes a record, and software has to see it before it posts
+anything younger, or a younger receive could overtake the rejected one. The
+block therefore remembers the number *r* of the newest rejected-post record it
+has made since the last resync. A post with generation *g* has not read it when
+(*r* - *g*) mod 256 < (*c* - *g*) mod 256, and such a post is dropped. It is not
+stored, makes no record, takes no place in the counts of the sequence window and
+gives back its credits (see Flow control and credits). Its generation still
+acknowledges records as above. This check applies to opcodes 1, 2 and 3, and
+comes before every reject reason.
+
+Software needs no rule of its own for dropped posts. When it reads a
+rejected-post record it posts the rejected receive and every receive that it
+posted after it again, in their order, and the dropped ones are among them.
 
 For example, software has read 5 records, so its posts carry generation 5. The
 record count is 7. Record 5 is a miss in bank 1, set 0x2A, and record 6 a miss
@@ -818,13 +853,15 @@ in bank 3, set 0x10.
 
 #. Exact post A with generation 5 hashes to bank 1, set 0x2A. Here *u* = 2, and
    record 5 has A's bank and set, so A is rejected as stale. This is record 7.
-#. Exact post B with generation 5 hashes to bank 0, set 0x05. Now *u* = 3, and
-   record 7 is a rejected-post record, so B is rejected too, as record 8.
-   Without A's reject, B would have been stored.
-#. A wildcard post with generation 5 would be stale in either case, because
-   *u* > 0.
-#. Software reads records 5 to 8, checks the two unexpected messages against A
-   and B, and posts whichever of them is still needed with generation 9.
+#. Exact post B with generation 5 hashes to bank 0, set 0x05. Record 7 is a
+   rejected-post record and (7 - 5) mod 256 < (8 - 5) mod 256, so B is dropped
+   without a record. The record count stays at 8. Without A's reject, B would
+   have been stored.
+#. A wildcard post with generation 5 is dropped the same way. Without A's
+   reject it would be stale, because *u* > 0.
+#. Software reads records 5 to 7, checks the two unexpected messages against A,
+   and posts again with generation 8 whichever of A and B is still needed, in
+   their order.
 
 
 Sequence window
@@ -936,14 +973,14 @@ may be withdrawn without a transfer. Every register returns to its reset value.
 When ``rst_n`` rises, the block waits for its pipeline to settle and then issues
 a resync. The resync flushes every entry, clears the record count, the
 acknowledged value and the record history, and makes a resync record with
-generation 0 and cause 1. The input ports open in the cycle after the resync is
-issued, and ``lkp_ready`` and ``pst_ready`` rise at the 19th ``clk`` edge after
-the reset ends, counting the first edge that samples ``rst_n`` high as the
-first. A release too close to an edge for the reset synchronizer can add one
-edge. A word offered in the first cycle after the reset ends therefore sees
-ready at 0 and waits, with nothing lost. Once the ports are open, lookups wait
-until software sets ``enable``, and every post is rejected with reason 3 until
-software writes resume.
+generation 0, cause 1 and resync number 0. The input ports open in the cycle
+after the resync is issued, and ``lkp_ready`` and ``pst_ready`` rise at the
+19th ``clk`` edge after the reset ends, counting the first edge that samples
+``rst_n`` high as the first. A release too close to an edge for the reset
+synchronizer can add one edge. A word offered in the first cycle after the
+reset ends therefore sees ready at 0 and waits, with nothing lost. Once the
+ports are open, lookups wait until software sets ``enable``, and every post is
+dropped until software writes resume (see Resume).
 
 Host reset
 ----------
@@ -956,22 +993,51 @@ resync, with its result as usual and its record (if any) dropped, or is
 accepted after the resync like a new operation. Which of the two happens is
 free.
 
-When ``hst_rst_n`` rises, the core issues the same resync with cause 2 and opens
-the input ports in the next cycle, again at the 19th ``clk`` edge after the
-reset ends. The resync flushes every entry because software has lost the
+When ``hst_rst_n`` rises, the core issues the same resync with cause 2 and the
+next resync number, and opens the input ports in the next cycle. The resync
+also waits until the result of every lookup accepted before it has been
+transferred on the result port, because a hit's result that reached software
+after the resync record would describe a receive that software is about to post
+again. With no result outstanding the ports open at the 19th ``clk`` edge after
+the reset ends, as after a core reset. With ``res_ready`` held at 0 the resync
+and the opening of the ports wait. The resync flushes every entry because
+software has lost the
 records that described them. Like a core reset's resync, it returns
 ``enable``, the seed and the posting sequence to 0, so that software answers
-every resync record alike whatever its cause. Only an armed injection is kept. ``hst_rec_valid`` stays 0 until the resync record
-arrives, and that is always the first record after a host reset, so a ready in
-the first host cycle after the reset ends finds nothing. Lookups are accepted again
-as soon as the ports open, and they miss until software has resumed and posted
-again. Posts are rejected with reason 3 until the resume write.
+every resync record alike whatever its cause. Only an armed injection is kept.
+``hst_rec_valid`` stays 0 until the resync record arrives, and that is always
+the first record after a host reset, so a ready in the first host cycle after
+the reset ends finds nothing. Lookups are accepted again as soon as the ports
+open, and they miss until software has resumed and posted again. Posts are
+dropped until the resume write.
 
 Both resets together
 --------------------
 
 When the two resets overlap, the block waits until both have ended and issues a
-single resync. Its cause is 1 if the core was reset at all.
+single resync. Its cause is 1 if the core was reset at all, and its resync
+number is then 0.
+
+Resume
+------
+
+From a resync until the resume write that answers it, every post descriptor
+(opcodes 1, 2 and 3) is dropped without a record, as a post behind an unread
+reject is (see Generation and stale posts), and its generation acknowledges
+nothing. Posts sent before the reset with an old generation therefore neither
+enter the new numbering nor acknowledge the resync record unread. In that time
+only a configuration write can acknowledge or resume, and only when it carries
+the resync number of the last resync record.
+
+The resync number is 0 after a core reset's resync, and each later resync adds 1
+modulo 16. For example, a resume written in answer to resync 1 that is accepted
+after resync 2 (a second host reset) leaves posting stopped and acknowledges
+nothing. Software reads the record of resync 2 and writes resume with number 2.
+
+The number restarts at 0 at a core reset. A resume written for a resync
+numbered 0 that is still waiting outside the block through a core reset would
+therefore resume the new resync too, so the post source must be reset with the
+core.
 
 
 Revisions

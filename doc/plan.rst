@@ -314,13 +314,18 @@ of every case at the ports. Here we list the mechanism behind each rule.
 * **Same cycle.** The merge handles the lookup before the post of its cycle, so
   a lookup never matches the post accepted with it.
 * **Stale posts.** The merge keeps the bank and set of the last 32 records and
-  rejects a post that an unread record may concern. Every reject makes a record,
-  which concerns every post, so the posts behind a reject come back too and
-  software reposts them in order. Lookups stop at 127 unacknowledged records.
-  Posts and configuration writes are never held on that count, so the write
-  that acknowledges always gets through. A post that still leaves 254 records
-  unacknowledged after its own acknowledge is rejected without a record, which
-  keeps the count below the 256 at which the 8-bit generation would wrap.
+  rejects a post that an unread record may concern. Every reject makes a record.
+  The merge also keeps the number of its newest reject record since the last
+  resync, and drops without a record every post whose generation shows that it
+  was made before software read that record. Software reposts the rejected
+  receive and everything behind it in order, so nothing younger overtakes it.
+  Both checks read only registers of the merge and the post's generation, so
+  they are made beside the candidate compares and only the final select by the
+  lookup's outcome sits in the loop. Lookups stop at 127 unacknowledged
+  records. Posts and configuration writes are never held on that count, so the
+  write that acknowledges always gets through, and because of the drops at
+  most one reject record stands above the 127. The count therefore stays below
+  the 256 at which the 8-bit generation would wrap.
 * **Sequence window.** The merge counts live entries in each quarter of the
   24-bit sequence space and accepts a post only in the oldest live quarter or
   the one after it, so live entries never span 2^23 posts and the modulo age
@@ -331,10 +336,16 @@ of every case at the ports. Here we list the mechanism behind each rule.
   one record. Its entry stays counted in its sequence quarter until the next
   flush, because the sequence read from a bad word cannot be trusted.
 * **Resets.** After either reset the entries are flushed and a resync record
-  restarts the generation. Posts are refused until software writes resume, so
-  an old generation can never be taken for a new one. The resync also empties
-  the record queue, and the record FIFO takes nothing until the resync record,
-  so no record of the lost generation reaches software.
+  restarts the generation. The resync is issued only once every result credit
+  is back, so no result of an older lookup follows the resync record. Posts are
+  dropped without a record and acknowledge nothing until software writes
+  resume, so an old generation can never be taken for a new one. The resync
+  record carries a 4-bit resync number, and a configuration write acknowledges
+  or resumes only with the current number, so an answer to an earlier resync
+  that arrives late is ignored. The number restarts at 0 with the core, so the
+  post source must be reset with it. The resync also empties the record queue,
+  and the record FIFO takes nothing until the resync record, so no record of
+  the lost generation reaches software.
 
 The Murphi models (``make model``, run outside CI) check these rules. One
 models the messages between software and the block (posts, records,
@@ -388,10 +399,12 @@ interface specification. Here we derive the sizes.
      - The record count may run at most 255 ahead of the acknowledged value
        before the 8-bit generation compare breaks. Lookups, which software
        cannot pace, stop at half of that. Posts are not held on this count,
-       because the write that acknowledges can wait behind a post: a hold at
-       any limit deadlocks the post port once stale posts fill it (review row
-       17). The merge instead rejects, without a record, a post that would
-       take the count past 254.
+       because the write that acknowledges can wait behind a post, and a hold
+       at any limit deadlocks the post port once stale posts fill it (review
+       row 17). A post made before software read the newest reject record is
+       dropped without a record, so at most one reject record stands above the
+       127. With the 32 operations that the record credit admits in flight,
+       the count stays below 160 and fits in 8 bits.
    * - Handle write buffer
      - 8
      - A post's credit comes back from the merge seven cycles after acceptance
