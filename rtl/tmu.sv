@@ -127,6 +127,7 @@ module tmu
   // control
   logic config_grant;
   logic post_sequenced;
+  logic results_home;
   logic enable;
   logic [SEED_BITS-1:0] seed;
   logic [SEQ_BITS-1:0] next_seq;
@@ -144,6 +145,7 @@ module tmu
     .post_grant     (post_grant),
     .config_grant   (config_grant),
     .post_sequenced (post_sequenced),
+    .results_home   (results_home),
     .post_descriptor(post_descriptor),
     .enable         (enable),
     .seed           (seed),
@@ -218,6 +220,7 @@ module tmu
     .post_grant        (post_grant),
     .config_grant      (config_grant),
     .post_sequenced    (post_sequenced),
+    .results_home      (results_home),
     .result_free       (result_free),
     .record_pops       (record_pops),
     .rec_none          (op_rec_none),

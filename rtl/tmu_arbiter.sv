@@ -32,6 +32,7 @@ module tmu_arbiter
   output logic post_grant,
   output logic config_grant,
   output logic post_sequenced,
+  output logic results_home,
 
   // credit returns
   input  logic result_free,
@@ -83,9 +84,11 @@ module tmu_arbiter
 
   // Only lookups are held on unacknowledged records. Posts and configuration
   // writes are never held, because the write that acknowledges records can sit
-  // behind a post. The merge rejects posts without a record once 254 records are
-  // unacknowledged, so the count stays below 254 plus the operations in flight.
-  localparam int ACK_COUNT_BITS = GEN_BITS + 1;
+  // behind a post. The merge drops a post made before software read the newest
+  // reject record, so at most one reject stands above the lookups' 127, and
+  // with the 32 operations that the record credit admits the count stays
+  // below 160.
+  localparam int ACK_COUNT_BITS = GEN_BITS;
 
   // descriptor fields
   logic [1:0] post_opcode;
@@ -147,6 +150,9 @@ module tmu_arbiter
 
   assign record_one = record_credit != '0;
   assign record_two = record_credit[5:1] != '0;
+
+  // every accepted lookup's result has left the result port
+  assign results_home = result_credit == 5'(RESULT_FIFO_DEPTH);
 
   // requests and grants
   logic config_waiting;

@@ -1,8 +1,8 @@
 // Configuration registers, the drain counter and the reset and resync sequence.
 // After a core reset, or once a host reset has ended, the ports stay closed
-// until DRAIN_CYCLES quiet cycles have passed. The internal resync
-// configuration then goes out and the ports open. A configuration write is
-// only taken after the same quiet interval.
+// until DRAIN_CYCLES quiet cycles have passed and every result credit is back.
+// The internal resync configuration then goes out and the ports open. A
+// configuration write is only taken after the same quiet interval.
 module tmu_control
   import tmu_pkg::*;
 (
@@ -14,6 +14,7 @@ module tmu_control
   input  logic post_grant,
   input  logic config_grant,
   input  logic post_sequenced,
+  input  logic results_home,
   input  logic [127:0] post_descriptor,
 
   output logic enable,
@@ -35,7 +36,9 @@ module tmu_control
   // record_rst_n is low for either reset; with the core running it means a host reset
   assign host_down = !record_rst_n;
   assign drained = quiet_count == 5'(DRAIN_CYCLES);
-  assign resync_issue = resync_pending & !host_down & drained;
+  // The resync waits for the result port too, or a hit's result could reach
+  // software after it has read the resync record and posted the receive again.
+  assign resync_issue = resync_pending & !host_down & drained & results_home;
   assign open = running & !host_down;
   assign open_next = !host_down & (running | resync_issue);
   assign quiet_restart = lookup_grant | post_grant | resync_issue | host_down;

@@ -19,6 +19,7 @@ package tmu_pkg;
   localparam int SEQ_BITS = 24;
   localparam int GEN_BITS = 8;
   localparam int SEED_BITS = 10;
+  localparam int RESYNC_NUMBER_BITS = 4;
 
   // bank SRAM word: key, sequence, handle, SEC-DED check bits
   localparam int ENTRY_DATA_BITS = KEY_BITS + SEQ_BITS + HANDLE_BITS;
@@ -82,6 +83,7 @@ package tmu_pkg;
   localparam int CFG_INJ_BIT1_MSB = 88;
   localparam int CFG_SEQ_PRESET = 81;
   localparam int CFG_SEQ_MSB = 80;
+  localparam int CFG_RESYNC_NUMBER_MSB = 56;
   localparam logic [2:0] INJ_TARGET_HANDLE = 3'd4;
 
   // lookup header fields (MSB positions)
@@ -112,11 +114,13 @@ package tmu_pkg;
   localparam int REC_SEQ_MSB = 59;
   localparam int REC_OPC_MSB = 35;
   localparam int REC_CAUSE_MSB = 85;
+  localparam int REC_RESYNC_NUMBER_MSB = 83;
 
   // reject reasons
   localparam logic [3:0] RSN_STALE = 4'd0;
   localparam logic [3:0] RSN_WINDOW = 4'd1;
   localparam logic [3:0] RSN_LIST_FULL = 4'd2;
+  // reserved: posts before the resume are dropped without a record
   localparam logic [3:0] RSN_NOT_RESUMED = 4'd3;
   localparam logic [3:0] RSN_OPCODE = 4'd4;
 

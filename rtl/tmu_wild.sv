@@ -325,12 +325,41 @@ module tmu_wild
     .removed(removed)
   );
 
+  // resync number
+  // The configuration write's resync number lies in the descriptor bits that
+  // carry the tag's low bits and the handle's top bit of a post.
+  localparam int DESC_HANDLE_LSB = PST_HANDLE_MSB - HANDLE_BITS + 1;
+
+  logic [KEY_BITS+HANDLE_BITS-1:0] config_fields;
+  logic [RESYNC_NUMBER_BITS-1:0] config_number;
+  logic [RESYNC_NUMBER_BITS-1:0] resync_number_q;
+  logic [RESYNC_NUMBER_BITS-1:0] resync_number_next;
+  logic number_match;
+
+  assign config_fields = {post.key, post.handle};
+  assign config_number = config_fields[CFG_RESYNC_NUMBER_MSB - DESC_HANDLE_LSB -: RESYNC_NUMBER_BITS];
+  assign number_match = config_number == resync_number_q;
+  assign resync_number_next = post.cause == CAUSE_CORE_RESET ? '0 : resync_number_q + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      resync_number_q <= '0;
+    end else if (cfg_resync) begin
+      resync_number_q <= resync_number_next;
+    end
+  end
+
   // staleness and acknowledge
+  // Until the resume only a configuration write of the current resync
+  // acknowledges, so an old generation never counts in the new numbering.
   logic stale_after_hit;
   logic stale_after_miss;
-  logic flooded;
+  logic behind_after_hit;
+  logic behind_after_miss;
   logic post_reject;
+  logic post_drop;
   logic reject_record;
+  logic resumed_q;
   logic [GEN_BITS-1:0] acknowledged;
 
   tmu_wild_history u_history (
@@ -345,12 +374,13 @@ module tmu_wild
     .lookup_set(lookup.set),
     .stale_after_hit(stale_after_hit),
     .stale_after_miss(stale_after_miss),
-    .flooded(flooded),
+    .behind_after_hit(behind_after_hit),
+    .behind_after_miss(behind_after_miss),
     .miss_record(lookup_miss),
     .reject_record(reject_record),
     .resync(cfg_resync),
     .flush(cfg_flush),
-    .acknowledge(post_op || (config_op && post.ack)),
+    .acknowledge((post_op && resumed_q) || (config_op && post.ack && number_match)),
     .acknowledged(acknowledged)
   );
 
@@ -372,7 +402,6 @@ module tmu_wild
   );
 
   // merge
-  logic resumed_q;
   logic [WAYS-1:0] bank_pick;
   logic [3:0] reject_reason;
 
@@ -394,8 +423,8 @@ module tmu_wild
     .post_stored(post_stored),
     .stale_after_hit(stale_after_hit),
     .stale_after_miss(stale_after_miss),
-    .flooded(flooded),
-    .resumed(resumed_q),
+    .drop_after_hit(!resumed_q || behind_after_hit),
+    .drop_after_miss(!resumed_q || behind_after_miss),
     .list_full(list_full),
     .quarter_empty(quarter_empty),
     .quarter_single(quarter_single),
@@ -405,19 +434,20 @@ module tmu_wild
     .bank_pick(bank_pick),
     .winner_seq(winner_seq),
     .post_reject(post_reject),
+    .post_drop(post_drop),
     .reject_reason(reject_reason),
     .post_append(post_append),
     .post_keep(post_keep),
     .post_clear(post_clear)
   );
 
-  // a post rejected at the record limit makes no record
-  assign reject_record = post_reject && !flooded;
+  // a dropped post makes no record
+  assign reject_record = post_reject && !post_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       resumed_q <= 1'b0;
-    end else if (config_op && post.resume) begin
+    end else if (config_op && post.resume && number_match) begin
       resumed_q <= 1'b1;
     end else if (cfg_resync) begin
       resumed_q <= 1'b0;
@@ -501,6 +531,7 @@ module tmu_wild
     first_payload = '0;
     if (cfg_resync) begin
       first_payload[REC_CAUSE_MSB -: 2] = post.cause;
+      first_payload[REC_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS] = resync_number_next;
     end else begin
       first_payload[REC_KEY_MSB -: KEY_BITS] = lookup.key;
       first_payload[REC_MSG_MSB -: MSG_BITS] = lookup.msg;

@@ -2,7 +2,8 @@
 // Every record takes the next generation number, and the bank and set of the last
 // HISTORY_ENTRIES records are kept at the position of their number's low bits, so
 // the records that software has not read are one circular window of the history.
-// The stale check is made twice, with and without a miss record from the lookup
+// The stale check, and the check for a post made before software read the newest
+// reject record, are made twice, with and without a miss record from the lookup
 // of the same cycle, and the merge picks one when it knows the lookup's outcome.
 module tmu_wild_history
   import tmu_pkg::*;
@@ -23,7 +24,8 @@ module tmu_wild_history
 
   output logic stale_after_hit,
   output logic stale_after_miss,
-  output logic flooded,
+  output logic behind_after_hit,
+  output logic behind_after_miss,
 
   // merge decisions
   input  logic miss_record,
@@ -100,19 +102,39 @@ module tmu_wild_history
   assign ack_ok = ack_distance <= gen_q - ack_q || (miss_record && ahead);
   assign acknowledged = acknowledge && ack_ok ? ack_distance : '0;
 
-  // record limit
-  // A post that leaves 254 or more records unacknowledged after its own
-  // acknowledge is rejected without a record, so the generation cannot wrap.
-  // Such counts are only reached by reject records, because lookups stop at
-  // 127, so the post always has an unread reject behind it and software posts
-  // it again. A miss record of the same cycle cannot occur that high, and the
-  // check leaves it out to stay off the merge loop.
-  logic ack_ok_early;
-  logic [GEN_BITS-1:0] ack_after;
+  // newest reject record
+  // A post that has not read it is dropped. The number is forgotten once an
+  // acknowledge passes it, because every later post has read it then, and an
+  // old number would otherwise come back into the window after 256 records.
+  // With a miss record of the same cycle the window grows by one, which only
+  // matters for a post that already acknowledges that record.
+  logic reject_seen_q;
+  logic [GEN_BITS-1:0] reject_q;
+  logic [GEN_BITS-1:0] reject_distance;
+  logic reject_passed;
 
-  assign ack_ok_early = ack_distance <= gen_q - ack_q;
-  assign ack_after = ack_ok_early ? post_gen : ack_q;
-  assign flooded = GEN_BITS'(gen_q - ack_after) >= GEN_BITS'(2 * ACK_CREDITS);
+  assign reject_distance = reject_q - post_gen;
+  assign behind_after_hit = reject_seen_q && reject_distance < unread;
+  assign behind_after_miss = behind_after_hit && !ahead;
+  assign reject_passed = GEN_BITS'(reject_q - ack_q) < ack_distance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reject_seen_q <= 1'b0;
+    end else if (resync) begin
+      reject_seen_q <= 1'b0;
+    end else if (reject_record) begin
+      reject_seen_q <= 1'b1;
+    end else if (acknowledge && ack_ok && reject_passed) begin
+      reject_seen_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reject_record) begin
+      reject_q <= gen_q + GEN_BITS'(miss_record);
+    end
+  end
 
   // counters
   always_ff @(posedge clk) begin

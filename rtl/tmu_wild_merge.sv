@@ -3,7 +3,8 @@
 // each list candidate that the list could offer, so the age compares run in
 // parallel from registers and the loop only selects among their results. The post
 // is then judged with the lookup's change applied: the window check is made for
-// every possible winner, and staleness with and without the lookup's miss record.
+// every possible winner, and the drop and stale checks with and without the
+// lookup's miss record. A dropped post is rejected without a record.
 module tmu_wild_merge
   import tmu_pkg::*;
 (
@@ -27,8 +28,8 @@ module tmu_wild_merge
   input  logic post_stored,
   input  logic stale_after_hit,
   input  logic stale_after_miss,
-  input  logic flooded,
-  input  logic resumed,
+  input  logic drop_after_hit,
+  input  logic drop_after_miss,
   input  logic list_full,
   input  logic [3:0] quarter_empty,
   input  logic [3:0] quarter_single,
@@ -42,6 +43,7 @@ module tmu_wild_merge
 
   // post outcome
   output logic post_reject,
+  output logic post_drop,
   output logic [3:0] reject_reason,
   output logic post_append,
   output logic post_keep,
@@ -138,27 +140,27 @@ module tmu_wild_merge
   logic exact;
   logic invalid;
   logic needs_list;
-  logic barred;
+  logic barred_after_hit;
+  logic barred_after_miss;
   logic no_room;
   logic reject_if_idle;
   logic reject_if_miss;
   logic reject_if_bank;
   logic reject_if_list;
   logic reject_if_none;
-  logic stale;
-  logic window_ok;
 
   assign post = post_valid && post_kind != POP_CONFIG;
   assign exact = post_kind == POP_EXACT;
   assign invalid = post_kind == POP_INVALID;
   assign needs_list = post_kind == POP_WILD || (exact && !post_stored);
-  assign barred = invalid || !resumed || flooded;
+  assign barred_after_hit = invalid || drop_after_hit;
+  assign barred_after_miss = invalid || drop_after_miss;
   assign no_room = needs_list && list_full;
 
-  assign reject_if_idle = barred || stale_after_hit || !open_none || no_room;
-  assign reject_if_miss = barred || stale_after_miss || !open_none || no_room;
-  assign reject_if_bank = barred || stale_after_hit || !open_picked || no_room;
-  assign reject_if_list = barred || stale_after_hit || !open_list;
+  assign reject_if_idle = barred_after_hit || stale_after_hit || !open_none || no_room;
+  assign reject_if_miss = barred_after_miss || stale_after_miss || !open_none || no_room;
+  assign reject_if_bank = barred_after_hit || stale_after_hit || !open_picked || no_room;
+  assign reject_if_list = barred_after_hit || stale_after_hit || !open_list;
   assign reject_if_none = lookup_miss ? reject_if_miss : reject_if_idle;
 
   always_comb begin
@@ -174,22 +176,41 @@ module tmu_wild_merge
   assign post_append = post && !post_reject && needs_list;
   assign post_keep = post && !post_reject && exact && post_stored;
   assign post_clear = post && post_reject && exact && post_stored;
+  assign post_drop = post && (lookup_miss ? drop_after_miss : drop_after_hit);
 
   // reject reason, for the record only
-  assign stale = lookup_miss ? stale_after_miss : stale_after_hit;
-  assign window_ok = bank_win ? open_picked : (list_win ? open_list : open_none);
+  // As for the verdict, a reason is made for each outcome of the lookup, so the
+  // winner only selects one on its way into the record queue.
+  function automatic logic [3:0] reason(logic opcode_bad, logic stale, logic window_ok);
+    if (opcode_bad) begin
+      return RSN_OPCODE;
+    end else if (stale) begin
+      return RSN_STALE;
+    end else if (!window_ok) begin
+      return RSN_WINDOW;
+    end
+    return RSN_LIST_FULL;
+  endfunction
+
+  logic [3:0] reason_if_idle;
+  logic [3:0] reason_if_miss;
+  logic [3:0] reason_if_bank;
+  logic [3:0] reason_if_list;
+
+  assign reason_if_idle = reason(invalid, stale_after_hit, open_none);
+  assign reason_if_miss = reason(invalid, stale_after_miss, open_none);
+  assign reason_if_bank = reason(invalid, stale_after_hit, open_picked);
+  assign reason_if_list = reason(invalid, stale_after_hit, open_list);
 
   always_comb begin
-    if (invalid) begin
-      reject_reason = RSN_OPCODE;
-    end else if (!resumed) begin
-      reject_reason = RSN_NOT_RESUMED;
-    end else if (stale) begin
-      reject_reason = RSN_STALE;
-    end else if (!window_ok) begin
-      reject_reason = RSN_WINDOW;
+    if (bank_win) begin
+      reject_reason = reason_if_bank;
+    end else if (list_win) begin
+      reject_reason = reason_if_list;
+    end else if (lookup_miss) begin
+      reject_reason = reason_if_miss;
     end else begin
-      reject_reason = RSN_LIST_FULL;
+      reject_reason = reason_if_idle;
     end
   end
 
