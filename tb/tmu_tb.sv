@@ -120,6 +120,7 @@ module tmu_tb;
     int handshake;
     int fed;
     bit kept;
+    logic [127:0] data;
   } post_info_t;
 
   send_t lkp_queue[$];
@@ -156,6 +157,8 @@ module tmu_tb;
   int records_read = 0;
   int rejects_read = 0;
   int resyncs_read = 0;
+  int resync_read_cycle = 0;
+  bit [RESYNC_NUMBER_BITS-1:0] resync_read = '0;
   logic [95:0] last_record = '0;
   int host_reset_host_cycles = 0;
   int core_reset_host_cycles = 0;
@@ -173,17 +176,28 @@ module tmu_tb;
 
   bit failed = 1'b0;
 
+  // A failure is reported by a process of its own, because the simulator copies a function's
+  // body into every place that calls it, and the bench calls this one from hundreds of places.
+  string failure = "";
+  int failure_cycle = 0;
+
   function automatic void fail(string what);
     if (failed) return;
     failed = 1'b1;
+    failure = what;
+    failure_cycle = cycle;
+  endfunction
+
+  initial begin
+    wait (failed);
     $display("ports: lkp valid %b ready %b, pst valid %b ready %b, res valid %b ready %b, rec valid %b ready %b",
              lkp_valid, lkp_ready, pst_valid, pst_ready, res_valid, res_ready, hst_rec_valid, hst_rec_ready);
     $display("bench: %0d lookups and %0d posts queued, %0d and %0d waiting, %0d results and %0d records due, %0d read",
              lkp_queue.size(), pst_queue.size(), lkp_pending.size(), pst_pending.size(),
              board.main().results.size(), board.main().records.size(), host_reads);
-    $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, what);
+    $display("BENCH FAIL %s cycle %0d: %s", test_name, failure_cycle, failure);
     $finish;
-  endfunction
+  end
 
   // ---------------------------------------------------------------------------
   // core clock: monitor, arbiter prediction, checks, drivers
@@ -280,6 +294,7 @@ module tmu_tb;
         p.handshake = cycle;
         p.fed = -1;
         p.kept = 0;
+        p.data = pst_data;
         post_info[int'(pst_data[PST_HANDLE_MSB -: HANDLE_BITS])] = p;
       end
       post_handshakes++;
@@ -440,8 +455,11 @@ module tmu_tb;
       records_read++;
       case (hst_rec_data[REC_KIND_MSB -: 2])
         REC_RESYNC: begin
+          if (board.results_due()) fail("resync record read while results of earlier lookups are still due");
           host_reads = 1;
           resyncs_read++;
+          resync_read = hst_rec_data[REC_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS];
+          resync_read_cycle = cycle;
         end
         REC_REJECT: begin
           host_reads++;
@@ -539,32 +557,58 @@ module tmu_tb;
   endtask
 
   // everything accepted, fed and answered; records too when the host is reading
+  // The two long waits below each run in a process of their own and are called through a flag,
+  // for the reason given at fail.
+  bit quiet_wanted = 1'b0;
+  int quiet_extra = 0;
+  int quiet_limit = 0;
+
   task automatic wait_quiet(int extra = 8, int limit = 20000);
-    int start = cycle;
-    wait_sent(limit);
+    quiet_extra = extra;
+    quiet_limit = limit;
+    quiet_wanted = 1'b1;
+    wait (!quiet_wanted);
+  endtask
+
+  initial forever begin
+    int start;
+    wait (quiet_wanted);
+    start = cycle;
+    wait_sent(quiet_limit);
     while (lkp_pending.size() != 0 || pst_pending.size() != 0 || board.results_due()
            || (host_mode != READY_LOW && board.records_due())) begin
-      if (cycle - start > limit)
+      if (cycle - start > quiet_limit)
         fail($sformatf("outputs missing: %0d results and %0d records still due",
                        board.main().results.size(), board.main().records.size()));
       step();
     end
-    step(extra);
-  endtask
+    step(quiet_extra);
+    quiet_wanted = 1'b0;
+  end
 
   // a configuration write waits for the block to drain; lookups stay away until it has surely gone
+  bit config_wanted = 1'b0;
+
   task automatic send_config(logic [127:0] d);
-    int start = cycle;
     send_post_word(d, 0);
+    config_wanted = 1'b1;
+    wait (!config_wanted);
+  endtask
+
+  initial forever begin
+    int start;
+    wait (config_wanted);
+    start = cycle;
     while (pst_queue.size() != 0 || pst_showing) begin
       if (cycle - start > 20000) fail("configuration write not taken at the post port");
       step();
     end
     step(2 * DRAIN_CYCLES + 8);
-  endtask
+    config_wanted = 1'b0;
+  end
 
   task automatic acknowledge();
-    send_config(config_ack(host_reads[7:0]));
+    send_config(config_ack(host_reads[7:0], resync_read));
   endtask
 
   task automatic start_up(bit [9:0] seed);
@@ -576,7 +620,7 @@ module tmu_tb;
     rst_n = 1'b1;
     wait_resync();
     hash_seed = seed;
-    send_config(config_resume(host_reads[7:0], seed));
+    send_config(config_resume(host_reads[7:0], seed, resync_read));
   endtask
 
   // A word offered while the block is in reset is taken once ready rises at the 19th clk edge
@@ -667,15 +711,39 @@ module tmu_tb;
     return host_reads[7:0] == board.main().gen_count && !board.records_due();
   endfunction
 
-  // after an unexpected reject, posting stops until software has read every record
+  // After an unexpected reject, posting stops until software has read every record. Software then
+  // posts the rejected receive and every later one of its own again, in their order.
   int rejects_handled = 0;
+  int repost_from = 0;
 
   task automatic hold_after_reject();
+    int again[int];
     if (rejects_read == rejects_handled && board.main().posts_rejected == rejects_handled) return;
     wait_sent();
     while (pst_pending.size() != 0 || !host_caught_up()) step();
     step(8);
     rejects_handled = board.main().posts_rejected;
+    foreach (post_info[h])
+      if (post_info[h].index >= repost_from && post_info[h].fed >= 0 && !post_info[h].kept && handle_key.exists(h))
+        again[post_info[h].index] = h;
+    repost_from = post_handshakes;
+    foreach (again[i]) begin
+      int h = again[i];
+      for (int j = pool.size() - 1; j >= 0; j--) if (pool[j] == h) pool.delete(j);
+      send_exact(handle_key[h], 22'(h));
+      pool.push_back(h);
+    end
+  endtask
+
+  // after a resync and its resume, software posts every receive that it still holds open
+  task automatic repost_open();
+    int open[$] = pool;
+    pool.delete();
+    foreach (open[i]) begin
+      send_exact(handle_key[open[i]], 22'(open[i]));
+      pool.push_back(open[i]);
+      while (pst_queue.size() > 2) step();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -770,8 +838,10 @@ module tmu_tb;
     start_up(10'h155);
 
     // the worked example of the interface specification, word for word
-    if (config_resume(8'd1, 10'h155) !== 128'h0077_5540_0000_0000_0000_0000_0000_0000)
+    if (config_resume(8'd1, 10'h155, 4'd0) !== 128'h0077_5540_0000_0000_0000_0000_0000_0000)
       fail("the resume write differs from the specification's example");
+    if (config_resume(8'd1, 10'h155, 4'd1) !== 128'h0077_5540_0000_0000_0020_0000_0000_0000)
+      fail("the resume write for resync 1 differs from the specification's example");
     send_config(config_sequence(24'd7));
     send_post_word(128'h4040_0040_0080_0000_00c1_2345_ffff_ffff, 0);
     wait_quiet();
@@ -967,7 +1037,7 @@ module tmu_tb;
     send_lookup(k[1]);
     send_exact(k[4], new_handle());
     send_exact(k[5], new_handle());
-    send_post_word(config_ack(host_reads[7:0]), 0);
+    send_post_word(config_ack(host_reads[7:0], resync_read), 0);
     send_exact(k[6], new_handle());
     send_post_word(config_flush(), 0);
     send_exact(k[7], new_handle());
@@ -1093,6 +1163,7 @@ module tmu_tb;
     bit [63:0] bad_key;
     bit [63:0] good_key;
     int handshakes_before;
+    int dropped_before;
     int rounds = 4;
     int counted = 0;
     realtime counted_time = 0;
@@ -1112,11 +1183,13 @@ module tmu_tb;
     host_mode = READY_LOW;
     step(8);
     handshakes_before = lookup_handshakes + post_handshakes;
+    dropped_before = board.main().posts_dropped;
     for (int i = 0; i < 16; i++) send_miss();
     send_lookup(bad_key);
     wait_quiet();
 
-    // stale posts: wildcard posts and exact posts to a set with an unread miss
+    // stale posts: wildcard posts and exact posts to a set with an unread miss. The first is
+    // rejected, and the other nine are dropped behind its unread record.
     for (int i = 0; i < 6; i++) send_wild(random_key(CTX_DIRECT), new_handle(), 1, '1);
     for (int i = 0; i < 4; i++) send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h3c), new_handle());
     wait_sent();
@@ -1125,8 +1198,11 @@ module tmu_tb;
     // more misses than the record FIFO holds: they wait at the port
     for (int i = 0; i < 24; i++) send_miss();
     step(300);
-    if (lookup_handshakes + post_handshakes - handshakes_before != RECORD_QUEUE_DEPTH + 2 + 2)
-      fail($sformatf("%0d operations taken with the host stalled", lookup_handshakes + post_handshakes - handshakes_before));
+    if (board.main().posts_dropped - dropped_before != 9)
+      fail($sformatf("%0d posts dropped behind the unread reject", board.main().posts_dropped - dropped_before));
+    if (lookup_handshakes + post_handshakes - handshakes_before - 9 != RECORD_QUEUE_DEPTH + 2 + 2)
+      fail($sformatf("%0d operations that make a record taken with the host stalled",
+                     lookup_handshakes + post_handshakes - handshakes_before - 9));
     host_mode = READY_HIGH;
     wait_quiet();
     host_mode = READY_RANDOM;
@@ -1353,12 +1429,12 @@ module tmu_tb;
         last_accepted = lookup_handshakes;
         quiet_since = cycle;
       end
-      if (8'(host_reads[7:0] - board.main().ack) > ACK_CREDITS)
+      if (8'(host_reads[7:0] - board.main().ack) > ACK_CREDITS + 1)
         fail($sformatf("%0d records read without an acknowledge", 8'(host_reads[7:0] - board.main().ack)));
 
       // The acknowledge limit stops the lookups at exactly 127 unacknowledged records. Posts are
-      // not held, so old posts go in now and come back stale, until 254 records are unacknowledged;
-      // the posts after that are dropped without a record. Software then catches up.
+      // not held: the first old post comes back stale, and the ones behind it are dropped without
+      // a record, since software has not read that reject. Software then catches up.
       if (cycle - quiet_since > 60) begin
         int stalled = lookup_handshakes;
         step(40);
@@ -1366,16 +1442,18 @@ module tmu_tb;
           fail($sformatf("lookups stopped at %0d unacknowledged records", 8'(host_reads[7:0] - board.main().ack)));
         if (!old_sent) begin
           int rejects_before = rejects_read;
+          int dropped_before = board.main().posts_dropped;
           for (int i = 0; i < ACK_CREDITS + 8; i++)
             send_post_word(post_word(OPC_POST, old_gen, key, 22'h3d0000 + 22'(i), '1), 0);
           old_sent = 1;
           while (pst_queue.size() != 0 || pst_showing || pst_pending.size() != 0 || board.records_due()) step();
           step(8);
-          if (rejects_read != rejects_before + ACK_CREDITS || board.main().posts_dropped != 8 || lookup_handshakes != stalled)
+          if (rejects_read != rejects_before + 1 || board.main().posts_dropped - dropped_before != ACK_CREDITS + 7
+              || lookup_handshakes != stalled || 8'(host_reads[7:0] - board.main().ack) != ACK_CREDITS + 1)
             fail($sformatf("%0d rejects and %0d dropped posts at the acknowledge limit",
-                           rejects_read - rejects_before, board.main().posts_dropped));
+                           rejects_read - rejects_before, board.main().posts_dropped - dropped_before));
         end
-        send_config(config_ack(host_reads[7:0]));
+        send_config(config_ack(host_reads[7:0], resync_read));
         quiet_since = cycle;
         step(60);
         if (lookup_handshakes == stalled && lkp_showing)
@@ -1591,7 +1669,7 @@ module tmu_tb;
     start_up(10'h151);
     for (int i = 0; i < 80; i++) void'(pool_post());
     wait_quiet();
-    key = handle_key[pool[0]];
+    key = handle_key[pool.pop_front()];
 
     // traffic, then the host side alone goes into reset with operations still in flight
     mixed_traffic(150);
@@ -1620,9 +1698,9 @@ module tmu_tb;
       join
     end
     wait_resync();
-    pool.delete();
     hash_seed = 10'h152;
-    send_config(config_resume(host_reads[7:0], 10'h152));
+    send_config(config_resume(host_reads[7:0], 10'h152, resync_read));
+    repost_open();
     wait_quiet();
     for (int i = 0; i < 60; i++) void'(pool_post());
     wait_quiet();
@@ -1652,9 +1730,9 @@ module tmu_tb;
     wait_resync();
     send_post_word(post_word(OPC_INVALID, 0, fresh_key(CTX_DIRECT, 2'd2, 8'h07), new_handle(), '1), 1);
     wait_quiet();
-    pool.delete();
-    send_config(config_resume(host_reads[7:0], 10'h0c8));
     hash_seed = 10'h0c8;
+    send_config(config_resume(host_reads[7:0], 10'h0c8, resync_read));
+    repost_open();
     for (int i = 0; i < 60; i++) void'(pool_post());
     wait_quiet();
     mixed_traffic(150);
@@ -1845,27 +1923,580 @@ module tmu_tb;
     if (board.main().lookups_missed != 0) fail("a lookup missed its receive");
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // resync, resume and reject rules
+
+  task automatic pulse_host_reset(int host_cycles = 40);
+    @(negedge hst_clk);
+    hst_rst_n = 1'b0;
+    repeat (host_cycles) @(negedge hst_clk);
+    hst_rst_n = 1'b1;
+  endtask
+
+  // misses until the acknowledge limit holds the lookups, with software reading every record
+  task automatic misses_to_limit();
+    int quiet = 0;
+    int last = lookup_handshakes;
+    while (quiet < 60) begin
+      if (lkp_queue.size() < 2) send_miss();
+      step();
+      if (lookup_handshakes != last) begin
+        last = lookup_handshakes;
+        quiet = 0;
+      end else quiet++;
+    end
+    while (board.records_due()) step();
+    step(8);
+  endtask
+
+  // posts taken and fed, while lookups may be held at the acknowledge limit
+  task automatic wait_posts_fed(int limit = 2000);
+    int start = cycle;
+    while (pst_queue.size() != 0 || pst_showing || pst_pending.size() != 0) begin
+      if (cycle - start > limit) fail("posts not accepted at the post port");
+      step();
+    end
+  endtask
+
+  // The acknowledged value is seen at the ports only through the limit: lookups stop when 127
+  // records read are unacknowledged.
+  function automatic void check_ack_limit(bit [7:0] acked, string what);
+    if (board.main().ack != acked || 8'(host_reads[7:0] - acked) != ACK_CREDITS)
+      fail($sformatf("%s: lookups stopped with %0d records read and %0d acknowledged, expected %0d and %0d",
+                     what, host_reads, board.main().ack, acked + ACK_CREDITS, acked));
+  endfunction
+
+  function automatic logic [127:0] resume_without_ack(bit [9:0] seed);
+    logic [127:0] d = config_resume(host_reads[7:0], seed, resync_read);
+    d[CFG_ACK] = 0;
+    return d;
+  endfunction
+
+  function automatic void expect_hit(bit [21:0] handle, string what);
+    if (!last_result[RES_HIT] || last_result[RES_HANDLE_MSB -: HANDLE_BITS] != handle)
+      fail($sformatf("%s: result %s, expected handle %0h", what, show_result(last_result), handle));
+  endfunction
+
+  task automatic test_resync_number();
+    bit [63:0] key[3];
+    bit [21:0] handle[3];
+    int dropped;
+
+    start_up(10'h0e1);
+    if (resync_read != 0) fail($sformatf("the core reset's resync has number %0d", resync_read));
+    for (int i = 0; i < 3; i++) begin
+      key[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h31);
+      handle[i] = new_handle();
+    end
+    send_exact(key[0], handle[0]);
+    wait_quiet();
+
+    // first host reset
+    pulse_host_reset();
+    wait_resync();
+    if (resync_read != 1) fail($sformatf("the first host reset's resync has number %0d", resync_read));
+
+    // Software answers resync 1, but a second host reset closes the ports before the answer is
+    // taken. After resync 2 the answer sets enable and the seed, and neither acknowledges nor
+    // resumes, so the post behind it is dropped.
+    @(negedge hst_clk);
+    hst_rst_n = 1'b0;
+    step(2);
+    send_post_word(config_resume(host_reads[7:0], 10'h0e1, resync_read), 0);
+    send_post_word(config_ack(host_reads[7:0], resync_read), 0);
+    send_post_word(post_word(OPC_POST, host_reads[7:0], key[1], handle[1], '1), 0);
+    repeat (40) @(negedge hst_clk);
+    hst_rst_n = 1'b1;
+    wait_resync();
+    if (resync_read != 2) fail($sformatf("the second host reset's resync has number %0d", resync_read));
+    hash_seed = 10'h0e1;
+    wait_sent();
+    step(3 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    if (host_reads != 1 || board.main().posts_unresumed != 1)
+      fail("the post behind a late resume was not dropped without a record");
+    misses_to_limit();
+    check_ack_limit(8'd0, "late acknowledge");
+
+    // an answer to an earlier resync still changes nothing
+    send_config(config_resume(host_reads[7:0], 10'h0e1, 4'd1));
+    send_exact(key[2], handle[2]);
+    wait_posts_fed();
+    step(40);
+    if (board.main().posts_unresumed != 2) fail("a post after a resume with an old number was not dropped");
+    check_ack_limit(8'd0, "acknowledge with an old number");
+
+    // the matching number acknowledges and resumes; software posts its open receives again
+    send_config(config_resume(host_reads[7:0], 10'h0e1, resync_read));
+    wait_quiet();
+    for (int i = 0; i < 3; i++) send_exact(key[i], handle[i]);
+    wait_quiet();
+    for (int i = 0; i < 3; i++) begin
+      send_lookup(key[i]);
+      wait_quiet();
+      expect_hit(handle[i], "receive posted after the resume");
+    end
+
+    // the number counts host resets modulo 16
+    for (int n = 3; n <= 16; n++) begin
+      pulse_host_reset(8 + n);
+      wait_resync();
+      if (resync_read != 4'(n)) fail($sformatf("host reset %0d gave resync number %0d", n - 1, resync_read));
+    end
+    hash_seed = 10'h0e2;
+    send_config(config_resume(host_reads[7:0], 10'h0e2, 4'd15));
+    key[0] = fresh_key(CTX_DIRECT, 2'd3, 8'h32);
+    send_exact(key[0], handle[0]);
+    wait_quiet();
+    send_lookup(key[0]);
+    wait_quiet();
+    if (last_result[RES_HIT]) fail("a resume for resync 15 was taken after the number wrapped to 0");
+    send_config(config_resume(host_reads[7:0], 10'h0e2, 4'd0));
+    send_exact(key[0], handle[0]);
+    wait_quiet();
+    send_lookup(key[0]);
+    wait_quiet();
+    expect_hit(handle[0], "receive posted after the resume for resync 16");
+
+    // a core reset starts the count again at 0
+    pulse_host_reset();
+    wait_resync();
+    rst_n = 1'b0;
+    step(20);
+    rst_n = 1'b1;
+    wait_resync();
+    if (resync_read != 0 || last_record[REC_CAUSE_MSB -: 2] != CAUSE_CORE_RESET)
+      fail($sformatf("a core reset after a host reset gave %s", show_record(last_record)));
+    hash_seed = 10'h0e3;
+    send_config(config_resume(host_reads[7:0], 10'h0e3, resync_read));
+    send_exact(key[1], handle[1]);
+    wait_quiet();
+    send_lookup(key[1]);
+    wait_quiet();
+    expect_hit(handle[1], "receive posted after the core reset's resume");
+  endtask
+
+  task automatic test_resume_drop();
+    bit [63:0] key[3];
+    bit [21:0] handle[3];
+    int released;
+    int unresumed_before;
+
+    start_up(10'h1c5);
+    for (int i = 0; i < 3; i++) begin
+      key[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h44);
+      handle[i] = new_handle();
+    end
+
+    // Core reset. Software has read one record, so the descriptors it offers through the reset
+    // carry generation 1, which would acknowledge the new resync record unread. The first is
+    // taken in the first cycle that the port is open.
+    rst_n = 1'b0;
+    lkp_queue.delete();
+    pst_queue.delete();
+    step(20);
+    lkp_showing = 1'b0;
+    pst_showing = 1'b0;
+    send_post_word(post_word(OPC_POST, 8'd1, key[0], handle[0], '1), 0);
+    send_post_word(post_word(OPC_POST_ANY, 8'd1, key[1], handle[1], 32'hffff_0000), 0);
+    send_post_word(post_word(OPC_INVALID, 8'd1, key[2], handle[2], '1), 0);
+    step(2);
+    rst_n = 1'b1;
+    wait_port_open(0, cycle);
+    wait_resync();
+
+    // one more post before the resume, with the generation that software has read
+    send_exact(key[0], handle[0]);
+    wait_quiet();
+    if (host_reads != 1 || board.main().posts_unresumed != 4) fail("a post before the resume made a record");
+
+    // a resume without acknowledge: the acknowledged value is still 0
+    hash_seed = 10'h1c6;
+    send_config(resume_without_ack(10'h1c6));
+    misses_to_limit();
+    check_ack_limit(8'd0, "posts before the resume after a core reset");
+    acknowledge();
+    wait_quiet();
+    send_exact(key[0], handle[0]);
+    send_wild(key[1], handle[1], 1, 32'hffff_0000);
+    wait_quiet();
+    send_lookup(key[0]);
+    wait_quiet();
+    expect_hit(handle[0], "exact receive posted again");
+    send_lookup({key[1][63:48], 16'h77, key[1][31:16], 16'h1234});
+    wait_quiet();
+    expect_hit(handle[1], "wildcard receive posted again");
+
+    // Host reset, with posts of generation 1 offered through it
+    for (int i = 0; i < 3; i++) begin
+      key[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h45);
+      handle[i] = new_handle();
+    end
+    unresumed_before = board.main().posts_unresumed;
+    @(negedge hst_clk);
+    hst_rst_n = 1'b0;
+    step(4);
+    send_post_word(post_word(OPC_POST, 8'd1, key[0], handle[0], '1), 0);
+    send_post_word(post_word(OPC_POST, 8'd1, key[1], handle[1], '1), 0);
+    repeat (40) @(negedge hst_clk);
+    hst_rst_n = 1'b1;
+    released = cycle;
+    wait_port_open(0, released);
+    wait_resync();
+    send_post_word(post_word(OPC_INVALID, host_reads[7:0], key[2], handle[2], '1), 0);
+    wait_quiet();
+    if (host_reads != 1 || board.main().posts_unresumed != unresumed_before + 3)
+      fail("a post before the resume made a record");
+    hash_seed = 10'h1c7;
+    send_config(resume_without_ack(10'h1c7));
+    misses_to_limit();
+    check_ack_limit(8'd0, "posts before the resume after a host reset");
+    acknowledge();
+    wait_quiet();
+    send_exact(key[0], handle[0]);
+    send_exact(key[1], handle[1]);
+    wait_quiet();
+    for (int i = 0; i < 2; i++) begin
+      send_lookup(key[i]);
+      wait_quiet();
+      expect_hit(handle[i], "receive posted again after the host reset");
+    end
+  endtask
+
+  task automatic test_reject_drop();
+    bit [63:0] wild;
+    bit [63:0] key[$];
+    bit [21:0] handle[$];
+    bit [7:0] g;
+    int rejects_before;
+    int dropped_before;
+    int hits_before;
+    int stalled;
+    int start;
+
+    start_up(10'h2d3);
+
+    // Three posts with an old generation follow two misses. The wildcard post at their head is
+    // stale, and the two exact posts behind its unread reject are dropped without a record.
+    g = host_reads[7:0];
+    send_miss();
+    send_miss();
+    wait_quiet();
+    wild = {CTX_FAMILY, 16'h0, 32'h5150_0000};
+    for (int i = 0; i < 3; i++) handle.push_back(new_handle());
+    key.push_back(fresh_key(CTX_DIRECT, 2'd1, 8'h52));
+    key.push_back(fresh_key(CTX_DIRECT, 2'd2, 8'h53));
+    rejects_before = rejects_read;
+    dropped_before = board.main().posts_dropped;
+    send_post_word(post_word(OPC_POST_ANY, g, wild, handle[0], 32'hffff_0000), 0);
+    send_post_word(post_word(OPC_POST, g, key[0], handle[1], '1), 0);
+    send_post_word(post_word(OPC_POST, g, key[1], handle[2], '1), 0);
+    wait_quiet();
+    if (rejects_read != rejects_before + 1 || board.main().posts_dropped != dropped_before + 2
+        || last_record[REC_KIND_MSB -: 2] != REC_REJECT || last_record[REC_HANDLE_MSB -: HANDLE_BITS] != handle[0])
+      fail("three old posts did not give one reject and two drops");
+
+    // software posts all three again, in order
+    hits_before = board.main().lookups_hit;
+    send_wild(wild, handle[0], 1, 32'hffff_0000);
+    send_exact(key[0], handle[1]);
+    send_exact(key[1], handle[2]);
+    wait_quiet();
+    send_lookup(key[0]);
+    send_lookup(key[1]);
+    send_lookup({CTX_FAMILY, 16'h9, 32'h5150_4321});
+    wait_quiet();
+    if (board.main().lookups_hit != hits_before + 3) fail("the posts sent again after a reject were not kept");
+
+    // An invalid descriptor is rejected. A post one record short of that reject is dropped, and
+    // the same post sent again with the generation read is kept.
+    send_post_word(post_word(OPC_INVALID, 0, key[0], new_handle(), '1), 1);
+    wait_quiet();
+    if (last_record[REC_REASON_MSB -: 4] != RSN_OPCODE) fail("opcode 3 was not rejected with reason 4");
+    key[0] = fresh_key(CTX_DIRECT, 2'd3, 8'h54);
+    dropped_before = board.main().posts_dropped;
+    send_post_word(post_word(OPC_POST, host_reads[7:0] - 8'd1, key[0], handle[1], '1), 0);
+    wait_quiet();
+    if (board.main().posts_dropped != dropped_before + 1) fail("a post one record short of a reject was not dropped");
+    send_exact(key[0], handle[1]);
+    wait_quiet();
+    send_lookup(key[0]);
+    wait_quiet();
+    expect_hit(handle[1], "post that has read the reject");
+
+    // Lookups stop at 127 unacknowledged records. A stale post makes the 128th, and 300 posts
+    // behind it with the same generation are dropped: the count stays at 128, the lookups stay
+    // stopped, and the post port keeps taking descriptors.
+    acknowledge();
+    g = host_reads[7:0];
+    misses_to_limit();
+    check_ack_limit(g, "misses");
+    stalled = lookup_handshakes;
+    rejects_before = rejects_read;
+    dropped_before = board.main().posts_dropped;
+    key.delete();
+    handle.delete();
+    for (int i = 0; i <= 300; i++) begin
+      key.push_back(i == 0 ? {CTX_FAMILY, 16'h0, 32'h5160_0000} : fresh_key(CTX_DIRECT, 2'(i % BANKS), 8'(i / BANKS)));
+      handle.push_back(new_handle());
+    end
+    start = cycle;
+    send_post_word(post_word(OPC_POST_ANY, g, key[0], handle[0], 32'hffff_0000), 0);
+    for (int i = 1; i <= 300; i++) begin
+      send_post_word(post_word(OPC_POST, g, key[i], handle[i], '1), 0);
+      while (pst_queue.size() > 2) step();
+    end
+    wait_posts_fed();
+    if (cycle - start > 1000) fail($sformatf("301 posts took %0d cycles at the acknowledge limit", cycle - start));
+    while (board.records_due()) step();
+    step(20);
+    if (rejects_read != rejects_before + 1 || board.main().posts_dropped != dropped_before + 300)
+      fail($sformatf("%0d rejects and %0d drops behind an unread reject", rejects_read - rejects_before,
+                     board.main().posts_dropped - dropped_before));
+    if (8'(host_reads[7:0] - board.main().ack) != ACK_CREDITS + 1)
+      fail($sformatf("%0d records unacknowledged after the drops", 8'(host_reads[7:0] - board.main().ack)));
+    if (lookup_handshakes != stalled) fail("lookups taken above the acknowledge limit");
+
+    // software acknowledges and posts the 301 again, in order
+    acknowledge();
+    wait_quiet();
+    send_wild(key[0], handle[0], 1, 32'hffff_0000);
+    for (int i = 1; i <= 300; i++) begin
+      send_exact(key[i], handle[i]);
+      while (pst_queue.size() > 2) step();
+    end
+    wait_quiet();
+    send_lookup({CTX_FAMILY, 16'h3, 32'h5160_0007});
+    send_lookup(key[1]);
+    send_lookup(key[300]);
+    wait_quiet();
+    expect_hit(handle[300], "last of the posts sent again");
+  endtask
+
+  task automatic test_resync_result_drain();
+    bit [63:0] key[2];
+    bit [21:0] handle[2];
+    int results_before;
+    int last_result_cycle;
+    int open_cycle = -1;
+
+    start_up(10'h0f7);
+    for (int i = 0; i < 2; i++) begin
+      key[i] = fresh_key(CTX_DIRECT, 2'(i), 8'h66);
+      handle[i] = new_handle();
+      send_exact(key[i], handle[i]);
+    end
+    wait_quiet();
+
+    // two hits and a miss wait at the result port
+    res_mode = READY_LOW;
+    results_before = results_seen;
+    send_lookup(key[0]);
+    send_lookup(key[1]);
+    send_miss();
+    wait_sent();
+    while (lkp_pending.size() != 0) step();
+    step(20);
+
+    // A host reset comes and goes. The resync, and with it the ports and the resync record, waits
+    // until the results have been taken.
+    pulse_host_reset();
+    send_lookup(fresh_key(CTX_DIRECT, 2'd2, 8'h67));
+    send_exact(fresh_key(CTX_DIRECT, 2'd3, 8'h67), new_handle());
+    for (int c = 0; c < 150; c++) begin
+      if (lkp_ready !== 1'b0 || pst_ready !== 1'b0) fail("a port opened while results were outstanding");
+      if (hst_rec_valid !== 1'b0) fail("a record was presented while results were outstanding");
+      step();
+    end
+    if (results_seen != results_before) fail("a result transferred with res_ready low");
+    res_mode = READY_HIGH;
+    while (results_seen < results_before + 3) step();
+    last_result_cycle = cycle;
+    while (open_cycle < 0) begin
+      if (pst_ready === 1'b1) open_cycle = cycle;
+      if (cycle - last_result_cycle > 100) fail("the ports stayed closed after the results were taken");
+      step();
+    end
+    wait_resync();
+    if (resync_read_cycle <= last_result_cycle) fail("the resync record was read before the results");
+    $display("resync_result_drain: ports open %0d cycles and resync record read %0d cycles after the last result",
+             open_cycle - last_result_cycle, resync_read_cycle - last_result_cycle);
+
+    // software resumes; the offered post was dropped, the offered lookup misses
+    hash_seed = 10'h0f8;
+    send_config(config_resume(host_reads[7:0], 10'h0f8, resync_read));
+    wait_quiet();
+    if (board.main().posts_unresumed != 1) fail("the post offered during the wait was not dropped");
+    key[0] = fresh_key(CTX_DIRECT, 2'd0, 8'h68);
+    send_exact(key[0], handle[0]);
+    wait_quiet();
+    send_lookup(key[0]);
+    wait_quiet();
+    expect_hit(handle[0], "receive posted after the resume");
+  endtask
+
+  // Each case of the ordering models' runs, at the ports
+  task automatic test_ordering_directed();
+    bit [63:0] key[$];
+    bit [21:0] handle[$];
+    bit [7:0] g;
+    int at;
+
+    start_up(10'h3b1);
+
+    // A lookup misses and an exact post of its key a cycle later is stored, then rejected as
+    // stale. A lookup of the key 1 to 8 cycles after the post must not take it. Software gives
+    // the miss to the rejected receive.
+    for (int d = 1; d <= 8; d++) begin
+      bit [63:0] k = fresh_key(CTX_DIRECT, 2'(d % BANKS), 8'h10 + 8'(d));
+      at = cycle + 2;
+      send_lookup(k, at);
+      send_exact(k, new_handle(), at + 1);
+      send_lookup(k, at + 1 + d);
+      wait_quiet();
+      if (last_result[RES_HIT]) fail($sformatf("a lookup %0d cycles behind a rejected post took it", d));
+    end
+
+    // A lookup misses, an exact post to its set is rejected as stale, and an exact post elsewhere
+    // right behind it is stored, then dropped behind the unread reject. A lookup 1 to 8 cycles
+    // after the dropped post must not take it. Software then posts both again.
+    for (int d = 1; d <= 8; d++) begin
+      bit [63:0] m = fresh_key(CTX_MISS, 2'(d % BANKS), 8'h20 + 8'(d));
+      bit [63:0] s = fresh_key(CTX_DIRECT, 2'(d % BANKS), 8'h20 + 8'(d));
+      bit [63:0] p = fresh_key(CTX_DIRECT, 2'((d + 1) % BANKS), 8'h30 + 8'(d));
+      bit [21:0] hs = new_handle();
+      bit [21:0] hp = new_handle();
+      g = host_reads[7:0];
+      at = cycle + 2;
+      send_lookup(m, at);
+      send_post_word(post_word(OPC_POST, g, s, hs, '1), 0, at + 1);
+      send_post_word(post_word(OPC_POST, g, p, hp, '1), 0, at + 2);
+      send_lookup(p, at + 2 + d);
+      wait_quiet();
+      if (last_result[RES_HIT]) fail($sformatf("a lookup %0d cycles behind a dropped post took it", d));
+      send_exact(s, hs);
+      send_exact(p, hp);
+      wait_quiet();
+      send_lookup(s);
+      send_lookup(p);
+      wait_quiet();
+      expect_hit(hp, "dropped post sent again");
+    end
+
+    // A wildcard post and a lookup that it matches 0 to 3 cycles later. In the same cycle the
+    // lookup goes first and misses, and the post is stale for its unread record; software gives
+    // it the miss. From one cycle on, the lookup sees the entry just appended.
+    for (int d = 0; d <= 3; d++) begin
+      bit [63:0] w = {CTX_FAMILY + 16'h10, 16'h0, 24'h6000_00 + 24'(d), 8'h00};
+      bit [21:0] hw = new_handle();
+      at = cycle + 2;
+      send_wild(w, hw, 1, 32'hffff_ff00, at);
+      send_lookup({w[63:48], 16'h33, w[31:8], 8'h5a}, at + d);
+      wait_quiet();
+      if (d == 0 && last_result[RES_HIT]) fail("a lookup took the wildcard post of its own cycle");
+      if (d != 0) expect_hit(hw, $sformatf("lookup %0d cycles after a wildcard post", d));
+    end
+
+    // the same for an exact post that spills from a full set into the list
+    key.delete();
+    for (int i = 0; i <= WAYS; i++) key.push_back(fresh_key(CTX_DIRECT, 2'd2, 8'h40));
+    for (int i = 0; i < WAYS; i++) send_exact(key[i], new_handle());
+    wait_quiet();
+    handle.delete();
+    handle.push_back(new_handle());
+    at = cycle + 2;
+    send_exact(key[WAYS], handle[0], at);
+    send_lookup(key[WAYS], at + 1);
+    wait_quiet();
+    expect_hit(handle[0], "lookup one cycle after a spill to the list");
+    for (int i = 0; i < WAYS; i++) send_lookup(key[i]);
+    wait_quiet();
+
+    // Two list entries and three lookups back to back, with a third entry appended in the cycle
+    // of the second lookup: the early compare must be corrected for both the removal and the
+    // append.
+    handle.delete();
+    for (int i = 0; i < 3; i++) handle.push_back(new_handle());
+    send_wild({CTX_FAMILY + 16'h11, 48'h0}, handle[0], 1, 32'h0);
+    send_wild({CTX_FAMILY + 16'h11, 48'h0}, handle[1], 1, 32'h0);
+    wait_quiet();
+    at = cycle + 2;
+    send_lookup({CTX_FAMILY + 16'h11, 16'h1, 32'h1}, at);
+    send_lookup({CTX_FAMILY + 16'h11, 16'h2, 32'h2}, at + 1);
+    send_wild({CTX_FAMILY + 16'h11, 48'h0}, handle[2], 1, 32'h0, at + 1);
+    send_lookup({CTX_FAMILY + 16'h11, 16'h3, 32'h3}, at + 2);
+    wait_quiet();
+    expect_hit(handle[2], "third lookup over a removal and an append");
+
+    // A lookup frees way 0 of a set, and an exact post to that set follows 1 to 12 cycles later,
+    // while the clear is on its way back to the bank. The post must keep its entry.
+    for (int d = 1; d <= 12; d++) begin
+      bit [63:0] first = fresh_key(CTX_DIRECT, 2'(d % BANKS), 8'h50 + 8'(d));
+      bit [63:0] second = fresh_key(CTX_DIRECT, 2'(d % BANKS), 8'h50 + 8'(d));
+      bit [21:0] h = new_handle();
+      send_exact(first, new_handle());
+      wait_quiet();
+      at = cycle + 2;
+      send_lookup(first, at);
+      send_exact(second, h, at + d);
+      wait_quiet();
+      send_lookup(second);
+      wait_quiet();
+      expect_hit(h, $sformatf("post %0d cycles after the lookup that freed its way", d));
+    end
+
+    // R0 and a lookup of its key in one cycle: the lookup misses and R0 comes back stale. Software
+    // holds R1 of the same key until R0's reject has arrived, gives the miss to R0, and posts R1.
+    key.delete();
+    key.push_back(fresh_key(CTX_DIRECT, 2'd1, 8'h60));
+    handle.delete();
+    handle.push_back(new_handle());
+    handle.push_back(new_handle());
+    at = cycle + 2;
+    send_lookup(key[0], at);
+    send_exact(key[0], handle[0], at);
+    wait_quiet();
+    if (last_record[REC_KIND_MSB -: 2] != REC_REJECT || last_record[REC_HANDLE_MSB -: HANDLE_BITS] != handle[0])
+      fail("R0 was not rejected behind the miss of its own cycle");
+    send_exact(key[0], handle[1]);
+    wait_quiet();
+    send_lookup(key[0]);
+    wait_quiet();
+    expect_hit(handle[1], "R1 posted after R0's reject");
+
+    // A wildcard entry in quarter 0 and an exact post that it matches in quarter 2: the post is
+    // rejected for the sequence window, and the lookup takes the wildcard. Software flushes and
+    // posts the exact receive again.
+    send_config(config_flush());
+    send_config(config_sequence(24'h00_0010));
+    handle.delete();
+    handle.push_back(new_handle());
+    handle.push_back(new_handle());
+    send_wild({CTX_FAMILY + 16'h12, 48'h0}, handle[0], 1, 32'h0);
+    wait_quiet();
+    send_config(config_sequence(24'h80_0000));
+    key[0] = fresh_key(CTX_FAMILY + 16'h12, 2'd0, 8'h61);
+    send_exact(key[0], handle[1]);
+    wait_quiet();
+    if (last_record[REC_KIND_MSB -: 2] != REC_REJECT || last_record[REC_REASON_MSB -: 4] != RSN_WINDOW)
+      fail("the post two quarters ahead of a wildcard entry was not rejected for the window");
+    send_lookup(key[0]);
+    wait_quiet();
+    expect_hit(handle[0], "lookup after a window reject");
+    send_config(config_flush());
+    send_exact(key[0], handle[1]);
+    wait_quiet();
+    send_lookup(key[0]);
+    wait_quiet();
+    expect_hit(handle[1], "exact receive posted again after the flush");
+  endtask
+
   // ---------------------------------------------------------------------------
 
-  initial begin
-    board = new();
-    rng = new(32'h5eed_0001);
-    ready_rng = new(32'h5eed_0002);
-    host_rng = new(32'h5eed_0003);
-    foreach (miss_cycle[i]) miss_cycle[i] = -1000000;
-    foreach (corrected_since[i]) corrected_since[i] = -1;
-    foreach (post_cycle[i]) post_cycle[i] = -1000000;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    verbose = $test$plusargs("verbose");
-
-    fork
-      begin
-        #(40us);
-        fail("watchdog");
-      end
-    join_none
-
-    case (test_name)
+  task automatic run_test(string name);
+    if (verbose) $display("%0d: test %s", cycle, name);
+    case (name)
       "workload": test_workload();
       "ordering": test_ordering();
       "wildcard_repost": test_wildcard_repost();
@@ -1878,16 +2509,92 @@ module tmu_tb;
       "core_reset": test_core_reset();
       "ecc": test_ecc();
       "result_backpressure": test_result_backpressure();
-      default: fail($sformatf("no test named %s", test_name));
+      "resync_number": test_resync_number();
+      "resume_drop": test_resume_drop();
+      "reject_drop": test_reject_drop();
+      "resync_result_drain": test_resync_result_drain();
+      "ordering_directed": test_ordering_directed();
+      default: fail($sformatf("no test named %s", name));
     endcase
-
     wait_quiet();
+  endtask
+
+  // Between two tests of one run both resets are applied, and the bench starts again as at time 0.
+  task automatic restart();
+    rst_n = 1'b0;
+    hst_rst_n = 1'b0;
+    lkp_queue.delete();
+    pst_queue.delete();
+    step(4);
+    lkp_showing = 1'b0;
+    pst_showing = 1'b0;
+    step(4);
+    board = new();
+    post_info.delete();
+    pool.delete();
+    handle_key.delete();
+    foreach (miss_cycle[i]) miss_cycle[i] = -1000000;
+    foreach (post_cycle[i]) post_cycle[i] = -1000000;
+    post_handshakes = 0;
+    lookup_handshakes = 0;
+    host_reads = 0;
+    rejects_read = 0;
+    rejects_handled = 0;
+    repost_from = 0;
+    resync_read = '0;
+    hash_seed = '0;
+    idle_cycles = 0;
+    post_losses = 0;
+    initial_resync = 1'b1;
+  endtask
+
+  // A run names one test, or several separated by commas that run one after another. Each test
+  // has its own watchdog of 40 us.
+  realtime test_started = 0;
+
+  initial begin
+    string tests[$];
+    string name = "";
+    string run = "workload";
+    board = new();
+    rng = new(32'h5eed_0001);
+    ready_rng = new(32'h5eed_0002);
+    host_rng = new(32'h5eed_0003);
+    foreach (miss_cycle[i]) miss_cycle[i] = -1000000;
+    foreach (corrected_since[i]) corrected_since[i] = -1;
+    foreach (post_cycle[i]) post_cycle[i] = -1000000;
+    void'($value$plusargs("test=%s", run));
+    verbose = $test$plusargs("verbose");
+    for (int i = 0; i <= run.len(); i++) begin
+      if (i == run.len() || run[i] == ",") begin
+        tests.push_back(name);
+        name = "";
+      end else name = {name, run.substr(i, i)};
+    end
+
+    fork
+      forever begin
+        #(1us);
+        if ($realtime - test_started > 40us) fail("watchdog");
+      end
+    join_none
+
+    foreach (tests[i]) begin
+      if (i > 0) restart();
+      test_started = $realtime;
+      test_name = tests[i];
+      run_test(tests[i]);
+      $display("%s: %0d lookups, %0d posts, %0d results, %0d records checked by cycle %0d, latency at most %0d",
+               tests[i], lookup_handshakes, post_handshakes, results_seen, records_read, cycle, latency_max);
+    end
+
     if (board.branch.size() > 1) $display("%0d orders of events still open at the end", board.branch.size());
     if (board.uncertain_posts != 0) $display("%0d posts met a set with a clear in flight", board.uncertain_posts);
-    $display("%s: %0d lookups, %0d posts, %0d results, %0d records checked in %0d cycles, latency at most %0d",
-             test_name, lookup_handshakes, post_handshakes, results_seen, records_read, cycle, latency_max);
-    $display("BENCH PASS");
-    $finish;
+    step(2);
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
 endmodule

@@ -65,11 +65,20 @@ package tmu_tb_pkg;
     return d;
   endfunction
 
-  function automatic logic [127:0] config_resume(bit [7:0] gen, bit [9:0] seed);
+  // the resync number names the resync that ack and resume answer
+  function automatic logic [127:0] config_answer(bit ack, bit [7:0] gen, bit resume,
+                                                 bit [RESYNC_NUMBER_BITS-1:0] number);
     logic [127:0] d = config_word();
     d[PST_GEN_MSB -: GEN_BITS] = gen;
-    d[CFG_ACK] = 1;
-    d[CFG_RESUME] = 1;
+    d[CFG_ACK] = ack;
+    d[CFG_RESUME] = resume;
+    d[CFG_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS] = number;
+    return d;
+  endfunction
+
+  function automatic logic [127:0] config_resume(bit [7:0] gen, bit [9:0] seed,
+                                                 bit [RESYNC_NUMBER_BITS-1:0] number);
+    logic [127:0] d = config_answer(1, gen, 1, number);
     d[CFG_SET_ENABLE] = 1;
     d[CFG_ENABLE] = 1;
     d[CFG_SET_SEED] = 1;
@@ -77,11 +86,8 @@ package tmu_tb_pkg;
     return d;
   endfunction
 
-  function automatic logic [127:0] config_ack(bit [7:0] gen);
-    logic [127:0] d = config_word();
-    d[PST_GEN_MSB -: GEN_BITS] = gen;
-    d[CFG_ACK] = 1;
-    return d;
+  function automatic logic [127:0] config_ack(bit [7:0] gen, bit [RESYNC_NUMBER_BITS-1:0] number);
+    return config_answer(1, gen, 0, number);
   endfunction
 
   function automatic logic [127:0] config_flush();
@@ -122,7 +128,8 @@ package tmu_tb_pkg;
       REC_REJECT: return $sformatf("reject gen %0d handle %0h reason %0d seq %0h opcode %0d",
                                    r[REC_GEN_MSB -: 8], r[REC_HANDLE_MSB -: HANDLE_BITS],
                                    r[REC_REASON_MSB -: 4], r[REC_SEQ_MSB -: SEQ_BITS], r[REC_OPC_MSB -: 2]);
-      REC_RESYNC: return $sformatf("resync gen %0d cause %0d", r[REC_GEN_MSB -: 8], r[REC_CAUSE_MSB -: 2]);
+      REC_RESYNC: return $sformatf("resync gen %0d cause %0d number %0d", r[REC_GEN_MSB -: 8], r[REC_CAUSE_MSB -: 2],
+                                   r[REC_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS]);
       default: return $sformatf("kind 3 %h", r);
     endcase
   endfunction
