@@ -56,15 +56,15 @@
     "instance": "dut.u_wild",
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering,ordering_directed",
       "+test=wildcard_repost",
       "+test=long_lived",
       "+test=record_backpressure",
-      "+test=reject_order",
+      "+test=reject_order,reject_drop",
       "+test=generation",
       "+test=window",
-      "+test=host_reset",
-      "+test=core_reset",
+      "+test=host_reset,resync_number,resync_result_drain",
+      "+test=core_reset,resume_drop",
       "+test=ecc",
       "+test=result_backpressure"
     ]
