@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 
 // Self-checking top-level testbench of the tag-matching engine.
 // The bench plays both network ports and host software. It works out from the ports the order in
@@ -31,8 +31,8 @@ module tmu_tb;
   localparam int SETTLE_FOLLOWERS = 4;
   localparam int SETTLE_CYCLES = 100;
 
-  real period_ns = 1.0667;
-  real host_period_ns = 1.4286;
+  real period_ns = 1.0666667;
+  real host_period_ns = 1.4285714;
   logic clk = 1'b0;
   logic hst_clk = 1'b0;
   logic rst_n = 1'b0;
