@@ -12,7 +12,7 @@ include flow/flow.mk
 include checks/checks.mk
 -include model/murphi/murphi.mk
 
-.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early
+.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early signoff handoff handoff-%
 
 help:
 	@echo "make model              ordering models (Murphi), outside CI"
@@ -24,6 +24,8 @@ help:
 	@echo "make early              early sign-off of every level"
 	@echo "make checks             own checks of the targets that sign-off does not measure"
 	@echo "make ci                 what CI runs"
+	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
+	@echo "make signoff            every level to GDS, the whole sign-off of each, and the own checks"
 
 synth-all: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -62,3 +64,27 @@ ci-flow: build/tmu_bank/check.txt check-floorplan-bad checks-bad
 ci-early: synth-all build/tmu_bank/place.def
 	@mkdir -p build/ci
 	$(MAKE) early
+
+# hand-off views of every level, under build/handoff/LEVEL
+HANDOFF_DIR := build/handoff
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+handoff-%: build/$$*/final.gds build/$$*/$$*.lef build/$$*/$$*_slow.lib build/$$*/$$*_typical.lib build/$$*/$$*_fast.lib
+	mkdir -p $(HANDOFF_DIR)/$*
+	cp build/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp build/$*/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp build/$*/final.spef $(HANDOFF_DIR)/$*/$*.spef
+	cp build/$*/$*.lef build/$*/$*_slow.lib build/$*/$*_typical.lib build/$*/$*_fast.lib $(HANDOFF_DIR)/$*/
+	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF_DIR)/$*/
+
+# Every level from a clean checkout to GDS, then the whole sign-off of each, one run at
+# a time and the partitions first, since the top's check of its levels reads their
+# runs. The own checks follow on the final databases. Outside CI.
+signoff: handoff
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff-$$level.log 2>&1 || status=1; \
+	  tail -1 build/signoff-$$level.log; \
+	done; \
+	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	exit $$status

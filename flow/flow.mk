@@ -103,7 +103,8 @@ IMAGE_RESOLUTION_tmu_bank = 0.16
 IMAGE_RESOLUTION_tmu_wild = 0.2
 IMAGE_RESOLUTION_tmu = 0.25
 
-# timing and abstract views of a partition for the top, one corner a session
+# timing and abstract views of a level, one corner a session: the partitions'
+# for the top, and the top's own for the chip
 define view_rules
 $(BUILD)/$(1)/views.sdc: $(SDC_$(1))
 	sed -e '/set_driving_cell/d' $$< > $$@
@@ -123,7 +124,7 @@ PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _slow.lib _typi
 $(eval $(call level_rules,tmu_bank))
 $(eval $(call level_rules,tmu_wild))
 $(eval $(call level_rules,tmu,$(PARTITION_VIEWS)))
-$(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 .PHONY: floorplan place check-floorplan check-floorplan-bad
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))

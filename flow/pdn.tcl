@@ -32,9 +32,10 @@ if {[llength $sram_masters] > 0} {
   add_pdn_connect -grid sram -layers {M4 M5}
 }
 
-# partitions: their M6 supply pins meet the top's M7 straps
+# partitions: their M6 supply pins meet the top's M7 straps, and the top's own
+# straps stop a row short of them, clear of their obstruction
 if {$level eq "tmu"} {
-  define_pdn_grid -name partitions -macro -cells {tmu_bank tmu_wild} -voltage_domains CORE -halo 0
+  define_pdn_grid -name partitions -macro -cells {tmu_bank tmu_wild} -voltage_domains CORE -halo $macro_halo
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
