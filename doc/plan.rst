@@ -456,7 +456,8 @@ Two further bounds are stated rather than designed away:
 * the handle SRAM has one port, so wildcard receives that are matched and
   reposted at once run at one match every two cycles.
 
-The testbench measured these figures at ``76a05dc``.
+The testbench measured these figures at ``1d86ee5``, with its clocks at
+exactly 937.5 MHz and 700 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +469,11 @@ The testbench measured these figures at ``76a05dc``.
      - Testbench run
    * - ``lookup_mlps``
      - 781.25 M/s
-     - 781.74 M/s
+     - 781.23 M/s
      - ``+test=workload``
    * - ``all_miss_mlps``
      - 700 M/s
-     - 700.44 M/s
+     - 698.12 M/s
      - ``+test=record_backpressure``
    * - ``latency_max_cycles``
      - 12

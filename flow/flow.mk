@@ -4,7 +4,7 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LEVELS := tmu_bank tmu_wild tmu
 PARTITIONS := tmu_bank tmu_wild
 

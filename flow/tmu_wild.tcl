@@ -98,9 +98,10 @@ set hold_margin 6
 # The hold buffers on the candidate inputs crowd M3 beside the west edge, where
 # one gcell read over capacity at the usual 0.25.
 set routing_adjustment 0.2
-# Two gcells beside the merge, over by one track each, are left to the
-# detailed router.
-set overflow_limit 2
+# The merge beside the spine is the densest part. Its cells are reached on
+# M2 and M3, so M4 to M6 keep less in hand; with 0.2 everywhere two or three
+# gcells there were over by one track.
+set upper_routing_adjustment 0.15
 set route_slack_limit 20
 set routed_setup_margin 5
 set routed_hold_margin 3
