@@ -46,7 +46,7 @@ early-%: $$(EARLY_INPUT_$$*)
 
 # CI: bench, coverage and mutants by sign-off on every level; the bank through placement,
 # its floorplan check and its equivalence; early sign-off on every level
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-bench ci-flow ci-early
 

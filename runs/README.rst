@@ -8,7 +8,7 @@ to the clock tree, on global routes at the global route and on extracted
 wires after detailed routing. DRC counts the router's markers; the kit's
 deck is in the run records.
 
-Each stage writes its database, so a run can restart after the last one that
+The RTL was frozen at ``9f20b5a`` (runs 14 on). Each stage writes its database, so a run can restart after the last one that
 did not change: ``make -o build/tmu_bank/cts.odb route-tmu_bank`` keeps the
 clock tree and routes again.
 

@@ -88,3 +88,8 @@ reason = "the lookup header's bits 41 to 0 carry nothing that matching uses"
 what = "constant_output"
 names = ["sts_ecc_corr"]
 reason = "the base revision ties each bank's corrected-ECC status low behind kept flops; the respin connects it"
+
+# outline at RTL freeze, 423.36 x 211.68 um (the plan, section Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 89617

@@ -43,3 +43,8 @@ reason = "the layout flow swaps in scan flops and stitches the chain; the RTL ti
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
+
+# outline at RTL freeze, 174.528 x 99.36 um (the plan, section Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 17342
