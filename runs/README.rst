@@ -222,3 +222,30 @@ clock tree and routes again.
      - 0
      - 0
      - 2,175
+   * - `13 <13-bank-signoff-pass.rst>`_
+     - tmu_bank
+     - whole sign-off, PASS
+     - 0 (+18.8)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,175
+   * - `14 <14-top-routing.rst>`_
+     - tmu_wild
+     - GDS
+     - 0 (+11.3)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 6,484
+   * - `14 <14-top-routing.rst>`_
+     - tmu
+     - GDS, assembled
+     - 0 (+117.8)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,330
