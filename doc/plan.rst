@@ -536,11 +536,11 @@ SRAM clock pin, across the levels, must stay within 600 ps, and the skew within
      - Skew share
    * - Top, from the ``clk`` pin to each partition's clock pin
      - 150 ps
-     - 25 ps between partition pins
+     - the pins may differ by as much as the partitions' own trees do
    * - Partition, from its clock pin to its flops and SRAMs
      - 400 ps
      - 50 ps inside a partition
-   * - Top's own flops, balanced to the partitions' mean arrival
+   * - Top's own flops, balanced to the partitions' registers
      - up to 550 ps
      - 25 ps
    * - Total
@@ -551,6 +551,16 @@ The top's own flops are not clocked early just because its tree is short. They
 are balanced to the partitions' leaves, so every register pair across a top net
 sees the same clock within the skew budget. The SRAM clock pins hang on the same
 register tree as the flops of their partition.
+
+The trunk has three branches from a buffer beside the ``clk`` pin: one for
+the west banks, one for the east banks and one for ``u_wild``, whose own tree
+is about 35 ps longer than a bank's at the slow corner. Each branch takes
+delay buffers until its partitions' registers are clocked with the top's
+registers, and when every branch is already later, the top's register tree
+takes a delay buffer at its root instead. In run 14 this put the banks' clock
+pins at 127 to 132 ps and ``u_wild``'s at 128 ps, and flat across the levels
+every flop and SRAM is clocked within 330.6 ps, with 57.8 ps of skew, at the
+slow corner.
 
 ``hst_clk`` clocks only the read side of the record FIFO, the host output buffer
 and the host pin registers, all in the south channel. Its tree is small and is
