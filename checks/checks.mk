@@ -3,6 +3,7 @@
 #
 #   make checks                    every check on the current databases (make -k to see them all)
 #   make check-slvt                SLVT share of each level and of the whole design
+#   make check-spares              spare groups' share of each level's cell area
 #   make check-outline             outline, layers and the top's channels
 #   make check-clock               insertion delay and skew, flat across the levels (LEVEL=NAME: one level alone)
 #   make check-timing              setup and hold, flat, at the slow and fast corners (LEVEL=NAME likewise)
@@ -27,11 +28,12 @@ FLAT_PARTITIONS = $(if $(filter $(CHECK_TOP),$(FLAT_TOP)),$(PARTITIONS))
 CORNERS_CHECKED ?= slow fast
 MODES_CHECKED ?= func shift
 SLVT_LIMIT_PCT := 28
+SPARE_LIMIT_PCT := 3
 CASES := tests/cases
 
-.PHONY: checks check-slvt check-outline check-views check-clock check-timing check-scan check-reset-x checks-bad FORCE
+.PHONY: checks check-slvt check-spares check-outline check-views check-clock check-timing check-scan check-reset-x checks-bad FORCE
 
-checks: check-slvt check-outline check-clock check-timing check-scan check-reset-x
+checks: check-slvt check-spares check-outline check-clock check-timing check-scan check-reset-x
 
 # A check that cannot find its input fails, and so does a report without a verdict.
 need_files = @for file in $(1); do test -f $$file || { echo "FAIL $(2): $$file is missing"; exit 1; }; done
@@ -83,12 +85,17 @@ stage_gap := $(subst ,, )
 stage_tag = $(subst $(stage_gap),-,$(sort $(foreach level,$(LEVELS),$(call stage_of,$(level)))))
 
 # whole-design checks, every level at one stage
-check-slvt check-outline: CHECK_LEVELS = $(LEVELS)
+check-slvt check-spares check-outline: CHECK_LEVELS = $(LEVELS)
 
 # SLVT share
 check-slvt:
 	$(call need_files,$(foreach level,$(LEVELS),$(call stage_file,$(level),def)),slvt)
 	$(call judged,tclsh $(CHECKS_DIR)/slvt.tcl $(SLVT_LIMIT_PCT) $(CHECK_TOP) $(stage_defs),$(CHECK_BUILD)/slvt.txt,slvt)
+
+# spare share of each level, counted on the checked stage after every repair
+check-spares:
+	$(call need_files,$(foreach level,$(LEVELS),$(call stage_file,$(level),def)),spares)
+	$(call judged,tclsh $(CHECKS_DIR)/spares.tcl $(SPARE_LIMIT_PCT) $(CELL_LEFS) -- $(stage_defs),$(CHECK_BUILD)/spares.txt,spares)
 
 # outline, layers and channels
 check-outline:
@@ -168,7 +175,7 @@ refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)
 	  grep -q '^FAIL' $(CHECK_BUILD)/bad/$(1).log || { echo "checks-bad: $(1) stopped before judging"; exit 1; }; \
 	  grep '^FAIL' $(CHECK_BUILD)/bad/$(1).log | sed 's/^/checks-bad: $(1) refused: /'
 
-BAD_CHECKS := bad-slvt bad-outline bad-clock bad-timing bad-scan bad-reset-x
+BAD_CHECKS := bad-slvt bad-spares bad-outline bad-clock bad-timing bad-scan bad-reset-x
 .PHONY: $(BAD_CHECKS) $(addprefix refuse-,$(BAD_CHECKS))
 
 checks-bad: $(addprefix refuse-,$(BAD_CHECKS))
@@ -179,6 +186,9 @@ $(addprefix refuse-,$(BAD_CHECKS)): refuse-%: $(CELL_MODELS)
 
 bad-slvt:
 	$(call judged,tclsh $(CHECKS_DIR)/slvt.tcl $(SLVT_LIMIT_PCT) slvt_bad slvt_bad=$(CASES)/slvt_bad.v,$(CHECK_BUILD)/bad/slvt.txt,slvt)
+
+bad-spares:
+	$(call judged,tclsh $(CHECKS_DIR)/spares.tcl $(SPARE_LIMIT_PCT) $(CELL_LEFS) -- tmu_bank=$(CASES)/floorplan_bad.def,$(CHECK_BUILD)/bad/spares.txt,spares)
 
 bad-outline:
 	$(call judged,tclsh $(CHECKS_DIR)/outline.tcl $(CHECK_TOP) $(CHECK_TOP)=$(CASES)/outline_bad/outline_bad.def \
