@@ -517,8 +517,8 @@ dict for {group members} $spares {
   }
   lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
-set share [expr {$cell_area > 0 ? 100.0 * $group_area / ($cell_area - $group_area) : 0.0}]
-verdict [expr {$share >= $spare_share}] spares [format "%d groups, %.2f%% of the other cells' area" [dict size $spares] $share]
+set share [expr {$cell_area > 0 ? 100.0 * $group_area / $cell_area : 0.0}]
+verdict [expr {$share >= $spare_share}] spares [format "%d groups, %.2f%% of the standard-cell area" [dict size $spares] $share]
 set farthest 0.0
 foreach inst $flops {
   if {[string match spare_* [$inst getName]]} {

@@ -57,7 +57,7 @@ set scan_chains {{scan_in[6] scan_out[6] clk} {scan_in[7] scan_out[7] hst_clk}}
 set sync_first_stages {*sync*}
 
 # spares
-set spare_fraction 0.03
+set spare_fraction 0.04
 set spare_reach 25.0
 set respin_anchors {u_arbiter.*credit* u_arbiter.unacknowledged* u_arbiter.op_pst_valid* u_arbiter.op_lkp_valid* u_arbiter.bank_op_valid*}
 set respin_groups 4

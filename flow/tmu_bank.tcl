@@ -45,7 +45,7 @@ set scan_chains {{scan_in scan_out clk}}
 set sync_first_stages {}
 
 # spares
-set spare_fraction 0.03
+set spare_fraction 0.034
 set spare_reach 25.0
 set respin_anchors {way_corrected_q* sts_ecc_corr_q*}
 set respin_groups 4

@@ -78,7 +78,7 @@ set scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
 set sync_first_stages {}
 
 # spares
-set spare_fraction 0.03
+set spare_fraction 0.036
 set spare_reach 25.0
 set respin_anchors {}
 set respin_groups 0
