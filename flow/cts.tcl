@@ -109,9 +109,11 @@ proc view_insertion {master} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+# A buffer and its net never share a name, or the written netlist declares
+# the name twice.
 proc trunk_buffer {name net x y} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -180,7 +182,7 @@ if {[llength $partition_clock_pins] > 0} {
     }
     insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $root_loads \
       -location [list [microns [$box xMin]] [microns [expr {[$box yMax] + [um 4.0]}]]] \
-      -buffer_name clk_tree_delay -net_name clk_tree_delay
+      -buffer_name clk_tree_delay_buffer -net_name clk_tree_delay
     detailed_placement
     estimate_parasitics -placement
   }
@@ -200,7 +202,7 @@ if {[llength $partition_clock_pins] > 0} {
         error "cts: the $side trunk is still $short ps early after $added delay buffers"
       }
       insert_buffer -buffer_cell $trunk_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
-        -location [list [microns $x] [microns $y]] -buffer_name clk_trunk_${side}_delay -net_name clk_trunk_${side}_delay
+        -location [list [microns $x] [microns $y]] -buffer_name clk_trunk_${side}_delay_buffer -net_name clk_trunk_${side}_delay
       detailed_placement
       estimate_parasitics -placement
     }
