@@ -57,15 +57,15 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering,ordering_directed",
-      "+test=wildcard_repost",
+      "+test=wildcard_repost,wildcard_slots",
       "+test=long_lived",
-      "+test=record_backpressure",
+      "+test=record_backpressure,record_queue",
       "+test=reject_order,reject_drop",
       "+test=generation",
       "+test=window",
       "+test=host_reset,resync_number,resync_result_drain",
       "+test=core_reset,resume_drop",
-      "+test=ecc",
+      "+test=ecc,handle_ecc",
       "+test=result_backpressure"
     ]
   },

@@ -2492,6 +2492,105 @@ module tmu_tb;
     expect_hit(handle[1], "exact receive posted again after the flush");
   endtask
 
+  // Sixteen wildcard receives fill the list and are matched youngest first, so that a lookup
+  // matches at every list position. Five rounds write 81 handles, more than the 64 handle slots,
+  // which works only if every match frees its slot. In the first round an exact post spills into
+  // the list one cycle after the oldest entry has been matched, while that slot is still held, so
+  // its handle goes to slot 16 with slots 1 to 15 live.
+  task automatic test_wildcard_slots();
+    bit [63:0] full_key[WAYS];
+    bit [63:0] spill_key;
+    bit [21:0] spill_handle;
+    int at;
+
+    start_up(10'h0e9);
+    for (int i = 0; i < WAYS; i++) begin
+      full_key[i] = fresh_key(CTX_DIRECT, 2'd3, 8'h9c);
+      send_exact(full_key[i], new_handle());
+    end
+    wait_quiet();
+
+    for (int r = 0; r < 5; r++) begin
+      int last = 0;
+      for (int i = 0; i < LIST_ENTRIES; i++) send_wild({CTX_FAMILY, 16'h0, 8'(r), 8'h0, 16'(i)}, new_handle(), 1, '1);
+      wait_quiet();
+
+      if (r == 0) begin
+        // keys that differ from a list entry in the context alone miss
+        send_lookup({CTX_FAMILY ^ 16'h0001, 16'h0, 8'(r), 8'h0, 16'd0});
+        send_lookup({CTX_FAMILY ^ 16'h8000, 16'h0, 8'(r), 8'h0, 16'd15});
+        wait_quiet();
+        spill_key = fresh_key(CTX_DIRECT, 2'd3, 8'h9c);
+        spill_handle = new_handle();
+        at = cycle + 2;
+        send_lookup({CTX_FAMILY, 16'h7, 8'(r), 8'h0, 16'd0}, at);
+        send_exact(spill_key, spill_handle, at + 1);
+        wait_quiet();
+        send_lookup(spill_key);
+        wait_quiet();
+        expect_hit(spill_handle, "receive spilled behind a match");
+        last = 1;
+      end
+
+      for (int i = LIST_ENTRIES - 1; i >= last; i--) send_lookup({CTX_FAMILY, 16'(i + 1), 8'(r), 8'h0, 16'(i)});
+      wait_quiet();
+    end
+    if (board.main().lookups_missed != 2) fail($sformatf("%0d lookups missed", board.main().lookups_missed));
+    for (int i = 0; i < WAYS; i++) send_lookup(full_key[i]);
+    wait_quiet();
+  endtask
+
+  // A single-bit error at each position of the handle word, set by the second bit enable, is
+  // corrected and flagged in the result.
+  task automatic test_handle_ecc();
+    start_up(10'h1e4);
+    for (int first = 0; first < HWORD_BITS; first += LIST_ENTRIES) begin
+      int last = first + LIST_ENTRIES < HWORD_BITS ? first + LIST_ENTRIES : HWORD_BITS;
+      for (int b = first; b < last; b++) begin
+        send_post_word(config_inject(INJ_TARGET_HANDLE, 0, 7'd0, 1, 7'(b)), 0);
+        send_wild({CTX_FAMILY, 16'h0, 32'(b)}, new_handle(), 1, '1);
+      end
+      wait_quiet();
+      for (int b = first; b < last; b++) begin
+        send_lookup({CTX_FAMILY, 16'(b), 32'(b)});
+        wait_quiet();
+        if (!last_result[RES_CORR]) fail($sformatf("handle bit %0d flipped but not reported corrected", b));
+      end
+    end
+  endtask
+
+  // The record queue is filled with the host stalled until it holds records 28 to 46, whose
+  // places wrap around its 32 entries. The last two come from a miss and a reject of one cycle.
+  // Every queued record must still come out unchanged.
+  task automatic test_record_queue();
+    int at;
+
+    start_up(10'h2d1);
+    for (int i = 0; i < 12; i++) send_miss();
+    wait_quiet();
+    if (host_reads != 13) fail($sformatf("%0d records read before the stall, expected 13", host_reads));
+    host_mode = READY_LOW;
+    step(8);
+
+    // Two records wait on the host side and 30 behind them. The misses come slowly, so that the
+    // record FIFO stops at 13 rows and the queue holds the other 17.
+    at = cycle + 2;
+    for (int i = 0; i < 32; i++) send_miss(at + 8 * i);
+    wait_quiet();
+    step(40);
+
+    // a miss and a reject from one cycle
+    at = cycle + 2;
+    send_miss(at);
+    send_post_word(post_word(OPC_INVALID, 0, fresh_key(CTX_DIRECT, 2'd1, 8'h11), new_handle(), '1), 1, at);
+    wait_quiet();
+    step(40);
+    if (lookup_handshakes != 45 || post_handshakes != 2)
+      fail($sformatf("%0d lookups and %0d posts taken with the host stalled", lookup_handshakes, post_handshakes));
+    host_mode = READY_HIGH;
+    wait_quiet();
+  endtask
+
   // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -2514,6 +2613,9 @@ module tmu_tb;
       "reject_drop": test_reject_drop();
       "resync_result_drain": test_resync_result_drain();
       "ordering_directed": test_ordering_directed();
+      "wildcard_slots": test_wildcard_slots();
+      "handle_ecc": test_handle_ecc();
+      "record_queue": test_record_queue();
       default: fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
