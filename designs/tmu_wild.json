@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=ordering,ordering_directed",
       "+test=wildcard_repost,wildcard_slots",
-      "+test=long_lived",
+      "+test=long_lived,removal_ages",
       "+test=record_backpressure,record_queue",
       "+test=reject_order,reject_drop",
       "+test=generation",

@@ -2591,6 +2591,33 @@ module tmu_tb;
     wait_quiet();
   endtask
 
+  // A bank match enters the removal table, and an exact post of another key passes the merge 5
+  // cycles before it or 3 cycles after it. A lookup of the post's key 1 to 8 cycles behind the
+  // match, and behind the post, must find the post.
+  task automatic test_removal_ages();
+    start_up(10'h34a);
+    for (int k = 0; k < 8; k++) begin
+      bit [63:0] matched = fresh_key(CTX_DIRECT, 2'd0, 8'h40 + 8'(k));
+      bit [63:0] posted = fresh_key(CTX_DIRECT, 2'd2, 8'h48 + 8'(k));
+      bit [21:0] h = new_handle();
+      int at;
+      send_exact(matched, new_handle());
+      wait_quiet();
+      at = cycle + 2;
+      if (k >= 4) begin
+        send_lookup(matched, at);
+        send_exact(posted, h, at + 3);
+      end else begin
+        send_exact(posted, h, at);
+        at += 5;
+        send_lookup(matched, at);
+      end
+      send_lookup(posted, at + k + 1);
+      wait_quiet();
+      expect_hit(h, $sformatf("lookup %0d cycles behind a bank match", k + 1));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -2616,6 +2643,7 @@ module tmu_tb;
       "wildcard_slots": test_wildcard_slots();
       "handle_ecc": test_handle_ecc();
       "record_queue": test_record_queue();
+      "removal_ages": test_removal_ages();
       default: fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
