@@ -49,7 +49,7 @@ reason = "both resets assert asynchronously into tmu_reset_sync chains; the reco
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hst_rst_n", "u_record_reset_sync.*"]
+from = ["rst_n", "hst_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds every reset synchronizer's output released, so the resets reach no shifting flop"
 
@@ -83,11 +83,6 @@ names = [
     "lkp_data[40]", "lkp_data[41]"
 ]
 reason = "the lookup header's bits 41 to 0 carry nothing that matching uses"
-
-[[allow]]
-what = "constant_output"
-names = ["sts_ecc_corr"]
-reason = "the base revision ties each bank's corrected-ECC status low behind kept flops; the respin connects it"
 
 # outline at RTL freeze, 423.36 x 211.68 um (the plan, section Floorplan)
 [[goal]]
