@@ -142,7 +142,7 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
      - The list's masked compare moves a cycle earlier and is corrected at
        the commit.
      - Placed timing of ``u_wild`` at the slow corner, run 07 (worst slack
-       +47.9 ps, at the list)
+       +47.9 ps, at the list); routed at the freeze, run 15 (+6.3 ps)
    * - 16
      - The credit round trip from a result leaving the result port to the
        next result that its entry carries is five cycles across the registered

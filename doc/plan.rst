@@ -68,30 +68,39 @@ design then has 21 SRAMs: five 256x128 in each bank and the 64x28 handle SRAM.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Level
      - Plan (cells)
      - Synthesis (cells)
      - Placed, run 07 (cells)
+     - Routed, run 15 (cells)
    * - ``tmu_bank``, each
      - 20,000
      - 12,491
      - 14,227
+     - 15,079
    * - ``tmu_wild``
      - 20,000
      - 27,466
      - 31,272
+     - 38,703
    * - ``tmu``, own cells
      - 13,000
      - 10,144
      - 13,202
+     - 15,217
    * - Whole design, four banks
      - 113,000
      - 87,574
      - 101,382
+     - 114,236
 
-Placement adds the spare groups, the port buffers and the repair buffers.
+Placement adds the spare groups, the port buffers and the repair buffers, and
+the clock trees and hold repair add more. The top's own cells fell after
+run 07 when the record FIFO went from 32 rows to 16 (8,183 after synthesis at
+the freeze), and the wildcard partition grew with the resync and reject rules
+and its larger spare share (27,747 after synthesis).
 
 The design as a whole is about 10% under plan, but the split between the levels
 is off plan. A bank comes out at 62% of its estimate after synthesis and 71%
