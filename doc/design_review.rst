@@ -100,7 +100,8 @@ fix. Testbench runs are ``tmu_tb`` with the ``+test`` argument given.
      - Each bit leaves its bank from a flop and reaches a top register at the
        east end through buffers laid in the base, kept although the base
        drives a constant.
-     - Base and respin sign-off of the ``sts_`` paths (not yet run)
+     - Base sign-off of the top, run 15: slack, electrical and port checks
+       pass on the ``sts_`` paths; the respin's is not yet run
    * - 11
      - ``res_valid`` from a register in ``u_wild`` with ``res_ready``
        registered shows a result twice or drops one when ``res_ready``

@@ -37,6 +37,11 @@ set pin_groups {
 
 # power grid
 set m5_strap_pitch 2.7
+# The SRAMs' pin edges fall at 0.52 and 1.88 um past a multiple of the pitch.
+# With the straps at 0.3 um a pair sat on the pin edge of three SRAMs, and its
+# vias down to the SRAMs' M4 rails came 29 nm from the signal wires leaving
+# the pins, under the deck's 40 nm. At 1.12 um each pair lies 0.5 um inside.
+set m5_strap_offset 1.12
 set m6_strap_pitch 5.4
 set power_pin_layer M6
 

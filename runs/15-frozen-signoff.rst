@@ -156,8 +156,53 @@ Each level's whole run, at ``e120c7d``:
      - 17,341 um2 (17,342)
      - 10,391 um2 (10,392)
 
+The top's whole run passed every check but one:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 739 s
+   PASS  clocks       16 of 16 items passed, 967 s
+   PASS  lvs          7 of 7 items passed, 999 s
+   PASS  ir           2 of 2 items passed, 1000 s
+   FAIL  drc          3 of 4 items passed, 3928 s
+           fail rule/M4.S.2: 36 of 'Min. horizontal spacing between M4 : 40nm' at (349.95, 179.72) in tmu, ...
+           note: the deck ran on 190 of the die's 946 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL tmu (not signed off): 28 passed; failed: drc
+
+Top figures: setup +63.2 ps, hold +8.8 ps, clock latency 286 ps and skew
+28 ps at its own registers, port skew 14.3 ps, 132.2 mW for the whole design
+on the workload at TT, static drop 0.61% (4.3 mV) against the top's 2%, and
+85,858 cells in all levels after synthesis.
+
 SRAM power and timing rest on typical-only models, so those figures are
 estimates.
+
+The M4 markers
+--------------
+
+All 36 markers lie inside the banks, 24 to 53 nm inside the pin edge of an
+SRAM (x = 73.41 um in the bank, and at 130.1 um in another copy). The bank's
+M5 straps come in pairs every 2.7 um from 0.3 um, and the SRAMs' pin edges
+fall at 0.52 and 1.88 um past a multiple of the pitch, so a pair stood on the
+pin edge of SRAMs 0, 2 and 4. Its vias down to the SRAMs' M4 supply rails
+put their M4 pads 29 nm from the signal wires that leave the pins beside
+them:
+
+.. code-block:: text
+
+   M5 strap     (73.332, 0.247) to (73.452, 98.784)
+   M4 via pad   (73.337, 58.020) to (73.383, 58.044)
+   M4 wire      (73.412, 58.032) to (73.560, 58.056)    29 nm apart, 40 nm needed
+
+The bank's own whole run passed its deck because its sample of windows held
+none of these spots. The bank's M5 straps now start at 1.12 um, which puts
+each pair 0.5 um inside the SRAMs, away from both pin edges. The bank and the
+top were laid out again with it after this run; the whole sign-off of those
+layouts is not yet run, so the bank's pass above is for the earlier layout,
+and the top's ``drc`` item stands in ``signoff/pending``.
+
 
 The wildcard partition's mutants met their bar with four directed tests
 chained behind existing runs (``wildcard_slots``, ``handle_ecc``,
