@@ -199,7 +199,10 @@ them:
 The bank's own whole run passed its deck because its sample of windows held
 none of these spots. The bank's M5 straps now start at 1.12 um, which puts
 each pair 0.5 um inside the SRAMs, away from both pin edges. The bank and the
-top were laid out again with it after this run; the whole sign-off of those
+top were laid out again with it after this run. In the rebuilt bank no M5
+strap starts within 0.35 um of an SRAM pin edge, and the flow reads +22.5 ps
+of setup, +5.6 ps of hold and no router marker, and the rebuilt top +60.2 ps,
++10.1 ps and no marker; the whole sign-off of those
 layouts is not yet run, so the bank's pass above is for the earlier layout,
 and the top's ``drc`` item stands in ``signoff/pending``.
 
