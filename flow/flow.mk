@@ -107,6 +107,7 @@ IMAGE_RESOLUTION_tmu = 0.25
 # for the top, and the top's own for the chip
 define view_rules
 $(BUILD)/$(1)/views.sdc: $(SDC_$(1))
+	mkdir -p $$(@D)
 	sed -e '/set_driving_cell/d' $$< > $$@
 
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1)/views.sdc
