@@ -241,7 +241,8 @@ Configuration descriptor
      - Always 0.
    * - 125:118
      - generation
-     - Acknowledge value, used when ``ack`` is 1.
+     - Number of host records that software has read. It is the acknowledge
+       value when ``ack`` is 1, and is checked when ``fence`` is 1.
    * - 117
      - ack
      - Acknowledge the records up to ``generation``.
@@ -291,7 +292,11 @@ Configuration descriptor
    * - 56:53
      - resync number
      - Number of the resync that ``ack`` and ``resume`` answer.
-   * - 52:0
+   * - 52
+     - fence
+     - Make a fence record once every result of an earlier lookup has been
+       transferred.
+   * - 51:0
      -
      - Ignored.
 
@@ -417,6 +422,10 @@ leave in the order they were made. The other bits depend on the kind.
      - 0 after a core reset, one more (modulo 16) after each host reset.
    * -
      - 79:0
+     -
+     - Zero.
+   * - 3 fence
+     - 85:0
      -
      - Zero.
 
@@ -575,7 +584,7 @@ of a key from a post of the same key, whose bank and set have moved. A flush
 leaves every register above as it is.
 
 Within one write the effects take place in this order: acknowledge, flush,
-seed, enable, arm injection, sequence preset, resume.
+seed, enable, arm injection, sequence preset, resume, fence.
 
 The acknowledge and the resume take effect only when the write's resync
 number equals the resync number register, and are ignored otherwise. The other
@@ -605,6 +614,47 @@ A typical start after a core reset is:
 After the first host reset the resync record has cause 2 and resync number 1,
 and the same write answers it as
 ``0x00775540000000000020000000000000`` (bit 53 set).
+
+Fence
+-----
+
+A write with ``fence`` is accepted only once every lookup accepted before it
+has had its result transferred on the result port, and it then makes a fence
+record. When software reads that record, it therefore already holds, on the
+result port's side, every result of a lookup that came before the write, and
+any receive that such a result consumed is known to it. The fence record
+concerns every post, like a rejected-post record. An exact post that has not
+read it is stale, and any post that has not read it is dropped (see Generation
+and stale posts), so nothing that software posts between the write and the
+record is stored.
+
+A fence is how software learns that a flush is complete. The recovery after a
+sequence window reject or an uncorrectable word is:
+
+#. Read the reject record, or see ``sts_ecc_fatal``.
+#. Write flush and fence, with the generation that software has read.
+#. Read records up to the fence record. Every miss among them is an
+   unexpected message as usual.
+#. Post again, in order, every receive that was posted and that no result
+   ahead of the fence consumed, with the generation that includes the fence
+   record.
+
+A fence write whose generation has not read the newest rejected-post or fence
+record makes no fence record, although its other effects take place. At most
+one of these records is therefore unread at a time, which bounds the records
+above the lookups' 127 (see Flow control and credits). With ``res_ready`` held
+at 0, a fence write waits at the head of the post port, and holds the lookups
+behind it.
+
+As an example, receive R (key K) is live and a lookup of K is accepted just
+before a write of flush and fence. The lookup consumes R and its result is
+transferred. The fence write is then accepted, the flush removes nothing of R,
+and the fence record follows. Software reads the fence record, finds R consumed
+by the result ahead of it, and does not post R again. Without the fence,
+software could post R again after the flush and match it to a second message.
+
+Sequence preset
+---------------
 
 The posting sequence can be preset for tests that need to reach the sequence
 window quickly. A preset must not give new posts sequences older than a live
@@ -648,7 +698,7 @@ these places as credits.
        needing a write
    * - list
      - 16
-     - every wildcard post
+     - every wildcard post that finds one left
      - when its list entry is matched or flushed, or when the post is rejected
 
 The acknowledge credit counts records that software has not acknowledged, plus
@@ -657,8 +707,10 @@ below 127. Posts and configuration writes are never held by it, so the write
 that acknowledges records always gets through. Once lookups have stopped, the
 only records that can still be made are rejected posts, and a post made before
 software read the newest of them is dropped without a record (see Generation
-and stale posts). At most one rejected-post record therefore stands above the
-127, and the 8-bit generation stays unambiguous.
+and stale posts). A fence write makes its record only when software has read the
+newest rejected-post and fence record. At most one rejected-post or fence
+record therefore stands above the 127, and the 8-bit generation stays
+unambiguous.
 
 A dropped post, whether behind an unread reject or before the resume, gives
 back its credits like an operation that made no record: record and
@@ -681,12 +733,19 @@ A post at the head of the post port is held while:
 
 * a record or handle write credit is missing, or a lookup
   accepted in the same cycle takes the last record credit,
-* it is a wildcard post and no list credit is left,
 * it is an exact post and the lookup accepted in the same cycle needs the same
   bank (in the respin, not after it has lost eight times in a row).
 
 A configuration write is held while a record credit is missing, and until 16
-cycles have passed without an accepted operation.
+cycles have passed without an accepted operation. A write with ``fence`` is
+also held until every result credit is back.
+
+A wildcard post is never held for a list entry. When it is accepted with no
+list credit left, it takes none and is rejected with reason 2 (list full), as
+an exact post that finds the list full is. The hold would otherwise let a
+wildcard post wait for a lookup to match one of the 16 entries while the
+lookups wait for an acknowledge that is queued behind the post, and only a
+reset would end it.
 
 Apart from these, both ports are held while they are closed after a reset.
 
@@ -699,10 +758,11 @@ These are the consequences that a user sees:
   in the host side's two-entry output buffer and behind them in the merge's
   32-entry record queue. Both input ports stop once the records waiting and the
   operations in flight use up the record credit of 32.
-* The 17th wildcard receive waits at the head of the post port until one of
-  the 16 before it has been matched or flushed, and every descriptor behind it
-  waits too. Software should therefore keep at most 16 wildcard receives
-  posted.
+* A 17th wildcard receive is rejected with reason 2 while the 16 before it
+  are live or in flight. A list entry that a lookup accepted at edge *t*
+  matches is free for a wildcard post accepted at edge *t* + 8 or later. A
+  post accepted earlier may find it taken, and which of the two happens is
+  free.
 * Lookups stop when 127 records are unacknowledged. Software must keep
   acknowledging, with its posts or with a configuration write with ack.
 
@@ -785,9 +845,9 @@ We give the outcome below wherever requests meet on one entry or resource.
        rejected with reason 2. A way freed by a match becomes free for posts a
        few cycles later, so a post in between may still find the set full.
    * - A wildcard post to a full list
-     - While 16 wildcard receives are live or in flight, the post waits at its
-       port (see Flow control). When the list is full because exact entries
-       have spilled into it, the post is accepted and rejected with reason 2.
+     - The post is accepted and rejected with reason 2, whether the list is
+       full of wildcard receives, live or in flight (see Flow control), or
+       because exact entries have spilled into it.
    * - Two lookups that match one list entry in consecutive cycles
      - The first takes it. The second does not see it.
    * - Two lookups of a set that holds an uncorrectable bank word
@@ -799,6 +859,12 @@ We give the outcome below wherever requests meet on one entry or resource.
    * - A configuration write among operations in flight
      - The write waits until everything accepted before it has finished, and
        holds back every lookup and post behind it. See Configuration.
+   * - A lookup, a flush and a post to the lookup's set, offered back to back
+     - The flush waits until the lookup has committed and its clear has
+       reached the bank, so the post that follows the flush stays live and a
+       later lookup of its key matches it.
+   * - A lookup and a write of flush and fence
+     - The lookup's result is transferred before the fence record is made.
    * - A lookup's record and a post's record from the same cycle
      - The lookup's record comes first and has the lower generation number.
    * - A win from the wildcard list and a new handle write
@@ -822,8 +888,8 @@ records is *u* = (*c* - *g*) mod 256. A post is stale when:
 * *u* > 32,
 * it is a wildcard post and *u* > 0,
 * it is an exact post and one of the *u* newest records is a miss with the
-  post's bank and set, or is a rejected-post or resync record, or was made
-  before the last flush.
+  post's bank and set, or is a rejected-post, fence or resync record, or was
+  made before the last flush.
 
 A generation ahead of the record count gives a large *u* and is stale too.
 
@@ -834,9 +900,10 @@ resync and its resume only the configuration write acknowledges, and only with
 the current resync number (see Configuration and Resets).
 
 A rejected post makes a record, and software has to see it before it posts
-anything younger, or a younger receive could overtake the rejected one. The
-block therefore remembers the number *r* of the newest rejected-post record it
-has made since the last resync. A post with generation *g* has not read it when
+anything younger, or a younger receive could overtake the rejected one. A fence
+record asks the same of software. The block therefore remembers the number *r*
+of the newest rejected-post or fence record it has made since the last
+resync. A post with generation *g* has not read it when
 (*r* - *g*) mod 256 < (*c* - *g*) mod 256, and such a post is dropped. It is not
 stored, makes no record, takes no place in the counts of the sequence window and
 gives back its credits (see Flow control and credits). Its generation still
@@ -863,6 +930,22 @@ in bank 3, set 0x10.
    and posts again with generation 8 whichever of A and B is still needed, in
    their order.
 
+A wildcard post is stale whenever any record is unread. When lookups miss
+often, a new record can be made before software has read the last one and
+posted (at 1% misses of 781 M lookups/s, one every 128 ns), so a wildcard post
+can come back stale again and again. Software then stops the lookups for a
+moment:
+
+#. Write ``set_enable`` with ``enable`` 0. The write waits for every earlier
+   operation, so no record is made after it except for posts.
+#. Read every record, and handle the misses as unexpected messages.
+#. Post the wildcard receive, and every receive behind it, with the
+   generation that software has now read.
+#. Write ``set_enable`` with ``enable`` 1.
+
+Configuration writes need no acknowledge credit, so this works however many
+records are unacknowledged.
+
 
 Sequence window
 ===============
@@ -872,7 +955,8 @@ less than 2^23 posts. The block counts the live entries in each quarter of the
 sequence space (sequence bits 23:22). A post in quarter *q* is rejected with
 reason 1 when quarter *q* + 1 or quarter *q* + 2 (modulo 4) holds a live entry,
 that is, when a live entry is so old that the post would look older than it.
-Software recovers by a flush and by posting its receives again in order.
+Software recovers with a flush and a fence, and posts its receives again in
+order (see Fence).
 
 For example:
 
@@ -882,7 +966,8 @@ For example:
 #. The post that gets 0x800000 is in quarter 2. Quarter 0 holds A, so the post
    is rejected with reason 1. The posts behind it are stale from then on and
    come back as well.
-#. Software flushes and posts A and the rejected receives again.
+#. Software writes flush and fence, reads up to the fence record, and posts A
+   and the rejected receives again.
 
 An entry lost to an uncorrectable error stays counted in its quarter until the
 next flush.
@@ -905,7 +990,7 @@ no later lookup finds the word or sets bit 16 for it. A post to that set
 accepted in the cycle right after the lookup may still find the way taken, and
 from the second cycle on the way is free. No record is made for the error
 itself. The receive in that entry is lost, and software is expected to flush
-and post its receives again.
+and post its receives again, with a fence (see Fence).
 
 A handle word with two flipped bits also sets bit 16 and ``sts_ecc_fatal``.
 The lookup's result still has hit and wildcard set, but its handle field holds
