@@ -183,6 +183,7 @@ module tmu
   logic [KEY_BITS-1:0] op_pst_key;
   logic [TAG_BITS-1:0] op_pst_mask;
   logic op_pst_anysrc;
+  logic op_pst_no_list;
   logic [HANDLE_BITS-1:0] op_pst_handle;
   logic [GEN_BITS-1:0] op_pst_gen;
   logic [SEQ_BITS-1:0] op_pst_seq;
@@ -243,6 +244,7 @@ module tmu
     .op_pst_key        (op_pst_key),
     .op_pst_mask       (op_pst_mask),
     .op_pst_anysrc     (op_pst_anysrc),
+    .op_pst_no_list    (op_pst_no_list),
     .op_pst_handle     (op_pst_handle),
     .op_pst_gen        (op_pst_gen),
     .op_pst_seq        (op_pst_seq),
@@ -442,6 +444,7 @@ module tmu
     .op_pst_key        (op_pst_key),
     .op_pst_mask       (op_pst_mask),
     .op_pst_anysrc     (op_pst_anysrc),
+    .op_pst_no_list    (op_pst_no_list),
     .op_pst_handle     (op_pst_handle),
     .op_pst_gen        (op_pst_gen),
     .op_pst_seq        (op_pst_seq),

@@ -63,6 +63,7 @@ module tmu_arbiter
   output logic [KEY_BITS-1:0] op_pst_key,
   output logic [TAG_BITS-1:0] op_pst_mask,
   output logic op_pst_anysrc,
+  output logic op_pst_no_list,
   output logic [HANDLE_BITS-1:0] op_pst_handle,
   output logic [GEN_BITS-1:0] op_pst_gen,
   output logic [SEQ_BITS-1:0] op_pst_seq,
@@ -100,6 +101,7 @@ module tmu_arbiter
   logic post_is_wild;
   logic [1:0] post_kind;
   logic flush_requested;
+  logic fence_requested;
   logic inject_requested;
   logic [2:0] inject_target;
 
@@ -111,6 +113,7 @@ module tmu_arbiter
   assign post_is_exact = (post_opcode == OPC_POST) && (&post_mask);
   assign post_is_wild = !post_is_config && !post_is_invalid && !post_is_exact;
   assign flush_requested = post_descriptor[CFG_FLUSH] | post_descriptor[CFG_SET_SEED];
+  assign fence_requested = post_descriptor[CFG_FENCE];
   assign inject_requested = post_descriptor[CFG_INJECT];
   assign inject_target = post_descriptor[CFG_INJ_TARGET_MSB -: 3];
 
@@ -168,12 +171,19 @@ module tmu_arbiter
 
   assign post_credits = lookup_request ? record_two : record_one;
 
+  // A wildcard post is not held for a list entry: one accepted without a list
+  // credit is rejected by the merge. Holding it could wait for ever, because
+  // lookups that would free an entry can be stopped on unacknowledged records
+  // while the acknowledge queues behind the post.
+  logic list_missing;
+
+  assign list_missing = post_is_wild & (list_credit == '0);
+
   always_comb begin
     if (post_is_config) begin
-      post_request = open & post_valid & post_credits & drained;
+      post_request = open & post_valid & post_credits & drained & (results_home | !fence_requested);
     end else begin
-      post_request = open & post_valid & post_credits & (wbuf_credit != '0)
-                   & ((list_credit != '0) | !post_is_wild);
+      post_request = open & post_valid & post_credits & (wbuf_credit != '0);
     end
   end
 
@@ -210,7 +220,7 @@ module tmu_arbiter
       if (resync_issue || (config_grant && flush_requested)) begin
         list_credit <= 5'(LIST_ENTRIES);
       end else begin
-        list_credit <= list_credit - 5'(post_grant & post_is_wild) + 5'(list_free);
+        list_credit <= list_credit - 5'(post_grant && post_is_wild && !list_missing) + 5'(list_free);
       end
     end
   end
@@ -271,6 +281,7 @@ module tmu_arbiter
     op_pst_key <= post_key;
     op_pst_mask <= post_mask;
     op_pst_anysrc <= post_opcode == OPC_POST_ANY;
+    op_pst_no_list <= list_missing;
     op_pst_handle <= post_descriptor[PST_HANDLE_MSB -: HANDLE_BITS];
     op_pst_gen <= post_descriptor[PST_GEN_MSB -: GEN_BITS];
     op_pst_seq <= next_seq;

@@ -84,6 +84,7 @@ package tmu_pkg;
   localparam int CFG_SEQ_PRESET = 81;
   localparam int CFG_SEQ_MSB = 80;
   localparam int CFG_RESYNC_NUMBER_MSB = 56;
+  localparam int CFG_FENCE = 52;
   localparam logic [2:0] INJ_TARGET_HANDLE = 3'd4;
 
   // lookup header fields (MSB positions)
@@ -105,6 +106,7 @@ package tmu_pkg;
   localparam logic [1:0] REC_MISS = 2'd0;
   localparam logic [1:0] REC_REJECT = 2'd1;
   localparam logic [1:0] REC_RESYNC = 2'd2;
+  localparam logic [1:0] REC_FENCE = 2'd3;
   localparam int REC_KIND_MSB = 95;
   localparam int REC_GEN_MSB = 93;
   localparam int REC_KEY_MSB = 85;

@@ -31,6 +31,7 @@ module tmu_wild
   input  logic [KEY_BITS-1:0] op_pst_key,
   input  logic [TAG_BITS-1:0] op_pst_mask,
   input  logic op_pst_anysrc,
+  input  logic op_pst_no_list,
   input  logic [HANDLE_BITS-1:0] op_pst_handle,
   input  logic [GEN_BITS-1:0] op_pst_gen,
   input  logic [SEQ_BITS-1:0] op_pst_seq,
@@ -99,6 +100,7 @@ module tmu_wild
     logic [KEY_BITS-1:0] key;
     logic [TAG_BITS-1:0] mask;
     logic anysrc;
+    logic no_list;
     logic [HANDLE_BITS-1:0] handle;
     logic [GEN_BITS-1:0] gen;
     logic [SEQ_BITS-1:0] seq;
@@ -151,6 +153,7 @@ module tmu_wild
       key: op_pst_key,
       mask: op_pst_mask,
       anysrc: op_pst_anysrc,
+      no_list: op_pst_no_list,
       handle: op_pst_handle,
       gen: op_pst_gen,
       seq: op_pst_seq,
@@ -339,6 +342,11 @@ module tmu_wild
   assign config_fields = {post.key, post.handle};
   assign config_number = config_fields[CFG_RESYNC_NUMBER_MSB - DESC_HANDLE_LSB -: RESYNC_NUMBER_BITS];
   assign number_match = config_number == resync_number_q;
+
+  // fence request
+  logic cfg_fence;
+
+  assign cfg_fence = config_op && config_fields[CFG_FENCE - DESC_HANDLE_LSB];
   assign resync_number_next = post.cause == CAUSE_CORE_RESET ? '0 : resync_number_q + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -359,6 +367,8 @@ module tmu_wild
   logic post_reject;
   logic post_drop;
   logic reject_record;
+  logic fence_record;
+  logic barrier_record;
   logic resumed_q;
   logic [GEN_BITS-1:0] acknowledged;
 
@@ -377,7 +387,7 @@ module tmu_wild
     .behind_after_hit(behind_after_hit),
     .behind_after_miss(behind_after_miss),
     .miss_record(lookup_miss),
-    .reject_record(reject_record),
+    .reject_record(barrier_record),
     .resync(cfg_resync),
     .flush(cfg_flush),
     .acknowledge((post_op && resumed_q) || (config_op && post.ack && number_match)),
@@ -426,6 +436,7 @@ module tmu_wild
     .drop_after_hit(!resumed_q || behind_after_hit),
     .drop_after_miss(!resumed_q || behind_after_miss),
     .list_full(list_full),
+    .post_no_list(post.no_list),
     .quarter_empty(quarter_empty),
     .quarter_single(quarter_single),
     .bank_win(bank_win),
@@ -443,6 +454,12 @@ module tmu_wild
 
   // a dropped post makes no record
   assign reject_record = post_reject && !post_drop;
+
+  // A fence write behind an unread reject or fence record makes none either, so
+  // that at most one such record is ever unread. Both kinds concern every post
+  // and stop the posts that have not read them.
+  assign fence_record = cfg_fence && !behind_after_hit;
+  assign barrier_record = reject_record || fence_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -537,10 +554,12 @@ module tmu_wild
       first_payload[REC_MSG_MSB -: MSG_BITS] = lookup.msg;
     end
     second_payload = '0;
-    second_payload[REC_HANDLE_MSB -: HANDLE_BITS] = post.handle;
-    second_payload[REC_REASON_MSB -: 4] = reject_reason;
-    second_payload[REC_SEQ_MSB -: SEQ_BITS] = post.seq;
-    second_payload[REC_OPC_MSB -: 2] = post.opcode;
+    if (!config_op) begin
+      second_payload[REC_HANDLE_MSB -: HANDLE_BITS] = post.handle;
+      second_payload[REC_REASON_MSB -: 4] = reject_reason;
+      second_payload[REC_SEQ_MSB -: SEQ_BITS] = post.seq;
+      second_payload[REC_OPC_MSB -: 2] = post.opcode;
+    end
   end
 
   tmu_wild_records u_records (
@@ -551,8 +570,8 @@ module tmu_wild
     .first_valid(lookup_miss || cfg_resync),
     .first_kind(cfg_resync ? REC_RESYNC : REC_MISS),
     .first_payload(first_payload),
-    .second_valid(reject_record),
-    .second_kind(REC_REJECT),
+    .second_valid(barrier_record),
+    .second_kind(config_op ? REC_FENCE : REC_REJECT),
     .second_payload(second_payload),
     .rec_ready(rec_ready_q),
     .rec_valid(rec_valid),
@@ -606,10 +625,10 @@ module tmu_wild
       op_wbuf_free <= '0;
       op_list_free <= '0;
     end else begin
-      op_rec_none <= 2'(lookup_valid && !lookup_miss) + 2'(post_op && !reject_record) + 2'(config_op && !cfg_resync);
+      op_rec_none <= 2'(lookup_valid && !lookup_miss) + 2'(post_op && !reject_record) + 2'(config_op && !cfg_resync && !fence_record);
       op_rec_ack <= acknowledged;
       op_wbuf_free <= 2'(post_op && !post_append) + 2'(drained);
-      op_list_free <= 2'(list_win && list_credit) + 2'(post_op && post.kind == POP_WILD && post_reject);
+      op_list_free <= 2'(list_win && list_credit) + 2'(post_op && post.kind == POP_WILD && post_reject && !post.no_list);
     end
   end
 

@@ -31,6 +31,7 @@ module tmu_wild_merge
   input  logic drop_after_hit,
   input  logic drop_after_miss,
   input  logic list_full,
+  input  logic post_no_list,
   input  logic [3:0] quarter_empty,
   input  logic [3:0] quarter_single,
 
@@ -155,12 +156,14 @@ module tmu_wild_merge
   assign needs_list = post_kind == POP_WILD || (exact && !post_stored);
   assign barred_after_hit = invalid || drop_after_hit;
   assign barred_after_miss = invalid || drop_after_miss;
-  assign no_room = needs_list && list_full;
+  // A wildcard post accepted without a list credit is refused even when a list
+  // win of the same cycle frees an entry, so that the credit count stays exact.
+  assign no_room = (needs_list && list_full) || post_no_list;
 
   assign reject_if_idle = barred_after_hit || stale_after_hit || !open_none || no_room;
   assign reject_if_miss = barred_after_miss || stale_after_miss || !open_none || no_room;
   assign reject_if_bank = barred_after_hit || stale_after_hit || !open_picked || no_room;
-  assign reject_if_list = barred_after_hit || stale_after_hit || !open_list;
+  assign reject_if_list = barred_after_hit || stale_after_hit || !open_list || post_no_list;
   assign reject_if_none = lookup_miss ? reject_if_miss : reject_if_idle;
 
   always_comb begin
