@@ -63,7 +63,7 @@ set pin_groups [list \
   [list edge right layer M4 from [expr {$core_height - 0.6}] direction down step 2 ports {
     op_pst_valid op_pst_kind op_pst_opcode op_pst_key op_pst_mask op_pst_anysrc op_pst_handle
     op_pst_gen op_pst_seq op_pst_bank op_pst_set
-    op_rec_none op_rec_ack op_wbuf_free op_list_free}] \
+    op_rec_none op_rec_ack op_wbuf_free op_list_free op_pst_no_list}] \
   [list edge right layer M4 from 0.6 direction up step 2 ports {rec_valid rec_data rec_ready}] \
   [list edge left layer M4 from 0.6 direction up step 2 ports {scan_en scan_mode scan_in scan_out}] \
 ]
