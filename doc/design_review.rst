@@ -341,3 +341,49 @@ by a reviewer who had only the requirements and the plan.
      - The table states the pin arrivals that the trunk gives and keeps the
        600 ps and 100 ps limits at the leaves, flat.
      - ``make check-clock`` on the routed design
+
+
+Second review of the plan
+=========================
+
+A second reviewer read the requirements and the plan after the first full
+pass and worked five cases through them. Each case got a directed test on the
+design as it stood. Three did not hold: a configuration write already waits 16
+cycles for the clears of earlier lookups (``+test=flush_clear``), software can
+stop lookups with the ``enable`` write to post a wildcard receive under steady
+misses (``+test=wild_steady_miss``, now described in the specification), and a
+flush already makes every unread record concern every post
+(``+test=seed_stale``). The two that held are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - Sixteen wildcard receives are live and lookups miss until 127 records
+       are unacknowledged, so lookups stop. A 17th wildcard post waits at the
+       post port for a list entry that only a lookup can free, and the
+       acknowledge write behind it never arrives. Only a reset ends it. (Long
+       post streams behind a reject, and posts before the resume, were already
+       dropped without records and did not hang.)
+     - serious
+     - A wildcard post with no list credit is accepted and rejected with
+       reason 2, like an exact post that finds the list full.
+     - ``+test=credit_hang``
+   * - 34
+     - A lookup consumes receive R just before a flush that recovers from a
+       sequence window reject. Its result goes to the result port, not to
+       software, which posts R again after the flush and lets a second
+       message match it. Nothing told software when every earlier result had
+       left.
+     - serious
+     - A configuration write with ``fence`` waits for every result credit and
+       then makes a fence record, which stops posts that have not read it.
+       Software posts again only after the record, leaving out the receives
+       that earlier results consumed.
+     - ``+test=fence``, ``make model``

@@ -339,6 +339,21 @@ of every case at the ports. Here we list the mechanism behind each rule.
   write that acknowledges always gets through, and because of the drops at
   most one reject record stands above the 127. The count therefore stays below
   the 256 at which the 8-bit generation would wrap.
+* **Flush and fence.** A configuration write waits for 16 quiet cycles, which
+  covers a lookup's commit at E7 and its clear's arrival in the bank, so a
+  clear never reaches a way that a post after the flush has taken. A write
+  with ``fence`` also waits for every result credit, and the merge then makes
+  a fence record. The merge treats it as a reject record: it concerns every
+  post and it stops every post that has not read it. A fence write that has
+  not read the newest of these records makes none, so they still never stand
+  more than one above the 127. Software recovers from a flush by reading up to
+  the fence record, because every result of an earlier lookup has left the
+  result port by then, and the receives that they consumed are known.
+* **Wildcard list room.** A wildcard post that finds no list credit is
+  accepted, flagged at E1 and rejected by the merge with reason 2. Holding it
+  at the port instead would wait for a lookup to free an entry, and lookups
+  can be stopped on unacknowledged records by an acknowledge that queues
+  behind the post.
 * **Sequence window.** The merge counts live entries in each quarter of the
   24-bit sequence space and accepts a post only in the oldest live quarter or
   the one after it, so live entries never span 2^23 posts and the modulo age
@@ -416,7 +431,8 @@ interface specification. Here we derive the sizes.
        at any limit deadlocks the post port once stale posts fill it (review
        row 17). A post made before software read the newest reject record is
        dropped without a record, so at most one reject record stands above the
-       127. With the 32 operations that the record credit admits in flight,
+       127, and a fence write likewise makes no record while such a record is
+       unread. With the 32 operations that the record credit admits in flight,
        the count stays below 160 and fits in 8 bits.
    * - Handle write buffer
      - 8
@@ -427,9 +443,10 @@ interface specification. Here we derive the sizes.
        buffer also absorbs the writes that wait behind them.
    * - List
      - 16
-     - One credit for each list entry, taken by wildcard posts. Exact posts that
-       spill from a full set take no credit and are rejected when they find the
-       list full.
+     - One credit for each list entry, taken by wildcard posts. A wildcard post
+       that finds none left is accepted and rejected, and never holds the post
+       port. Exact posts that spill from a full set take no credit and are
+       rejected when they find the list full.
 
 A flush removes the list's entries without returning their credits, so the
 arbiter refills the list credit itself when it accepts a flush. A resync also
