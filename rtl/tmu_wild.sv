@@ -344,9 +344,11 @@ module tmu_wild
   assign number_match = config_number == resync_number_q;
 
   // fence request
+  // A resync travels as a configuration operation whose descriptor fields are
+  // whatever the post pins held last, so it never fences.
   logic cfg_fence;
 
-  assign cfg_fence = config_op && config_fields[CFG_FENCE - DESC_HANDLE_LSB];
+  assign cfg_fence = config_op && !post.resync && config_fields[CFG_FENCE - DESC_HANDLE_LSB];
   assign resync_number_next = post.cause == CAUSE_CORE_RESET ? '0 : resync_number_q + 1'b1;
 
   always_ff @(posedge clk) begin
