@@ -5,6 +5,8 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 PNR ?= $(LAYPNR)
+# procedures that wrap the place-and-route program's own commands
+export PNR_HOOKS ?= $(abspath tools/pnr_hooks.tcl)
 export FLOW_HOME ?= /opt/orfs/flow
 
 LEVEL ?= tmu_bank

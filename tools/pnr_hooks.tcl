@@ -1,0 +1,11 @@
+# Place-and-route commands that only laypnr has, behind names that the flow calls
+
+# resistance and capacitance rules for extract_parasitics
+proc use_extraction_rules {rules_file} {
+  set_extraction_rules_file $rules_file
+}
+
+# setup and hold repair on extracted wires, rerouting the nets that it changes
+proc repair_on_routes {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
