@@ -759,10 +759,11 @@ These are the consequences that a user sees:
   32-entry record queue. Both input ports stop once the records waiting and the
   operations in flight use up the record credit of 32.
 * A 17th wildcard receive is rejected with reason 2 while the 16 before it
-  are live or in flight. A list entry that a lookup accepted at edge *t*
-  matches is free for a wildcard post accepted at edge *t* + 8 or later. A
-  post accepted earlier may find it taken, and which of the two happens is
-  free.
+  are live or in flight. A list credit given back by an operation accepted at
+  edge *t* (a lookup that matches a wildcard entry, or a wildcard post that is
+  rejected or dropped) is free for a wildcard post accepted at edge *t* + 8 or
+  later. A post accepted earlier may find it taken, and which of the two
+  happens is free. Exact entries that spilled into the list hold no credit.
 * Lookups stop when 127 records are unacknowledged. Software must keep
   acknowledging, with its posts or with a configuration write with ack.
 
@@ -856,6 +857,9 @@ We give the outcome below wherever requests meet on one entry or resource.
    * - A post that is rejected, and a lookup of its key right after it
      - The lookup never matches the rejected post, even where the bank stored
        it for a few cycles.
+   * - A lookup and a configuration write at the heads of their ports in the
+       same cycle
+     - The lookup waits, and the write is accepted first.
    * - A configuration write among operations in flight
      - The write waits until everything accepted before it has finished, and
        holds back every lookup and post behind it. See Configuration.
@@ -909,6 +913,13 @@ stored, makes no record, takes no place in the counts of the sequence window and
 gives back its credits (see Flow control and credits). Its generation still
 acknowledges records as above. This check applies to opcodes 1, 2 and 3, and
 comes before every reject reason.
+
+The block forgets *r* once a generation acknowledges record *r*, because
+software has then read it, and the generation of its later posts never goes
+back. A post or fence write whose generation is behind the acknowledged value
+breaks that rule. It is not dropped, and it is judged by the stale rules and
+the fence rule as if no record *r* existed, so an exact post of this kind that
+has record *r* among its unread records is rejected as stale.
 
 Software needs no rule of its own for dropped posts. When it reads a
 rejected-post record it posts the rejected receive and every receive that it

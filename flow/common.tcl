@@ -6,6 +6,12 @@ set platform $::env(PLATFORM_DIR)
 set flow_dir [file normalize [file dirname [info script]]]
 set_thread_count $::env(THREADS)
 
+# commands that only some place-and-route programs have, wrapped by name
+if {![info exists ::env(PNR_HOOKS)] || ![file exists $::env(PNR_HOOKS)]} {
+  error "common: PNR_HOOKS does not name the place-and-route hook file"
+}
+source $::env(PNR_HOOKS)
+
 source $flow_dir/$level.tcl
 if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
   source $::env(EXTRA_SETTINGS)

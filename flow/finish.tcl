@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 read_design route
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # fill every row
 filler_placement $filler_cells

@@ -5,7 +5,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 if {[info exists upper_routing_adjustment]} {
   set_global_routing_layer_adjustment M4-$max_layer $upper_routing_adjustment
 }
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints

@@ -5,7 +5,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 if {[info exists upper_routing_adjustment]} {
   set_global_routing_layer_adjustment M4-$max_layer $upper_routing_adjustment
 }
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
@@ -17,7 +17,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on extracted wires, rerouting what it changes
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
+repair_on_routes $routed_setup_margin $routed_hold_margin
 extract_parasitics -for_timing
 
 # The platform's LEF states no antenna rules, so this count holds only what the
