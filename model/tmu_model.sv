@@ -8,6 +8,13 @@ package tmu_model_pkg;
   // lookups this close behind a rejected post may still read its stored word
   localparam int REJECTED_WORD_WINDOW = 3;
 
+  // a list entry matched at edge t is free for a wildcard post from edge t + 8 on
+  localparam int LIST_FREE_WINDOW = 8;
+
+  // fence request and record, not in the block's own package
+  localparam int CFG_FENCE_BIT = 52;
+  localparam logic [1:0] REC_KIND_FENCE = 2'd3;
+
   typedef struct packed {
     logic [63:0] value;
     logic [63:0] care;
@@ -109,8 +116,10 @@ package tmu_model_pkg;
     bit [7:0] ack;
     bit resumed;
     bit [RESYNC_NUMBER_BITS-1:0] resync_number;
+    // newest rejected-post or fence record since the resync
     bit reject_made;
     bit [7:0] reject_number;
+    int list_freed_at[$];
     bit enable;
     bit [9:0] seed;
     bit fatal;
@@ -127,6 +136,8 @@ package tmu_model_pkg;
     int posts_unresumed;
     int lookups_hit;
     int lookups_missed;
+    int fences_made;
+    int fences_skipped;
     bit last_kept;
     bit last_dropped;
     bit [3:0] last_reason;
@@ -146,6 +157,7 @@ package tmu_model_pkg;
         bank[i].cleared_at = -1000000;
       end
       list.delete();
+      list_freed_at.delete();
       history.delete();
       foreach (quarter[q]) quarter[q] = 0;
       seq_next = 0;
@@ -168,6 +180,8 @@ package tmu_model_pkg;
       posts_unresumed = 0;
       lookups_hit = 0;
       lookups_missed = 0;
+      fences_made = 0;
+      fences_skipped = 0;
       last_kept = 0;
       last_dropped = 0;
       last_reason = 0;
@@ -177,6 +191,7 @@ package tmu_model_pkg;
       tmu_model c = new();
       c.bank = bank;
       c.list = list;
+      c.list_freed_at = list_freed_at;
       c.history = history;
       c.quarter = quarter;
       c.seq_next = seq_next;
@@ -199,6 +214,8 @@ package tmu_model_pkg;
       c.posts_unresumed = posts_unresumed;
       c.lookups_hit = lookups_hit;
       c.lookups_missed = lookups_missed;
+      c.fences_made = fences_made;
+      c.fences_skipped = fences_skipped;
       c.last_kept = last_kept;
       c.last_dropped = last_dropped;
       c.last_reason = last_reason;
@@ -209,6 +226,7 @@ package tmu_model_pkg;
     // Way numbers are compared as sets, because only occupancy is visible.
     function bit same_as(tmu_model o);
       if (list.size() != o.list.size() || history.size() != o.history.size()) return 0;
+      if (list_freed_at != o.list_freed_at) return 0;
       if (results.size() != o.results.size() || records.size() != o.records.size()) return 0;
       if (seq_next != o.seq_next || gen_count != o.gen_count || ack != o.ack) return 0;
       if (resumed != o.resumed || enable != o.enable || seed != o.seed || fatal != o.fatal) return 0;
@@ -311,6 +329,20 @@ package tmu_model_pkg;
       gen_count++;
     endfunction
 
+    function void record_fence();
+      record_check_t r;
+      r.value = '0;
+      r.value[REC_KIND_MSB -: 2] = REC_KIND_FENCE;
+      r.value[REC_GEN_MSB -: 8] = gen_count;
+      r.care = '1;
+      records.push_back(r);
+      push_history(1, 0, 0);
+      reject_made = 1;
+      reject_number = gen_count;
+      gen_count++;
+      fences_made++;
+    endfunction
+
     function void acknowledge(bit [7:0] g);
       bit [7:0] ahead = g - ack;
       bit [7:0] made = gen_count - ack;
@@ -325,6 +357,7 @@ package tmu_model_pkg;
         bank[i].cleared_at = -1000000;
       end
       list.delete();
+      list_freed_at.delete();
       foreach (quarter[q]) quarter[q] = 0;
       fatal = 0;
       foreach (history[i]) history[i].all = 1;
@@ -362,7 +395,7 @@ package tmu_model_pkg;
       return 0;
     endfunction
 
-    // the newest reject record lies among the post's unread records
+    // the newest rejected-post or fence record lies among the post's unread records
     function bit behind_reject(bit [7:0] g);
       bit [7:0] to_reject = reject_number - g;
       bit [7:0] unread = gen_count - g;
@@ -374,10 +407,30 @@ package tmu_model_pkg;
       return quarter[(q + 1) % 4] != 0 || quarter[(q + 2) % 4] != 0;
     endfunction
 
+    function void expire_freed(int t);
+      while (list_freed_at.size() != 0 && t - list_freed_at[0] >= LIST_FREE_WINDOW) void'(list_freed_at.pop_front());
+    endfunction
+
+    function int list_recently_freed(int t);
+      int n = 0;
+      foreach (list_freed_at[i]) n += t - list_freed_at[i] < LIST_FREE_WINDOW;
+      return n;
+    endfunction
+
+    // A wildcard post may find a list entry taken until 8 cycles after the lookup that matched it.
+    function bit wild_post_is_uncertain(logic [127:0] desc, int t);
+      bit [1:0] opcode = desc[PST_OPC_MSB -: 2];
+      bit [7:0] g = desc[PST_GEN_MSB -: GEN_BITS];
+      if (opcode == OPC_CONFIG || opcode == OPC_INVALID || post_is_exact(desc)) return 0;
+      if (!resumed || behind_reject(g) || is_stale(0, 0, 0, g) || window_blocks(seq_next)) return 0;
+      return list.size() < LIST_ENTRIES && list.size() + list_recently_freed(t) >= LIST_ENTRIES;
+    endfunction
+
     // A set may look full to the bank while a clear of one of its ways is still on its way back.
     function bit post_is_uncertain(logic [127:0] desc, int t);
       bit [63:0] key;
       int b, s, live, pending;
+      if (wild_post_is_uncertain(desc, t)) return 1;
       if (desc[PST_OPC_MSB -: 2] == OPC_CONFIG || !post_is_exact(desc)) return 0;
       key = post_key(desc);
       b = key_bank(key, seed);
@@ -468,6 +521,8 @@ package tmu_model_pkg;
         end
         quarter[l.seq[23:22]]--;
         list.delete(list_index);
+        expire_freed(t);
+        list_freed_at.push_back(t);
       end else begin
         way_t e = bank[way_index(b, s, bank_way)];
         r.value[RES_HANDLE_MSB -: HANDLE_BITS] = e.handle;
@@ -484,7 +539,8 @@ package tmu_model_pkg;
       lookups_hit++;
     endfunction
 
-    // force_full: 0 the bank sees its free ways, 1 it sees the set full (clears still in flight)
+    // force_full: 0 the bank sees its free ways, 1 it sees the set full (clears still in flight);
+    // for a wildcard post, 1 the list looks full (entries matched in the last 8 cycles still taken)
     function void do_post(logic [127:0] desc, int t, bit force_full = 0);
       bit [1:0] opcode = desc[PST_OPC_MSB -: 2];
       bit [7:0] g = desc[PST_GEN_MSB -: GEN_BITS];
@@ -499,6 +555,7 @@ package tmu_model_pkg;
       bit [3:0] reason = RSN_STALE;
       bit rejected = 0;
       bit dropped = 0;
+      bit list_taken;
 
       if (opcode == OPC_CONFIG) begin
         do_config(desc);
@@ -510,6 +567,9 @@ package tmu_model_pkg;
       if (resumed) acknowledge(g);
       last_kept = 0;
       last_dropped = 0;
+
+      expire_freed(t);
+      list_taken = !post_is_exact(desc) && force_full;
 
       // the bank stores an exact post before the merge judges it
       exact = post_is_exact(desc);
@@ -552,8 +612,10 @@ package tmu_model_pkg;
         reason = RSN_WINDOW;
       end else if (exact && way >= 0) begin
         quarter[seq[23:22]]++;
-      end else if (list.size() < LIST_ENTRIES) begin
+      end else if (list.size() < LIST_ENTRIES && !list_taken) begin
         list_entry_t l;
+        // a wildcard post that found a freed entry took the oldest of those still returning
+        if (!exact && list.size() + list_freed_at.size() >= LIST_ENTRIES) void'(list_freed_at.pop_front());
         l.key = key;
         l.anysrc = opcode == OPC_POST_ANY;
         l.mask = exact ? 32'hffff_ffff : mask;
@@ -607,6 +669,10 @@ package tmu_model_pkg;
       end
       if (desc[CFG_SEQ_PRESET]) seq_next = desc[CFG_SEQ_MSB -: SEQ_BITS];
       if (desc[CFG_RESUME] && answers) resumed = 1;
+      if (desc[CFG_FENCE_BIT]) begin
+        if (behind_reject(desc[PST_GEN_MSB -: GEN_BITS])) fences_skipped++;
+        else record_fence();
+      end
     endfunction
   endclass
 

@@ -140,6 +140,9 @@ module tmu_tb;
   int results_seen = 0;
   int misses_sent = 0;
   int miss_results = 0;
+  logic [63:0] result_by_msg[int];
+  // lookups fed ahead of each fence record not yet read
+  int fence_lookups[$];
   int latency_max = 0;
   logic [63:0] last_result = '0;
   int last_latency = 0;
@@ -156,10 +159,13 @@ module tmu_tb;
   int host_reads = 0;
   int records_read = 0;
   int rejects_read = 0;
+  int fences_read = 0;
   int resyncs_read = 0;
   int resync_read_cycle = 0;
   bit [RESYNC_NUMBER_BITS-1:0] resync_read = '0;
   logic [95:0] last_record = '0;
+  logic [95:0] last_reject = '0;
+  int fence_read_cycle = 0;
   int host_reset_host_cycles = 0;
   int core_reset_host_cycles = 0;
 
@@ -216,6 +222,7 @@ module tmu_tb;
         pst_pending.delete();
         lkp_handshake_cycle.delete();
         recent_quiet_ops.delete();
+        fence_lookups.delete();
         lookups_fed = 0;
         results_seen = 0;
         idle_cycles = 0;
@@ -236,7 +243,10 @@ module tmu_tb;
         fail("host reset while operations wait at the ports");
       host_reset_cycles++;
     end else begin
-      if (host_reset_cycles != 0 && running && rst_n) board.host_reset_resync();
+      if (host_reset_cycles != 0 && running && rst_n) begin
+        board.host_reset_resync();
+        fence_lookups.delete();
+      end
       host_reset_cycles = 0;
     end
 
@@ -313,6 +323,7 @@ module tmu_tb;
       if (!res_data[RES_HIT]) miss_results++;
       if (res_data[RES_FATAL] && sts_ecc_fatal !== 1'b1) fail("result carries bit 16 before sts_ecc_fatal is set");
       last_result = res_data;
+      result_by_msg[int'(res_data[RES_MSG_MSB -: MSG_BITS])] = res_data;
       if (lkp_handshake_cycle.size() == 0) fail("result with no lookup outstanding");
       lat = cycle - lkp_handshake_cycle.pop_front();
       if (lat > latency_max) latency_max = lat;
@@ -325,10 +336,11 @@ module tmu_tb;
 
   // The arbiter sees an operation one cycle after its handshake. A lookup goes first, an exact post
   // waits while the lookup of the same cycle needs its bank, and a configuration write waits until
-  // nothing has been accepted for DRAIN_CYCLES while it holds back every lookup. The credits that the
-  // ports cannot see are not modelled, so an operation is taken at the latest when a third one is
-  // behind it, because each port buffers two. Tests keep interacting lookups and posts far enough
-  // apart that the remaining error does not change an outcome.
+  // nothing has been accepted for DRAIN_CYCLES while it holds back every lookup. A fence write also
+  // waits until every result has been transferred. The credits that the ports cannot see are not
+  // modelled, so an operation is taken at the latest when a third one is behind it, because each
+  // port buffers two. Tests keep interacting lookups and posts far enough apart that the remaining
+  // error does not change an outcome.
   task automatic predict_arbiter();
     tmu_model m = board.main();
     bit lkp_head = lkp_pending.size() != 0 && lkp_pending[0].handshake < cycle;
@@ -347,12 +359,12 @@ module tmu_tb;
     end
 
     if (head_config) begin
-      take_post = !take_lookup && idle_cycles >= DRAIN_CYCLES;
+      take_post = !take_lookup && idle_cycles >= DRAIN_CYCLES
+                  && (!pst_pending[0].data[CFG_FENCE_BIT] || lookups_fed == results_seen);
     end else if (pst_head) begin
       logic [127:0] d = pst_pending[0].data;
       bit [1:0] opcode = d[PST_OPC_MSB -: 2];
       bit exact = post_is_exact(d);
-      bit wild = opcode == OPC_POST_ANY || (opcode == OPC_POST && !exact);
       take_post = 1;
       if (exact && take_lookup && key_bank(post_key(d), m.seed) == lookup_bank) begin
         if (RESPIN && post_losses >= POST_LOSSES) take_lookup = 0;
@@ -361,7 +373,6 @@ module tmu_tb;
           lost_bank = 1;
         end
       end
-      if (wild && m.list_wild_entries() >= LIST_ENTRIES) take_post = 0;
       if (pst_pending.size() > 2) take_post = 1;
     end
 
@@ -386,6 +397,8 @@ module tmu_tb;
     bit [7:0] made = board.main().gen_count;
     if (verbose) $display("%0d: post %h (port %0d)", cycle, p.data, p.handshake);
     if (!board.post(p.data, cycle)) fail(board.why);
+    if (p.data[PST_OPC_MSB -: 2] == OPC_CONFIG && p.data[CFG_FENCE_BIT] && board.main().gen_count != made)
+      fence_lookups.push_back(lookups_fed);
     if (board.main().gen_count == made) recent_quiet_ops.push_back(cycle);
     if (verbose && p.data[PST_OPC_MSB -: 2] != OPC_CONFIG)
       $display("%0d:   kept %0b reason %0d, list %0d, %0d orders open", cycle, board.main().last_kept,
@@ -464,6 +477,15 @@ module tmu_tb;
         REC_REJECT: begin
           host_reads++;
           rejects_read++;
+          last_reject = hst_rec_data;
+        end
+        REC_KIND_FENCE: begin
+          if (fence_lookups.size() == 0) fail("fence record with no fence write fed");
+          else if (results_seen < fence_lookups.pop_front())
+            fail("fence record read while results of lookups ahead of the fence write are still due");
+          host_reads++;
+          fences_read++;
+          fence_read_cycle = cycle;
         end
         default: host_reads++;
       endcase
@@ -1130,6 +1152,9 @@ module tmu_tb;
     if (board.main().lookups_missed != 0) fail("a lookup missed its wildcard receive");
   endtask
 
+  // One wildcard receive stays in the list while 100 others are posted and matched behind it. At
+  // most ten run ahead of the lookups: with a match every two cycles, four more entries may still
+  // be on their way back to the list credits, and a 17th would be rejected.
   task automatic test_long_lived();
     bit [63:0] key0 = {CTX_LONG, 16'h0, 32'haaaa_0000};
     int handle[101];
@@ -1142,7 +1167,7 @@ module tmu_tb;
     wait_quiet();
 
     while (next_lookup <= 100) begin
-      if (next_post <= 100 && next_post - next_lookup < 12 && pst_queue.size() < 2) begin
+      if (next_post <= 100 && next_post - next_lookup < 10 && pst_queue.size() < 2) begin
         handle[next_post] = int'(new_handle());
         send_wild({CTX_LONG, 16'h0, 32'(next_post)}, 22'(handle[next_post]), 1, '1);
         next_post++;
@@ -1243,6 +1268,7 @@ module tmu_tb;
     bit [63:0] key;
     bit [63:0] other;
     bit [63:0] q[3];
+    bit [63:0] late[2];
     int wild_handle[16];
     int at;
 
@@ -1269,19 +1295,28 @@ module tmu_tb;
     send_exact(other, 22'h3b0003, at + 2);
     wait_quiet();
 
-    // the lookup above freed one list entry: the next wildcard receive fills it, the one after
-    // waits at the head of the port, and one more descriptor fits in the buffer behind it
+    // The lookup above freed one list entry: the next wildcard receive fills it, and the one after
+    // finds none and is rejected for the full list, without holding the port. The two exact posts
+    // behind it have not read its record and are dropped.
+    late[0] = fresh_key(CTX_DIRECT, 2'd2, 8'h19);
+    late[1] = fresh_key(CTX_DIRECT, 2'd3, 8'h1a);
     begin
       int posts_before = post_handshakes;
+      int dropped_before = board.main().posts_dropped;
       send_wild({CTX_FAMILY, 16'h0, 32'h100}, 22'h3b0010, 1, '1);
       send_wild({CTX_FAMILY, 16'h0, 32'h101}, 22'h3b0011, 1, '1);
-      send_exact(fresh_key(CTX_DIRECT, 2'd2, 8'h19), 22'h3b0012);
-      send_exact(fresh_key(CTX_DIRECT, 2'd3, 8'h1a), 22'h3b0013);
+      send_exact(late[0], 22'h3b0012);
+      send_exact(late[1], 22'h3b0013);
       step(60);
-      if (post_handshakes - posts_before != 3) fail("descriptors passed a waiting 17th wildcard receive");
+      if (post_handshakes - posts_before != 4) fail("a 17th wildcard receive held the post port");
+      wait_quiet();
+      if (last_record[REC_KIND_MSB -: 2] != REC_REJECT || last_record[REC_HANDLE_MSB -: HANDLE_BITS] != 22'h3b0011
+          || last_record[REC_REASON_MSB -: 4] != RSN_LIST_FULL)
+        fail($sformatf("the 17th wildcard receive gave %s", show_record(last_record)));
+      if (board.main().posts_dropped - dropped_before != 2) fail("the posts behind the 17th wildcard receive were not dropped");
     end
 
-    // software makes room and posts the three again in order
+    // software makes room and posts the six again in order
     for (int i = 1; i < 5; i++) send_lookup({CTX_FAMILY, 16'h5, 32'(i)});
     wait_quiet();
     send_post_word(post_word(OPC_INVALID, 0, key, 22'h3b0020, '1), 1);
@@ -1289,11 +1324,18 @@ module tmu_tb;
     send_exact(key, 22'h3b0001);
     send_exact(key, 22'h3b0002);
     send_exact(other, 22'h3b0003);
+    send_wild({CTX_FAMILY, 16'h0, 32'h101}, 22'h3b0011, 1, '1);
+    send_exact(late[0], 22'h3b0012);
+    send_exact(late[1], 22'h3b0013);
     wait_quiet();
     send_lookup(key);
     send_lookup(key);
     send_lookup(other);
+    send_lookup({CTX_FAMILY, 16'h6, 32'h101});
+    send_lookup(late[0]);
+    send_lookup(late[1]);
     wait_quiet();
+    expect_hit(22'h3b0013, "last of the six posted again");
 
     // stale posts of one key that the bank stores for a few cycles, each with a lookup of the key
     // 1 to 8 cycles behind it and a post elsewhere now and then to vary the sequence: no lookup may
@@ -2666,6 +2708,10 @@ module tmu_tb;
     lookup_handshakes = 0;
     host_reads = 0;
     rejects_read = 0;
+    fences_read = 0;
+    fence_lookups.delete();
+    last_reject = '0;
+    result_by_msg.delete();
     rejects_handled = 0;
     repost_from = 0;
     resync_read = '0;

@@ -108,6 +108,29 @@ package tmu_tb_pkg;
     return d;
   endfunction
 
+  // the generation tells whether software has read the newest reject or fence record
+  function automatic logic [127:0] config_fence(bit [7:0] gen, bit flush);
+    logic [127:0] d = config_word();
+    d[PST_GEN_MSB -: GEN_BITS] = gen;
+    d[CFG_FLUSH] = flush;
+    d[CFG_FENCE_BIT] = 1;
+    return d;
+  endfunction
+
+  function automatic logic [127:0] config_enable(bit enable);
+    logic [127:0] d = config_word();
+    d[CFG_SET_ENABLE] = 1;
+    d[CFG_ENABLE] = enable;
+    return d;
+  endfunction
+
+  function automatic logic [127:0] config_seed(bit [9:0] seed);
+    logic [127:0] d = config_word();
+    d[CFG_SET_SEED] = 1;
+    d[CFG_SEED_MSB -: SEED_BITS] = seed;
+    return d;
+  endfunction
+
   function automatic logic [127:0] config_sequence(bit [23:0] seq);
     logic [127:0] d = config_word();
     d[CFG_SEQ_PRESET] = 1;
@@ -130,7 +153,7 @@ package tmu_tb_pkg;
                                    r[REC_REASON_MSB -: 4], r[REC_SEQ_MSB -: SEQ_BITS], r[REC_OPC_MSB -: 2]);
       REC_RESYNC: return $sformatf("resync gen %0d cause %0d number %0d", r[REC_GEN_MSB -: 8], r[REC_CAUSE_MSB -: 2],
                                    r[REC_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS]);
-      default: return $sformatf("kind 3 %h", r);
+      default: return $sformatf("fence gen %0d%s", r[REC_GEN_MSB -: 8], r[85:0] == 0 ? "" : $sformatf(" body %h", r[85:0]));
     endcase
   endfunction
 
