@@ -2020,6 +2020,20 @@ module tmu_tb;
       fail($sformatf("%s: result %s, expected handle %0h", what, show_result(last_result), handle));
   endfunction
 
+  // the result of the lookup sent with message id msg: a hit on handle, or a miss
+  function automatic void expect_result(int msg, bit hit, bit [21:0] handle, string what);
+    if (!result_by_msg.exists(msg)) fail($sformatf("%s: no result for message %0h", what, msg));
+    else if (result_by_msg[msg][RES_HIT] !== hit
+             || hit && result_by_msg[msg][RES_HANDLE_MSB -: HANDLE_BITS] !== handle)
+      fail($sformatf("%s: result %s, expected %s", what, show_result(result_by_msg[msg]),
+                     hit ? $sformatf("handle %0h", handle) : "a miss"));
+  endfunction
+
+  function automatic void expect_reject(bit [21:0] handle, bit [3:0] reason, string what);
+    if (last_reject[REC_HANDLE_MSB -: HANDLE_BITS] !== handle || last_reject[REC_REASON_MSB -: 4] !== reason)
+      fail($sformatf("%s: last reject %s, expected handle %0h reason %0d", what, show_record(last_reject), handle, reason));
+  endfunction
+
   task automatic test_resync_number();
     bit [63:0] key[3];
     bit [21:0] handle[3];
@@ -2658,6 +2672,402 @@ module tmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // fence, list credits and the flush
+
+  // Posts that are dropped or rejected give back every credit, so the port never hangs. First an
+  // exact post finds its set and the list full, misses stop the lookups at the acknowledge limit,
+  // and 200 posts follow that have not read the reject. Then 200 posts come between a resync and
+  // its resume. Last, a 17th wildcard receive comes while lookups are stopped, with the acknowledge
+  // right behind it.
+  task automatic test_credit_hang();
+    bit [63:0] key;
+    bit [63:0] probe;
+    bit [21:0] probe_handle;
+    bit [21:0] wild_handle[LIST_ENTRIES];
+    bit [7:0] g;
+    int results_before;
+    int dropped_before;
+    int records_before;
+    int rejects_before;
+    int start;
+    int msg;
+
+    start_up(10'h2b9);
+
+    // a full set, a full list and a receive that a held lookup will take
+    for (int i = 0; i < WAYS; i++) send_exact(fresh_key(CTX_DIRECT, 2'd1, 8'h2a), new_handle());
+    for (int i = 0; i < LIST_ENTRIES; i++) send_wild({CTX_FAMILY, 16'h0, 32'h2a00 + 32'(i)}, new_handle(), 1, '1);
+    probe = fresh_key(CTX_DIRECT, 2'd2, 8'h2b);
+    probe_handle = new_handle();
+    send_exact(probe, probe_handle);
+    wait_quiet();
+
+    // the post is rejected, and misses then stop the lookups at the acknowledge limit
+    acknowledge();
+    g = host_reads[7:0];
+    key = fresh_key(CTX_DIRECT, 2'd1, 8'h2a);
+    send_post_word(post_word(OPC_POST, g, key, 22'h3f0000, '1), 0);
+    wait_quiet();
+    expect_reject(22'h3f0000, RSN_LIST_FULL, "exact post to a full set and list");
+    misses_to_limit();
+    check_ack_limit(g, "misses behind a rejected post");
+
+    // 200 posts that have not read the reject, and a lookup held at the limit
+    results_before = results_seen;
+    records_before = records_read;
+    dropped_before = board.main().posts_dropped;
+    start = cycle;
+    for (int i = 1; i <= 200; i++) begin
+      send_post_word(post_word(OPC_POST, g, fresh_key(CTX_DIRECT + 16'h30, 2'(i % BANKS), 8'(i)),
+                               22'h3f0000 + 22'(i), '1), 0);
+      while (pst_queue.size() > 2) step();
+    end
+    msg = next_msg;
+    send_lookup(probe);
+    wait_posts_fed();
+    if (cycle - start > 1000) fail($sformatf("200 posts took %0d cycles at the acknowledge limit", cycle - start));
+    while (board.records_due()) step();
+    step(40);
+    if (records_read != records_before) fail($sformatf("%0d records for 200 posts behind an unread reject", records_read - records_before));
+    if (board.main().posts_dropped - dropped_before != 200)
+      fail($sformatf("%0d of 200 posts dropped behind an unread reject", board.main().posts_dropped - dropped_before));
+    if (results_seen != results_before) fail("a lookup was taken above the acknowledge limit");
+    check_ack_limit(g, "200 dropped posts");
+
+    // the acknowledge gets through and the lookups resume
+    send_config(config_ack(host_reads[7:0], resync_read));
+    wait_quiet(8, 2000);
+    expect_result(msg, 1, probe_handle, "lookup held until the acknowledge");
+
+    // 200 posts between a resync and its resume, every fourth for any source
+    pulse_host_reset();
+    wait_resync();
+    records_before = records_read;
+    dropped_before = board.main().posts_unresumed;
+    start = cycle;
+    for (int i = 0; i < 200; i++) begin
+      bit [63:0] k = fresh_key(CTX_DIRECT + 16'h31, 2'(i % BANKS), 8'(i));
+      send_post_word(post_word(i % 4 == 0 ? OPC_POST_ANY : OPC_POST, host_reads[7:0], k, 22'h3f0100 + 22'(i),
+                               i % 4 == 0 ? 32'hffff_0000 : '1), 0);
+      while (pst_queue.size() > 2) step();
+    end
+    wait_posts_fed();
+    if (cycle - start > 1000) fail($sformatf("200 posts before the resume took %0d cycles", cycle - start));
+    step(40);
+    if (board.main().posts_unresumed - dropped_before != 200 || records_read != records_before)
+      fail($sformatf("%0d posts dropped and %0d records made before the resume",
+                     board.main().posts_unresumed - dropped_before, records_read - records_before));
+    hash_seed = 10'h2ba;
+    send_config(config_resume(host_reads[7:0], 10'h2ba, resync_read));
+    probe = fresh_key(CTX_DIRECT, 2'd3, 8'h2c);
+    send_exact(probe, probe_handle);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(probe);
+    wait_quiet();
+    expect_result(msg, 1, probe_handle, "receive posted after the resume");
+
+    // sixteen wildcard receives that nothing matches, and lookups stopped at the limit
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      wild_handle[i] = new_handle();
+      send_wild({CTX_FAMILY + 16'h40, 16'h0, 32'(i)}, wild_handle[i], 1, '1);
+    end
+    wait_quiet();
+    misses_to_limit();
+    if (8'(host_reads[7:0] - board.main().ack) != ACK_CREDITS) fail("lookups did not stop at the acknowledge limit");
+    msg = next_msg;
+    rejects_before = rejects_read;
+    send_lookup({CTX_FAMILY + 16'h40, 16'h9, 32'd3});
+    send_wild({CTX_FAMILY + 16'h40, 16'h0, 32'h10}, 22'h3f0200, 1, '1);
+    send_post_word(config_ack(host_reads[7:0], resync_read), 0);
+    start = cycle;
+    while (rejects_read == rejects_before) begin
+      if (cycle - start > 200) begin
+        fail("a 17th wildcard receive was held at the post port, with the acknowledge behind it");
+        break;
+      end
+      step();
+    end
+    while (!result_by_msg.exists(msg)) begin
+      if (cycle - start > 600) begin
+        fail("lookups did not resume after the acknowledge behind a 17th wildcard receive");
+        break;
+      end
+      step();
+    end
+    wait_quiet();
+    expect_reject(22'h3f0200, RSN_LIST_FULL, "17th wildcard receive");
+    expect_result(msg, 1, wild_handle[3], "lookup held until the acknowledge");
+  endtask
+
+  // A lookup of receive R, a flush and an exact post P of R's key are offered back to back. The
+  // lookup takes R, and P lands in the way that the lookup cleared, so a late clear would remove
+  // it. The flush comes one cycle after the lookup, and then two.
+  task automatic test_flush_clear();
+    start_up(10'h17d);
+    for (int d = 1; d <= 2; d++) begin
+      bit [63:0] k = fresh_key(CTX_DIRECT, 2'(d), 8'h5c + 8'(d));
+      bit [21:0] r = new_handle();
+      bit [21:0] p = new_handle();
+      int first;
+      int second;
+      int at;
+      send_exact(k, r);
+      wait_quiet();
+      at = cycle + 2;
+      first = next_msg;
+      send_lookup(k, at);
+      send_post_word(config_flush(), 0, at + d);
+      send_exact(k, p, at + d + 1);
+      wait_sent();
+      step(2 * DRAIN_CYCLES + 8);
+      wait_quiet();
+      second = next_msg;
+      send_lookup(k);
+      wait_quiet();
+      expect_result(first, 1, r, "lookup ahead of the flush");
+      expect_result(second, 1, p, "post behind the flush");
+    end
+  endtask
+
+  // Fence writes: the result of a lookup ahead of the write goes out before the fence record,
+  // posts that have not read the record are dropped, a fence behind an unread reject makes no
+  // record, and with res_ready at 0 the write and the lookups behind it wait.
+  task automatic test_fence();
+    bit [63:0] r_key;
+    bit [63:0] s_key;
+    bit [63:0] x_key;
+    bit [63:0] w_key;
+    bit [63:0] held[$];
+    bit [63:0] behind[$];
+    bit [21:0] r_handle;
+    bit [21:0] s_handle;
+    bit [21:0] x_handle;
+    bit [21:0] w_handle;
+    bit [7:0] g;
+    int msg;
+    int result_cycle;
+    int records_before;
+    int fences_before;
+    int dropped_before;
+    int lookups_before;
+    int posts_before;
+    int results_before;
+    int at;
+
+    start_up(10'h3d5);
+
+    // R is taken by a lookup just before a write of flush and fence; S is flushed
+    r_key = fresh_key(CTX_DIRECT, 2'd0, 8'h71);
+    s_key = fresh_key(CTX_DIRECT, 2'd1, 8'h72);
+    x_key = fresh_key(CTX_DIRECT, 2'd2, 8'h73);
+    w_key = {CTX_FAMILY + 16'h60, 16'h0, 32'h7400_0000};
+    r_handle = new_handle();
+    s_handle = new_handle();
+    x_handle = new_handle();
+    w_handle = new_handle();
+    send_exact(r_key, r_handle);
+    send_exact(s_key, s_handle);
+    wait_quiet();
+
+    // an exact and a wildcard post behind the write, with the generation from before the fence
+    g = host_reads[7:0];
+    records_before = records_read;
+    fences_before = fences_read;
+    dropped_before = board.main().posts_dropped;
+    msg = next_msg;
+    at = cycle + 2;
+    send_lookup(r_key, at);
+    send_post_word(config_fence(g, 1), 0, at + 1);
+    send_post_word(post_word(OPC_POST, g, x_key, x_handle, '1), 0);
+    send_post_word(post_word(OPC_POST_ANY, g, w_key, w_handle, 32'hffff_0000), 0);
+    while (!result_by_msg.exists(msg) && cycle - at < 200) step();
+    result_cycle = cycle;
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet(8, 2000);
+    expect_result(msg, 1, r_handle, "lookup ahead of the fence write");
+    if (fences_read != fences_before + 1 || records_read != records_before + 1)
+      fail($sformatf("%0d fence records and %0d records in all for a fence write", fences_read - fences_before,
+                     records_read - records_before));
+    else if (last_record[REC_KIND_MSB -: 2] != REC_KIND_FENCE || last_record[REC_GEN_MSB -: 8] != g
+             || last_record[85:0] != 0)
+      fail($sformatf("fence write gave %s, expected a fence record with generation %0d", show_record(last_record), g));
+    if (fence_read_cycle <= result_cycle) fail("the fence record came before the result of the lookup ahead of it");
+    if (board.main().posts_dropped - dropped_before != 2) fail("posts that had not read the fence record were not dropped");
+
+    // The fence record read: neither post was stored, and S was flushed. Software posts again S
+    // and the two posts, but not R, which the lookup took.
+    begin
+      int m[3];
+      foreach (m[i]) m[i] = next_msg + i;
+      send_lookup(x_key);
+      send_lookup({w_key[63:48], 16'h5, w_key[31:16], 16'h0001});
+      send_lookup(s_key);
+      wait_quiet();
+      expect_result(m[0], 0, 0, "exact post sent before the fence record was read");
+      expect_result(m[1], 0, 0, "wildcard post sent before the fence record was read");
+      expect_result(m[2], 0, 0, "receive removed by the fence write's flush");
+    end
+    send_exact(s_key, s_handle);
+    send_exact(x_key, x_handle);
+    send_wild(w_key, w_handle, 1, 32'hffff_0000);
+    wait_quiet();
+    begin
+      int m[4];
+      foreach (m[i]) m[i] = next_msg + i;
+      send_lookup(s_key);
+      send_lookup(x_key);
+      send_lookup({w_key[63:48], 16'h6, w_key[31:16], 16'h0002});
+      send_lookup(r_key);
+      wait_quiet();
+      expect_result(m[0], 1, s_handle, "receive posted again after the fence record");
+      expect_result(m[1], 1, x_handle, "exact post sent again after the fence record");
+      expect_result(m[2], 1, w_handle, "wildcard post sent again after the fence record");
+      expect_result(m[3], 0, 0, "key of the receive taken ahead of the fence");
+    end
+
+    // A fence write whose generation has not read the newest reject makes no record, and still
+    // flushes.
+    r_key = fresh_key(CTX_DIRECT, 2'd3, 8'h75);
+    send_exact(r_key, r_handle);
+    wait_quiet();
+    g = host_reads[7:0];
+    records_before = records_read;
+    fences_before = fences_read;
+    send_post_word(post_word(OPC_INVALID, g, fresh_key(CTX_DIRECT, 2'd0, 8'h76), 22'h3f0300, '1), 0);
+    send_post_word(config_fence(g, 1), 0);
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    expect_reject(22'h3f0300, RSN_OPCODE, "invalid descriptor ahead of the fence write");
+    if (fences_read != fences_before || records_read != records_before + 1)
+      fail("a fence write behind an unread reject made a record");
+    msg = next_msg;
+    send_lookup(r_key);
+    wait_quiet();
+    expect_result(msg, 0, 0, "receive flushed by a fence write that made no record");
+    g = host_reads[7:0];
+    send_config(config_fence(g, 0));
+    wait_quiet();
+    if (fences_read != fences_before + 1) fail("a fence write that had read every record made no record");
+
+    // With res_ready at 0, four results wait. The fence write waits for them at the head of the
+    // post port with one post behind it in the port's buffer, and the lookups behind it wait in
+    // theirs. The posts behind it have not read its record and are dropped.
+    for (int i = 0; i < 8; i++) begin
+      held.push_back(fresh_key(CTX_DIRECT, 2'(i), 8'h78 + 8'(i)));
+      send_exact(held[i], new_handle());
+    end
+    for (int i = 0; i < 3; i++) behind.push_back(fresh_key(CTX_DIRECT, 2'(i), 8'h80 + 8'(i)));
+    wait_quiet();
+    res_mode = READY_LOW;
+    results_before = results_seen;
+    fences_before = fences_read;
+    for (int i = 0; i < 4; i++) send_lookup(held[i]);
+    wait_sent();
+    step(20);
+    lookups_before = lookup_handshakes;
+    posts_before = post_handshakes;
+    dropped_before = board.main().posts_dropped;
+    send_post_word(config_fence(host_reads[7:0], 0), 0);
+    for (int i = 0; i < 3; i++) send_exact(behind[i], new_handle());
+    for (int i = 4; i < 8; i++) send_lookup(held[i], cycle + 6);
+    step(150);
+    if (results_seen != results_before) fail("a result transferred with res_ready low");
+    if (fences_read != fences_before) fail("a fence record came before the results ahead of it were transferred");
+    if (lookup_handshakes - lookups_before != 2)
+      fail($sformatf("%0d lookups taken behind a waiting fence write, expected 2 in the port's buffer",
+                     lookup_handshakes - lookups_before));
+    if (post_handshakes - posts_before != 2)
+      fail($sformatf("%0d descriptors taken at the post port with a fence write waiting, expected 2",
+                     post_handshakes - posts_before));
+    res_mode = READY_HIGH;
+    wait_quiet();
+    if (fences_read != fences_before + 1) fail("no fence record after the results were transferred");
+    if (board.main().posts_dropped - dropped_before != 3) fail("posts queued behind the fence write were not dropped");
+    for (int i = 0; i < 3; i++) send_lookup(behind[i]);
+    wait_quiet();
+  endtask
+
+  // Misses come faster than software reads their records, so a wildcard receive posted with the
+  // generation read comes back stale. Software stops the lookups with enable 0, reads every
+  // record, posts the receive again and enables the lookups, and the receive is then stored.
+  task automatic test_wild_steady_miss();
+    bit [63:0] w = {CTX_FAMILY + 16'h50, 16'h0, 32'h5eed_0000};
+    bit [21:0] hw = new_handle();
+    int rejects_before;
+    int results_held;
+    int records_held;
+    int msg;
+
+    start_up(10'h0d3);
+    rejects_before = rejects_read;
+    for (int c = 0; c < 160; c++) begin
+      if (c % 2 == 0 && lkp_queue.size() < 2) send_miss();
+      if (c == 80) send_wild(w, hw, 1, 32'hffff_0000);
+      step();
+    end
+    while (pst_queue.size() != 0 || pst_showing || pst_pending.size() != 0) step();
+    while (rejects_read == rejects_before && board.records_due()) step();
+    if (rejects_read != rejects_before + 1) fail("the wildcard post among steady misses made no reject");
+    expect_reject(hw, RSN_STALE, "wildcard post among steady misses");
+
+    // the procedure, with misses still offered
+    send_post_word(config_enable(0), 0);
+    for (int c = 0; c < 120; c++) begin
+      if (c % 2 == 0 && lkp_queue.size() < 2) send_miss();
+      step();
+    end
+    while (!host_caught_up()) step();
+    results_held = results_seen;
+    records_held = records_read;
+    step(60);
+    if (results_seen != results_held || records_read != records_held)
+      fail("a lookup was taken after the write of enable 0");
+    send_wild(w, hw, 1, 32'hffff_0000);
+    send_post_word(config_enable(1), 0);
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    if (rejects_read != rejects_before + 1) fail("the wildcard post sent again was rejected");
+    msg = next_msg;
+    send_lookup({CTX_FAMILY + 16'h50, 16'h77, 32'h5eed_1234});
+    wait_quiet();
+    expect_result(msg, 1, hw, "wildcard receive posted in the steady-miss procedure");
+  endtask
+
+  // A miss under seed A is unread when software writes seed B. The key then hashes to another
+  // bank and set, but the seed write flushes, which makes the miss concern every post, so an exact
+  // post of the key with the generation from before the miss is stale.
+  task automatic test_seed_stale();
+    bit [63:0] k;
+    bit [21:0] h = new_handle();
+    bit [7:0] g;
+    int msg;
+
+    start_up(10'h0a5);
+    k = fresh_key(CTX_DIRECT, 2'd1, 8'h3e);
+    if (key_bank(k, 10'h2f1) == 2'd1 && key_set(k, 10'h2f1) == 8'h3e) fail("seed B leaves the key in its set");
+    g = host_reads[7:0];
+    msg = next_msg;
+    send_lookup(k);
+    wait_quiet();
+    expect_result(msg, 0, 0, "lookup under seed A");
+    hash_seed = 10'h2f1;
+    send_config(config_seed(10'h2f1));
+    send_post_word(post_word(OPC_POST, g, k, h, '1), 0);
+    wait_quiet();
+    expect_reject(h, RSN_STALE, "exact post after a seed write with the miss unread");
+    send_exact(k, h);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(k);
+    wait_quiet();
+    expect_result(msg, 1, h, "exact post after reading the miss and the reject");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
     if (verbose) $display("%0d: test %s", cycle, name);
@@ -2683,6 +3093,11 @@ module tmu_tb;
       "handle_ecc": test_handle_ecc();
       "record_queue": test_record_queue();
       "removal_ages": test_removal_ages();
+      "credit_hang": test_credit_hang();
+      "flush_clear": test_flush_clear();
+      "fence": test_fence();
+      "wild_steady_miss": test_wild_steady_miss();
+      "seed_stale": test_seed_stale();
       default: fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
