@@ -11,10 +11,6 @@ package tmu_model_pkg;
   // a list entry matched at edge t is free for a wildcard post from edge t + 8 on
   localparam int LIST_FREE_WINDOW = 8;
 
-  // fence request and record, not in the block's own package
-  localparam int CFG_FENCE_BIT = 52;
-  localparam logic [1:0] REC_KIND_FENCE = 2'd3;
-
   typedef struct packed {
     logic [63:0] value;
     logic [63:0] care;
@@ -332,7 +328,7 @@ package tmu_model_pkg;
     function void record_fence();
       record_check_t r;
       r.value = '0;
-      r.value[REC_KIND_MSB -: 2] = REC_KIND_FENCE;
+      r.value[REC_KIND_MSB -: 2] = REC_FENCE;
       r.value[REC_GEN_MSB -: 8] = gen_count;
       r.care = '1;
       records.push_back(r);
@@ -669,7 +665,7 @@ package tmu_model_pkg;
       end
       if (desc[CFG_SEQ_PRESET]) seq_next = desc[CFG_SEQ_MSB -: SEQ_BITS];
       if (desc[CFG_RESUME] && answers) resumed = 1;
-      if (desc[CFG_FENCE_BIT]) begin
+      if (desc[CFG_FENCE]) begin
         if (behind_reject(desc[PST_GEN_MSB -: GEN_BITS])) fences_skipped++;
         else record_fence();
       end

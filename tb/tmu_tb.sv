@@ -360,7 +360,7 @@ module tmu_tb;
 
     if (head_config) begin
       take_post = !take_lookup && idle_cycles >= DRAIN_CYCLES
-                  && (!pst_pending[0].data[CFG_FENCE_BIT] || lookups_fed == results_seen);
+                  && (!pst_pending[0].data[CFG_FENCE] || lookups_fed == results_seen);
     end else if (pst_head) begin
       logic [127:0] d = pst_pending[0].data;
       bit [1:0] opcode = d[PST_OPC_MSB -: 2];
@@ -397,7 +397,7 @@ module tmu_tb;
     bit [7:0] made = board.main().gen_count;
     if (verbose) $display("%0d: post %h (port %0d)", cycle, p.data, p.handshake);
     if (!board.post(p.data, cycle)) fail(board.why);
-    if (p.data[PST_OPC_MSB -: 2] == OPC_CONFIG && p.data[CFG_FENCE_BIT] && board.main().gen_count != made)
+    if (p.data[PST_OPC_MSB -: 2] == OPC_CONFIG && p.data[CFG_FENCE] && board.main().gen_count != made)
       fence_lookups.push_back(lookups_fed);
     if (board.main().gen_count == made) recent_quiet_ops.push_back(cycle);
     if (verbose && p.data[PST_OPC_MSB -: 2] != OPC_CONFIG)
@@ -479,7 +479,7 @@ module tmu_tb;
           rejects_read++;
           last_reject = hst_rec_data;
         end
-        REC_KIND_FENCE: begin
+        REC_FENCE: begin
           if (fence_lookups.size() == 0) fail("fence record with no fence write fed");
           else if (results_seen < fence_lookups.pop_front())
             fail("fence record read while results of lookups ahead of the fence write are still due");
@@ -2890,7 +2890,7 @@ module tmu_tb;
     if (fences_read != fences_before + 1 || records_read != records_before + 1)
       fail($sformatf("%0d fence records and %0d records in all for a fence write", fences_read - fences_before,
                      records_read - records_before));
-    else if (last_record[REC_KIND_MSB -: 2] != REC_KIND_FENCE || last_record[REC_GEN_MSB -: 8] != g
+    else if (last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != g
              || last_record[85:0] != 0)
       fail($sformatf("fence write gave %s, expected a fence record with generation %0d", show_record(last_record), g));
     if (fence_read_cycle <= result_cycle) fail("the fence record came before the result of the lookup ahead of it");

@@ -113,7 +113,7 @@ package tmu_tb_pkg;
     logic [127:0] d = config_word();
     d[PST_GEN_MSB -: GEN_BITS] = gen;
     d[CFG_FLUSH] = flush;
-    d[CFG_FENCE_BIT] = 1;
+    d[CFG_FENCE] = 1;
     return d;
   endfunction
 
