@@ -57,16 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering,ordering_directed",
-      "+test=wildcard_repost,wildcard_slots",
-      "+test=long_lived,removal_ages",
+      "+test=wildcard_repost,wildcard_slots,wild_steady_miss",
+      "+test=long_lived,removal_ages,seed_stale",
       "+test=record_backpressure,record_queue",
-      "+test=reject_order,reject_drop",
+      "+test=reject_order,reject_drop,credit_hang",
       "+test=generation",
       "+test=window",
       "+test=host_reset,resync_number,resync_result_drain",
-      "+test=core_reset,resume_drop",
+      "+test=core_reset,resume_drop,fence",
       "+test=ecc,handle_ecc",
-      "+test=result_backpressure"
+      "+test=result_backpressure,flush_clear"
     ]
   },
   "spec": "doc/interface.rst",
