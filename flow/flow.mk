@@ -57,8 +57,9 @@ $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb $(FLOW_DIR)/grt.tcl $(STAGE_SETTING
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb $(FLOW_DIR)/route.tcl $(STAGE_SETTINGS_$(1))
 	$$(call run_layout,$(1),route)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(STAGE_SETTINGS_$(1))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/eco.tcl $(STAGE_SETTINGS_$(1))
 	$$(call run_layout,$(1),finish)
+	$$(call run_layout,$(1),eco)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(GDS_BLOCKS_$(1))
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \

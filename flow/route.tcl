@@ -12,13 +12,14 @@ read_constraints
 
 global_route -allow_congestion
 detailed_route -output_drc $build/route.drc -bottom_routing_layer $min_layer -top_routing_layer $max_layer
-extract_parasitics -for_timing
+extract_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on extracted wires, rerouting what it changes
 repair_on_routes $routed_setup_margin $routed_hold_margin
-extract_parasitics -for_timing
+
+extract_parasitics
 
 # The platform's LEF states no antenna rules, so this count holds only what the
 # router itself knows of.

@@ -1,0 +1,72 @@
+# Faster flavours for the setup misses that routing leaves
+# The routing stage's repair judges its own parasitics, which time a few
+# picoseconds better than the SPEF that the final reports and sign-off read, so
+# it can stop short of its margin here. A buffer's or inverter's LVT or SLVT
+# flavour has its footprint and pins, so a swap moves no wire and the SPEF stays
+# true. A swap stands only if it gains setup at its endpoint, the endpoint
+# keeps its hold margin and the design's worst hold does not fall below it.
+source [file dirname [info script]]/common.tcl
+read_design final
+read_spef $build/final.spef
+set ::clock_tree_built 1
+read_constraints
+
+set swap_tried {}
+set swaps 0
+set hold_floor [expr {min([worst_slack -min], $routed_hold_margin)}]
+for {set round 0} {$round < 8} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $routed_setup_margin]
+  set round_swaps 0
+  foreach path_end $path_ends {
+    set endpoint [get_property $path_end endpoint]
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] == 0} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[dict exists $swap_tried $name] || ![regexp {^((BUF|INV)[^_]*)_ASAP7_75t_(R|L)$} $master -> base kind vt]} {
+        continue
+      }
+      dict set swap_tried $name 1
+      set before [get_property $endpoint slack_max]
+      replace_cell $cell ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+      if {[get_property $endpoint slack_max] <= $before || [get_property $endpoint slack_min] < $routed_hold_margin
+          || [worst_slack -min] < $hold_floor} {
+        replace_cell $cell $master
+      } else {
+        incr round_swaps
+      }
+      break
+    }
+  }
+  incr swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "eco: $swaps cells swapped to a faster flavour"
+
+if {$swaps > 0} {
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog -remove_cells $filler_cells $build/final.v
+}
+
+# the final reports again, keeping the fill stage's marker count
+set figures [open $build/final.figures]
+regexp -line {^drc_markers ([0-9]+)$} [read $figures] -> markers
+close $figures
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $build/final.paths
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $build/final.paths
+report_checks -path_delay max -scenes slow -digits 1 > $build/final.worst
+report_checks -path_delay min -scenes fast -digits 1 >> $build/final.worst
+report_clock_latency -digits 1 > $build/final.clock
+report_clock_skew -digits 1 >> $build/final.clock
+report_stage final
+set figures [open $build/final.figures a]
+puts $figures "drc_markers $markers"
+puts $figures "vt_swaps $swaps"
+close $figures
