@@ -162,7 +162,7 @@ module tmu_arbiter
   logic lookup_request;
   logic post_credits;
   logic post_request;
-  logic bank_conflict;
+  (* keep *) logic bank_conflict;
 
   assign config_waiting = post_valid & post_is_config;
 
@@ -187,8 +187,18 @@ module tmu_arbiter
     end
   end
 
+  // The post's turn already holds back the lookup of a conflict, so that the
+  // timing of the base covers that path, but this revision holds it low. The
+  // respin drives it from a loss counter of spare cells, which reads the
+  // conflict, so that is kept as a net of its own.
+  logic post_turn;
+
+  always_ff @(posedge clk) begin
+    post_turn <= 1'b0;
+  end
+
   assign bank_conflict = lookup_request & post_request & post_is_exact & same_bank;
-  assign lookup_grant = lookup_request;
+  assign lookup_grant = lookup_request & !(bank_conflict & post_turn);
   assign post_grant = post_request & !(bank_conflict & lookup_grant);
   assign config_grant = post_grant & post_is_config;
   assign post_sequenced = post_grant & !post_is_config;
