@@ -586,8 +586,8 @@ leaves every register above as it is.
 Within one write the effects take place in this order: acknowledge, flush,
 seed, enable, arm injection, sequence preset, resume, fence.
 
-The acknowledge and the resume take effect only when the write's resync
-number equals the resync number register, and are ignored otherwise. The other
+The acknowledge, the resume and the fence take effect only when the write's
+resync number equals the resync number register, and are ignored otherwise. The other
 effects take place whatever the number. Software copies the number from the
 last resync record it has read. A resume or acknowledge written in answer to
 one resync and accepted after a later one is therefore ignored, and software
@@ -634,7 +634,10 @@ sequence window reject or an uncorrectable word is:
 #. Read the reject record, or see ``sts_ecc_fatal``.
 #. Write flush and fence, with the generation that software has read.
 #. Read records up to the fence record. Every miss among them is an
-   unexpected message as usual.
+   unexpected message as usual. A rejected-post record among them was made
+   before the write was accepted, and the write's generation had not read it,
+   so the write made no fence record. Software writes the fence again with the
+   generation that it has now read.
 #. Post again, in order, every receive that was posted and that no result
    ahead of the fence consumed, with the generation that includes the fence
    record.

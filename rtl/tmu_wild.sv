@@ -345,10 +345,12 @@ module tmu_wild
 
   // fence request
   // A resync travels as a configuration operation whose descriptor fields are
-  // whatever the post pins held last, so it never fences.
+  // whatever the post pins held last, so it never fences. A fence written for
+  // an earlier resync is ignored like its acknowledge, or its record would
+  // drop the posts that software has made since it resumed.
   logic cfg_fence;
 
-  assign cfg_fence = config_op && !post.resync && config_fields[CFG_FENCE - DESC_HANDLE_LSB];
+  assign cfg_fence = config_op && !post.resync && number_match && config_fields[CFG_FENCE - DESC_HANDLE_LSB];
   assign resync_number_next = post.cause == CAUSE_CORE_RESET ? '0 : resync_number_q + 1'b1;
 
   always_ff @(posedge clk) begin
