@@ -583,10 +583,12 @@ the west banks, one for the east banks and one for ``u_wild``, whose own tree
 is about 35 ps longer than a bank's at the slow corner. Each branch takes
 delay buffers until its partitions' registers are clocked with the top's
 registers, and when every branch is already later, the top's register tree
-takes a delay buffer at its root instead. In run 14 this put the banks' clock
-pins at 127 to 132 ps and ``u_wild``'s at 128 ps, and flat across the levels
-every flop and SRAM is clocked within 330.6 ps, with 57.8 ps of skew, at the
-slow corner.
+takes a delay buffer at its root instead. A partition's registers count at
+their mean arrival: the latest arrival from its timing view, less the distance
+from the latest to the mean that its final stage writes beside the view. The
+port budgets on both sides of a top net count from the mean arrival, and
+balancing to the latest left the top's registers about 20 ps late against the
+flat mean, which broke hold at the top's input pins (run 16).
 
 ``hst_clk`` clocks only the read side of the record FIFO, the host output buffer
 and the host pin registers, all in the south channel. Its tree is small and is

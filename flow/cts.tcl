@@ -92,6 +92,11 @@ report_clock_skew -digits 1
 # until its partitions' registers are clocked with the registers here. u_wild
 # has a branch of its own because its tree is about 35 ps longer than a
 # bank's, and the candidates from the banks would otherwise need hold buffers.
+# A partition's registers are taken at their mean clock arrival from its clock
+# pin: the latest that its timing view gives, less the distance to the mean
+# that its final stage writes beside the views. The port budgets on both sides
+# count from the mean arrival, and the latest alone put the registers here
+# 20 ps late against the flat mean (run 16).
 proc view_insertion {master} {
   foreach file [dict get $::macro_libs slow] {
     if {[string match ${master}_* [file tail $file]]} {
@@ -101,7 +106,14 @@ proc view_insertion {master} {
       if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"\)} $text -> values]} {
         error "cts: no clock tree delay in $file"
       }
-      return [lindex [split $values ,] 2]
+      set figures [file join [file dirname $file] final.figures]
+      set channel [open $figures]
+      set text [read $channel]
+      close $channel
+      if {![regexp -line {^clock_mean_early_ps ([0-9.]+)$} $text -> early]} {
+        error "cts: no mean clock arrival in $figures"
+      }
+      return [expr {[lindex [split $values ,] 2] - $early}]
     }
   }
   error "cts: no slow view of $master"
@@ -172,7 +184,7 @@ if {[llength $partition_clock_pins] > 0} {
       expr {[mean [lmap pin $pins {view_insertion [[[$pin getInst] getMaster] getName]}]] +
             [mean [lmap pin $pins {get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise}]]}
     }]]
-    puts [format "cts: register tree with %d delay buffers, latest partition registers %.1f ps after the ones here" \
+    puts [format "cts: register tree with %d delay buffers, partitions' registers %.1f ps after the ones here" \
       $added [expr {$latest - $here}]]
     if {$latest - $here < $trunk_delay_step} {
       break

@@ -1,22 +1,27 @@
 # Faster flavours for the setup misses that routing leaves
 # The routing stage's repair judges its own parasitics, which time a few
 # picoseconds better than the SPEF that the final reports and sign-off read, so
-# it can stop short of its margin here. A buffer's or inverter's LVT or SLVT
-# flavour has its footprint and pins, so a swap moves no wire and the SPEF stays
-# true. A swap stands only if it gains setup at its endpoint, the endpoint
-# keeps its hold margin and the design's worst hold does not fall below it.
+# it can stop short of its margin here. A gate's LVT or SLVT flavour has its
+# footprint and pins, so a swap moves no wire and the SPEF stays true. A swap
+# stands only if it gains setup at its endpoint, the endpoint keeps its hold
+# margin and the design's worst hold does not fall below it. Registers and
+# clock gates keep their flavour, so the clock tree is not touched.
 source [file dirname [info script]]/common.tcl
 read_design final
 read_spef $build/final.spef
 set ::clock_tree_built 1
 read_constraints
 
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $routed_setup_margin
+}
+set block [ord::get_db_block]
 set swap_tried {}
 set swaps 0
 set hold_floor [expr {min([worst_slack -min], $routed_hold_margin)}]
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $routed_setup_margin]
+    -slack_max $eco_setup_margin]
   set round_swaps 0
   foreach path_end $path_ends {
     set endpoint [get_property $path_end endpoint]
@@ -27,7 +32,8 @@ for {set round 0} {$round < 8} {incr round} {
       }
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {[dict exists $swap_tried $name] || ![regexp {^((BUF|INV)[^_]*)_ASAP7_75t_(R|L)$} $master -> base kind vt]} {
+      if {[dict exists $swap_tried $name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]
+          || [[[$block findInst $name] getMaster] isSequential] || [string match ICG* $master]} {
         continue
       }
       dict set swap_tried $name 1
@@ -55,6 +61,17 @@ if {$swaps > 0} {
   write_verilog -remove_cells $filler_cells $build/final.v
 }
 
+# How far the registers' mean clock arrival lies before the latest one, for a
+# top that balances its trunk against this level's registers. The top takes
+# the latest from the timing view, which has no driving cell at the clock pin.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {![get_property [get_property $pin instance] is_macro]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set clock_mean_early [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+
 # the final reports again, keeping the fill stage's marker count
 set figures [open $build/final.figures]
 regexp -line {^drc_markers ([0-9]+)$} [read $figures] -> markers
@@ -69,4 +86,5 @@ report_stage final
 set figures [open $build/final.figures a]
 puts $figures "drc_markers $markers"
 puts $figures "vt_swaps $swaps"
+puts $figures [format "clock_mean_early_ps %.1f" $clock_mean_early]
 close $figures

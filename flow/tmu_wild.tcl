@@ -106,5 +106,11 @@ set route_slack_limit 20
 set routed_setup_margin 5
 set routed_hold_margin 3
 
+# closing swaps
+# A path inside the partition times about 8 ps worse in the flat design, where
+# its clock comes through the top's trunk, than alone (run 16), so the swaps
+# aim past the routed margin by that much.
+set eco_setup_margin 13
+
 # fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
