@@ -13,7 +13,7 @@ const
   POST_DEPTH: 3;
   RECORD_DEPTH: 6;
   RESULT_DEPTH: 2;
-  ROOM_REJECTS: 1;
+  FAULTS: 1;
   RESETS: 1;
 
 type
@@ -23,8 +23,8 @@ type
   SetId: 0..1;
   Key: enum { KeyA, KeyB };
   Pattern: enum { ExactA, ExactB, AnyKey };
-  RecordKind: enum { MissRecord, RejectRecord, ResyncRecord };
-  SoftState: enum { Fresh, Sent, Redo, Done };
+  RecordKind: enum { MissRecord, RejectRecord, ResyncRecord, FenceRecord };
+  SoftState: enum { Fresh, Sent, Fenced, Redo, Done };
   MessageState: enum { Unsent, HitPending, MissPending, Unexpected, Matched, Lost };
 
   HostRecord: record
@@ -32,6 +32,7 @@ type
     gen: Gen;
     msg: Message;
     recv: Receive;
+    room: boolean;
   end;
 
   Result: record
@@ -42,6 +43,7 @@ type
   PostOp: record
     config: boolean;
     resume: boolean;
+    fence: boolean;
     gen: Gen;
     recv: Receive;
   end;
@@ -77,7 +79,8 @@ var
   reject_open: boolean;
   resumed: boolean;
   in_reset: boolean;
-  room_left: 0..ROOM_REJECTS;
+  ecc_fatal: boolean;
+  faults_left: 0..FAULTS;
   resets_left: 0..RESETS;
 
   -- software
@@ -85,6 +88,8 @@ var
   read_count: Gen;
   acked: Gen;
   need_resume: boolean;
+  fence_due: boolean;
+  fencing: boolean;
 
   -- reference matcher and checks
   state: array[Message] of MessageState;
@@ -246,11 +251,12 @@ begin
   remember(false, key_set(key[m]));
 end;
 
-procedure record_reject(r: Receive);
+procedure record_reject(r: Receive; room: boolean);
 begin
   records[record_count].kind := RejectRecord;
   records[record_count].gen := gen_count;
   records[record_count].recv := r;
+  records[record_count].room := room;
   last_reject := gen_count;
   reject_open := true;
   record_count := record_count + 1;
@@ -265,6 +271,31 @@ begin
   record_count := record_count + 1;
   gen_count := (gen_count + 1) % GEN_SIZE;
   remember(true, 0);
+end;
+
+procedure record_fence();
+begin
+  records[record_count].kind := FenceRecord;
+  records[record_count].gen := gen_count;
+  last_reject := gen_count;
+  reject_open := true;
+  record_count := record_count + 1;
+  gen_count := (gen_count + 1) % GEN_SIZE;
+  remember(true, 0);
+end;
+
+-- Unread records made before a flush concern every post.
+procedure flush();
+begin
+  stored_count := 0;
+  undefine stored;
+  for i: 0..HISTORY-1 do
+    if i < history_count then
+      history[i].any_post := true;
+      undefine history[i].set_id;
+    end;
+  end;
+  ecc_fatal := false;
 end;
 
 procedure acknowledge(g: Gen);
@@ -295,8 +326,8 @@ begin
   return false;
 end;
 
--- A post made before software read the last reject record is dropped without
--- a record of its own. Software reposts it anyway when it reads that reject.
+-- A post made before software read the last reject or fence record is dropped
+-- without a record of its own. Software reposts it anyway when it reads that record.
 function behind_reject(g: Gen): boolean;
 begin
   return reject_open & distance(gen_count, g) >= distance(gen_count, last_reject);
@@ -338,6 +369,7 @@ end;
 procedure store(r: Receive);
 begin
   assert !is_stored(r) "receive stored twice";
+  assert !hit_pending(r) "receive matched twice";
   for older: Receive do
     if older < r & issued[older] & overlap(older, r) then
       assert is_stored(older) | hit_pending(older) | soft[older] = Done
@@ -425,10 +457,11 @@ begin
   return m < MESSAGES & held(r, m);
 end;
 
-procedure send_post(config: boolean; resume: boolean; r: Receive);
+procedure send_post(config: boolean; resume: boolean; fence: boolean; r: Receive);
 begin
   post_queue[post_count].config := config;
   post_queue[post_count].resume := resume;
+  post_queue[post_count].fence := fence;
   post_queue[post_count].gen := read_count;
   if !config then
     post_queue[post_count].recv := r;
@@ -437,10 +470,23 @@ begin
   acked := read_count;
 end;
 
+-- After a room reject or sts_ecc_fatal, software holds every receive it has
+-- posted until the fence record, and then posts again those that no result consumed.
+procedure start_fence();
+begin
+  for r: Receive do
+    if soft[r] = Sent | soft[r] = Redo then
+      soft[r] := Fenced;
+    end;
+  end;
+  fencing := true;
+  fence_due := true;
+end;
+
 function quiet(): boolean;
 begin
   return arrived = MESSAGES & post_count = 0 & record_count = 0 & result_count = 0
-    & !in_reset & !need_resume & !has_work();
+    & !in_reset & !need_resume & !has_work() & !fencing & !ecc_fatal;
 end;
 
 
@@ -473,11 +519,14 @@ ruleset p0: Pattern; p1: Pattern; p2: Pattern; k1: Key; same_set: boolean do
     reject_open := false;
     resumed := true;
     in_reset := false;
-    room_left := ROOM_REJECTS;
+    ecc_fatal := false;
+    faults_left := FAULTS;
     resets_left := RESETS;
     read_count := 0;
     acked := 0;
     need_resume := false;
+    fence_due := false;
+    fencing := false;
     ack_lead := 0;
     for r: Receive do
       soft[r] := Fresh;
@@ -495,7 +544,7 @@ end;
 -- software
 
 rule "software posts the next receive"
-  !need_resume & post_count < POST_DEPTH & has_work() & !waiting()
+  !need_resume & !fencing & post_count < POST_DEPTH & has_work() & !waiting()
 ==>
 var r: Receive;
     m: 0..MESSAGES;
@@ -508,11 +557,12 @@ begin
   m := read_message_for(r);
   if m < MESSAGES then
     cover "software matches a read message" true;
+    assert !hit_pending(r) "receive matched twice";
     assert paired_recv[r] & pair_of_recv[r] = m "software matched the wrong message";
     soft[r] := Done;
     state[m] := Matched;
   else
-    send_post(false, false, r);
+    send_post(false, false, false, r);
     soft[r] := Sent;
   end;
 end;
@@ -521,15 +571,30 @@ rule "software resumes after a resync"
   need_resume & post_count < POST_DEPTH
 ==>
 begin
-  send_post(true, true, 0);
+  send_post(true, true, false, 0);
   need_resume := false;
+end;
+
+rule "software writes flush and fence"
+  fence_due & post_count < POST_DEPTH
+==>
+begin
+  send_post(true, false, true, 0);
+  fence_due := false;
+end;
+
+rule "software sees sts_ecc_fatal"
+  ecc_fatal & !fencing
+==>
+begin
+  start_fence();
 end;
 
 rule "software acknowledges what it read"
   !need_resume & (!has_work() | waiting()) & post_count < POST_DEPTH & acked != read_count
 ==>
 begin
-  send_post(true, false, 0);
+  send_post(true, false, false, 0);
 end;
 
 rule "software reads a record"
@@ -542,11 +607,13 @@ begin
       assert head.gen = 0 "resync record out of order";
       read_count := 1;
       for r: Receive do
-        if soft[r] = Sent | soft[r] = Redo then
+        if soft[r] = Sent | soft[r] = Fenced | soft[r] = Redo then
           soft[r] := Redo;
         end;
       end;
       need_resume := true;
+      fencing := false;
+      fence_due := false;
 
     case MissRecord:
       assert head.gen = read_count "record out of order";
@@ -556,12 +623,33 @@ begin
 
     case RejectRecord:
       assert head.gen = read_count "record out of order";
-      assert soft[head.recv] = Sent "reject for a receive that is not posted";
+      assert soft[head.recv] = Sent | soft[head.recv] = Fenced "reject for a receive that is not posted";
+      if fencing then
+        -- A fence write sent before this reject makes no record, so software
+        -- writes the fence again.
+        cover "reject ahead of the fence record" !fence_due;
+        fence_due := true;
+      elsif head.room then
+        start_fence();
+      else
+        for r: Receive do
+          if r >= head.recv & soft[r] = Sent then
+            soft[r] := Redo;
+          end;
+        end;
+      end;
+      read_count := (read_count + 1) % GEN_SIZE;
+
+    -- Every post that had not read the fence record was dropped.
+    case FenceRecord:
+      assert head.gen = read_count "record out of order";
+      cover "fence record after a resync" !fencing;
       for r: Receive do
-        if r >= head.recv & soft[r] = Sent then
+        if soft[r] = Sent | soft[r] = Fenced then
           soft[r] := Redo;
         end;
       end;
+      fencing := false;
       read_count := (read_count + 1) % GEN_SIZE;
     end;
   end;
@@ -574,7 +662,8 @@ rule "software takes a result"
 ==>
 begin
   alias head: results[0] do
-    assert soft[head.recv] = Sent "result for a receive that is not posted";
+    assert soft[head.recv] = Sent | soft[head.recv] = Fenced "result for a receive that is not posted";
+    cover "receive consumed ahead of the fence" soft[head.recv] = Fenced;
     soft[head.recv] := Done;
     state[head.msg] := Matched;
   end;
@@ -602,6 +691,7 @@ begin
     if !hit & i < stored_count then
       if fits(stored[i], m) then
         hit := true;
+        assert soft[stored[i]] != Done & !hit_pending(stored[i]) "receive matched twice";
         assert paired_msg[m] & pair_of_msg[m] = stored[i] "lookup matched out of order";
         results[result_count].msg := m;
         results[result_count].recv := stored[i];
@@ -621,10 +711,12 @@ end;
 
 -- A squeezed post, which would otherwise be stored, is rejected for a full list
 -- or the sequence window. The pipeline model decides those from its tables.
+-- A fence write waits until every result has been taken.
 ruleset squeeze: boolean do
   rule "engine takes a post"
     !in_reset & post_count > 0 & record_count < RECORD_DEPTH
-    & (!squeeze | room_left > 0)
+    & (!squeeze | (faults_left > 0 & !post_queue[0].config))
+    & (!post_queue[0].fence | result_count = 0)
   ==>
   begin
     alias head: post_queue[0] do
@@ -634,8 +726,18 @@ ruleset squeeze: boolean do
         if resumed | head.resume then
           acknowledge(head.gen);
         end;
+        if head.fence then
+          flush();
+        end;
         if head.resume then
           resumed := true;
+        end;
+        if head.fence then
+          if behind_reject(head.gen) then
+            cover "fence write makes no record" true;
+          else
+            record_fence();
+          end;
         end;
 
       elsif !resumed then
@@ -648,10 +750,10 @@ ruleset squeeze: boolean do
         elsif stale(head.recv, head.gen) then
           cover "wildcard post stale" pattern[head.recv] = AnyKey;
           cover "post stale past the history" distance(gen_count, head.gen) > HISTORY;
-          record_reject(head.recv);
+          record_reject(head.recv, false);
         elsif squeeze then
-          room_left := room_left - 1;
-          record_reject(head.recv);
+          faults_left := faults_left - 1;
+          record_reject(head.recv, true);
         else
           store(head.recv);
         end;
@@ -672,6 +774,7 @@ ruleset drop_head: boolean do
     end;
     stored_count := 0;
     undefine stored;
+    ecc_fatal := false;
     in_reset := true;
     lose_undelivered(true);
   end;
@@ -684,6 +787,16 @@ begin
   resets_left := resets_left - 1;
   in_reset := true;
   lose_undelivered(false);
+end;
+
+-- An uncorrectable word that held no live receive, such as that of an exact
+-- post the bank stored and the merge rejected, still raises sts_ecc_fatal.
+rule "engine raises sts_ecc_fatal"
+  faults_left > 0 & resumed & !in_reset
+==>
+begin
+  faults_left := faults_left - 1;
+  ecc_fatal := true;
 end;
 
 -- Results of lookups accepted before a host reset still leave the result port,
@@ -703,6 +816,7 @@ begin
   undefine last_reject;
   resumed := false;
   in_reset := false;
+  ecc_fatal := false;
   record_resync();
 end;
 
@@ -715,7 +829,7 @@ end;
 
 invariant "stored receives are posted"
   forall i: 0..RECEIVES-1 do
-    i < stored_count -> soft[stored[i]] = Sent
+    i < stored_count -> (soft[stored[i]] = Sent | soft[stored[i]] = Fenced)
   end;
 
 invariant "acknowledge never passes software"
