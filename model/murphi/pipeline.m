@@ -18,6 +18,7 @@ const
   REMOVAL: 2;
   REMOVAL_HOLD: 4;
   LOOKUPS: 2;
+  CREDIT_LOOKUPS: 4;
   POSTS: 3;
 
 type
@@ -30,12 +31,13 @@ type
   Quarter: 0..3;
   Gen: 0..GEN_SIZE-1;
   Stage: 1..6;
-  Key: enum { KeyA, KeyB };
   -- Exact receives all carry key A, so a lookup of key B fits only wildcards.
+  -- KeyOther is a lookup of another context, which no receive fits.
+  Key: enum { KeyA, KeyB, KeyOther };
   Pattern: enum { ExactA, AnyKey };
   RecordKind: enum { MissRecord, RejectRecord };
   SoftState: enum { Free, Sent, Redo };
-  Arrival: enum { NoLookup, LookupA, LookupB };
+  Arrival: enum { NoLookup, LookupA, LookupB, LookupOther };
   Action: enum { Idle, NewExact, NewAny, Repost, Acknowledge };
 
   Handle: record
@@ -71,6 +73,7 @@ type
     config: boolean;
     handle: Handle;
     pattern: Pattern;
+    credit: boolean;
     gen: Gen;
     seq: Seq;
     seen: array[Way] of boolean;
@@ -186,9 +189,10 @@ var
   order_count: 0..RECEIVES;
   read_count: Gen;
   acked: Gen;
-  lookups_left: 0..LOOKUPS;
+  lookups_left: 0..CREDIT_LOOKUPS;
   posts_left: 0..POSTS;
   jump_left: boolean;
+  credit_run: boolean;
 
   -- reference
   kept: array[0..RECEIVES-1] of Receive;
@@ -202,7 +206,7 @@ var
 
 function fits(p: Pattern; k: Key): boolean;
 begin
-  return p = AnyKey | k = KeyA;
+  return k != KeyOther & (p = AnyKey | k = KeyA);
 end;
 
 function overlap(a: Pattern; b: Pattern): boolean;
@@ -622,6 +626,9 @@ begin
     elsif hw.live[(q + 1) % 4] > 0 | hw.live[(q + 2) % 4] > 0 then
       loud := true;
       cover "post rejected by the sequence window" true;
+    elsif op.pattern = AnyKey & !op.credit then
+      loud := true;
+      cover "wildcard post rejected without a list credit" true;
     elsif op.pattern != AnyKey & op.way < WAYS then
       keep(op.handle, op.gen, hw.gen_count);
       hw.live[q] := hw.live[q] + 1;
@@ -660,7 +667,9 @@ begin
       hw.ret_wbuf_commit := 1;
     end;
     if (loud | dropped) & op.pattern = AnyKey then
-      hw.ret_list := hw.ret_list + 1;
+      if op.credit then
+        hw.ret_list := hw.ret_list + 1;
+      end;
     end;
 
     -- A post the bank stored and the merge turned away is cleared like a consumed entry.
@@ -800,13 +809,13 @@ begin
 end;
 
 -- A configuration write waits for the pipeline to drain and holds lookups meanwhile.
+-- A wildcard post never waits for a list credit.
 function post_goes(var now: Hardware; take_lookup: boolean; record_credit: 0..RECORD_CREDITS;
-                   wbuf_credit: 0..WBUF; list_credit: 0..LIST): boolean;
+                   wbuf_credit: 0..WBUF): boolean;
 begin
   if !now.pst_pin then return false; end;
   if now.pst_op.config then return drained(now); end;
   return record_credit > 0 & wbuf_credit > 0
-    & (now.pst_op.pattern != AnyKey | list_credit > 0)
     & !(take_lookup & now.pst_op.pattern != AnyKey);
 end;
 
@@ -836,7 +845,7 @@ begin
     ack_credit := ack_credit - 1;
   end;
 
-  take_post := post_goes(now, take_lookup, record_credit, wbuf_credit, list_credit);
+  take_post := post_goes(now, take_lookup, record_credit, wbuf_credit);
   if now.pst_pin & !now.pst_op.config then
     cover "lookup wins the bank over a post" take_lookup & now.pst_op.pattern != AnyKey;
   end;
@@ -853,7 +862,13 @@ begin
       record_credit := record_credit - 1;
       wbuf_credit := wbuf_credit - 1;
       if op.pattern = AnyKey then
-        list_credit := list_credit - 1;
+        op.credit := list_credit > 0;
+        cover "wildcard post accepted without a list credit" !op.credit;
+        cover "wildcard post rejected while lookups wait for an acknowledge"
+          !op.credit & now.lkp_pin & !take_lookup & ack_credit <= 0;
+        if op.credit then
+          list_credit := list_credit - 1;
+        end;
       end;
     end;
     hw.pst_pin := false;
@@ -944,6 +959,9 @@ begin
 end;
 
 
+-- A credit run has only wildcard posts, and enough lookups of another context to
+-- stop the lookups at the acknowledge limit while the list is full.
+ruleset credit: boolean do
 startstate "reset"
 begin
   undefine hw;
@@ -1006,9 +1024,15 @@ begin
   kept_count := 0;
   read_count := 0;
   acked := 0;
-  lookups_left := LOOKUPS;
+  credit_run := credit;
+  if credit then
+    lookups_left := CREDIT_LOOKUPS;
+  else
+    lookups_left := LOOKUPS;
+  end;
   posts_left := POSTS;
-  jump_left := true;
+  jump_left := !credit;
+end;
 end;
 
 
@@ -1193,7 +1217,7 @@ begin
       send(order[first_redo()]);
     end;
   case Acknowledge:
-    if first_redo() = RECEIVES & acked != read_count then
+    if (first_redo() = RECEIVES | posts_left = 0) & acked != read_count then
       empty_op(hw.pst_op);
       hw.pst_op.pst := true;
       hw.pst_op.config := true;
@@ -1210,12 +1234,14 @@ end;
 function possible(action: Action): boolean;
 begin
   switch action
-  case NewExact, NewAny:
+  case NewExact:
+    return !credit_run & posts_left > 0 & first_redo() = RECEIVES & free_receive() < RECEIVES;
+  case NewAny:
     return posts_left > 0 & first_redo() = RECEIVES & free_receive() < RECEIVES;
   case Repost:
     return posts_left > 0 & first_redo() < RECEIVES;
   case Acknowledge:
-    return first_redo() = RECEIVES & acked != read_count;
+    return (first_redo() = RECEIVES | posts_left = 0) & acked != read_count;
   else
     return true;
   end;
@@ -1234,7 +1260,7 @@ begin
   if exists w: Way do hw.clr_in[w] | hw.clr_out[w] end then return false; end;
   if exists i: 0..REMOVAL-1 do hw.removal[i].hold > 0 end then return false; end;
   if lookup_goes(hw, hw.record_credit, hw.ack_credit) then return false; end;
-  if post_goes(hw, false, hw.record_credit, hw.wbuf_credit, hw.list_credit) then return false; end;
+  if post_goes(hw, false, hw.record_credit, hw.wbuf_credit) then return false; end;
   if !hw.lkp_pin & lookups_left > 0 then return false; end;
   if !hw.pst_pin & exists a: Action do a != Idle & possible(a) end then return false; end;
   return true;
@@ -1247,7 +1273,8 @@ end;
 ruleset arrival: Arrival; action: Action; reading: boolean; jump: 0..SEQ_SIZE/2-1 do
   rule "clock"
     (!reading | hw.record_count > 0) & possible(action)
-    & (arrival = NoLookup | lookups_left > 0) & (jump = 0 | (jump_left & quiet()))
+    & (arrival = NoLookup | (lookups_left > 0 & (credit_run ? arrival != LookupB : arrival != LookupOther)))
+    & (jump = 0 | (jump_left & quiet()))
   ==>
   var now: Hardware;
   begin
@@ -1275,7 +1302,11 @@ ruleset arrival: Arrival; action: Action; reading: boolean; jump: 0..SEQ_SIZE/2-
     if arrival != NoLookup & !hw.lkp_pin then
       lookups_left := lookups_left - 1;
       hw.lkp_pin := true;
-      if arrival = LookupA then hw.lkp_key := KeyA; else hw.lkp_key := KeyB; end;
+      switch arrival
+      case LookupA: hw.lkp_key := KeyA;
+      case LookupB: hw.lkp_key := KeyB;
+      else hw.lkp_key := KeyOther;
+      end;
     end;
     software(action);
     normalize();
@@ -1307,6 +1338,5 @@ invariant "no posted receive is lost"
       soft[r] = Sent -> accounted(r)
     end;
 
--- A wildcard post may wait for a list credit that only a lookup can return.
 invariant "nothing waits forever"
-  frozen() -> (!hw.lkp_pin & (!hw.pst_pin | (hw.pst_op.pattern = AnyKey & hw.list_credit = 0)));
+  frozen() -> (!hw.lkp_pin & !hw.pst_pin);
