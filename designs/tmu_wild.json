@@ -61,7 +61,7 @@
       "+test=long_lived,removal_ages,seed_stale",
       "+test=record_backpressure,record_queue",
       "+test=reject_order,reject_drop,credit_hang",
-      "+test=generation",
+      "+test=generation,ack_behind",
       "+test=window",
       "+test=host_reset,resync_number,resync_result_drain",
       "+test=core_reset,resume_drop,fence",

@@ -8,7 +8,7 @@ package tmu_model_pkg;
   // lookups this close behind a rejected post may still read its stored word
   localparam int REJECTED_WORD_WINDOW = 3;
 
-  // a list entry matched at edge t is free for a wildcard post from edge t + 8 on
+  // a list credit given back at edge t is free for a wildcard post from edge t + 8 on
   localparam int LIST_FREE_WINDOW = 8;
 
   typedef struct packed {
@@ -112,9 +112,10 @@ package tmu_model_pkg;
     bit [7:0] ack;
     bit resumed;
     bit [RESYNC_NUMBER_BITS-1:0] resync_number;
-    // newest rejected-post or fence record since the resync
+    // newest rejected-post or fence record since the resync, until a generation acknowledges it
     bit reject_made;
     bit [7:0] reject_number;
+    // edges at which list credits were given back, oldest first
     int list_freed_at[$];
     bit enable;
     bit [9:0] seed;
@@ -342,7 +343,10 @@ package tmu_model_pkg;
     function void acknowledge(bit [7:0] g);
       bit [7:0] ahead = g - ack;
       bit [7:0] made = gen_count - ack;
-      if (ahead <= made) ack = g;
+      bit [7:0] to_reject = reject_number - ack;
+      if (ahead > made) return;
+      if (reject_made && to_reject < ahead) reject_made = 0;
+      ack = g;
     endfunction
 
     // Records made before a flush concern every post, because the seed may have moved their keys.

@@ -3067,6 +3067,49 @@ module tmu_tb;
     expect_result(msg, 1, h, "exact post after reading the miss and the reject");
   endtask
 
+  // Once an acknowledge passes the newest reject record, the block forgets it. A post or fence
+  // write whose generation is behind the acknowledged value is then not dropped: the exact post
+  // is stale for the unread reject, and the fence write makes its record.
+  task automatic test_ack_behind();
+    bit [63:0] k;
+    bit [21:0] h = new_handle();
+    int msg;
+
+    start_up(10'h1b7);
+    k = fresh_key(CTX_DIRECT, 2'd2, 8'h4d);
+
+    // record 1 rejects an invalid descriptor, and a configuration write acknowledges it
+    send_post_word(post_word(OPC_INVALID, 8'd1, fresh_key(CTX_DIRECT, 2'd0, 8'h4c), 22'h3e0000, '1), 0);
+    wait_quiet();
+    expect_reject(22'h3e0000, RSN_OPCODE, "invalid descriptor");
+    if (last_record[REC_GEN_MSB -: 8] != 8'd1) fail($sformatf("reject of the invalid descriptor is %s", show_record(last_record)));
+    send_config(config_ack(8'd2, resync_read));
+
+    // an exact post that has not read record 1
+    send_post_word(post_word(OPC_POST, 8'd1, k, h, '1), 0);
+    wait_quiet();
+    if (rejects_read != 2 || last_record[REC_GEN_MSB -: 8] != 8'd2)
+      fail($sformatf("exact post behind the acknowledged value gave %s, expected a reject with generation 2",
+                     show_record(last_record)));
+    expect_reject(h, RSN_STALE, "exact post behind the acknowledged value");
+
+    // a fence write that has not read records 1 and 2, once record 2 is acknowledged too
+    send_config(config_ack(8'd3, resync_read));
+    send_config(config_fence(8'd1, 0));
+    wait_quiet();
+    if (fences_read != 1 || last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != 8'd3)
+      fail($sformatf("fence write behind the acknowledged value gave %s, expected a fence record with generation 3",
+                     show_record(last_record)));
+
+    // with every record read, the receive is posted again and stored
+    send_exact(k, h);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(k);
+    wait_quiet();
+    expect_result(msg, 1, h, "receive posted again after the fence record");
+  endtask
+
   // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -3098,6 +3141,7 @@ module tmu_tb;
       "fence": test_fence();
       "wild_steady_miss": test_wild_steady_miss();
       "seed_stale": test_seed_stale();
+      "ack_behind": test_ack_behind();
       default: fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
