@@ -417,13 +417,14 @@ package tmu_model_pkg;
       return n;
     endfunction
 
-    // A wildcard post may find a list entry taken until 8 cycles after the lookup that matched it.
+    // Only the wildcard entries and the credits still on their way back hold list credits. A
+    // wildcard post that needs a returning one may find it there or not. Even when the post is
+    // rejected or dropped either way, the two outcomes give back a credit at different edges.
     function bit wild_post_is_uncertain(logic [127:0] desc, int t);
       bit [1:0] opcode = desc[PST_OPC_MSB -: 2];
-      bit [7:0] g = desc[PST_GEN_MSB -: GEN_BITS];
+      int live = list_wild_entries();
       if (opcode == OPC_CONFIG || opcode == OPC_INVALID || post_is_exact(desc)) return 0;
-      if (!resumed || behind_reject(g) || is_stale(0, 0, 0, g) || window_blocks(seq_next)) return 0;
-      return list.size() < LIST_ENTRIES && list.size() + list_recently_freed(t) >= LIST_ENTRIES;
+      return live < LIST_ENTRIES && live + list_recently_freed(t) >= LIST_ENTRIES;
     endfunction
 
     // A set may look full to the bank while a clear of one of its ways is still on its way back.
@@ -521,8 +522,10 @@ package tmu_model_pkg;
         end
         quarter[l.seq[23:22]]--;
         list.delete(list_index);
-        expire_freed(t);
-        list_freed_at.push_back(t);
+        if (l.from_wild) begin
+          expire_freed(t);
+          list_freed_at.push_back(t);
+        end
       end else begin
         way_t e = bank[way_index(b, s, bank_way)];
         r.value[RES_HANDLE_MSB -: HANDLE_BITS] = e.handle;
@@ -540,7 +543,7 @@ package tmu_model_pkg;
     endfunction
 
     // force_full: 0 the bank sees its free ways, 1 it sees the set full (clears still in flight);
-    // for a wildcard post, 1 the list looks full (entries matched in the last 8 cycles still taken)
+    // for a wildcard post, 1 no list credit given back in the last 8 cycles has arrived yet
     function void do_post(logic [127:0] desc, int t, bit force_full = 0);
       bit [1:0] opcode = desc[PST_OPC_MSB -: 2];
       bit [7:0] g = desc[PST_GEN_MSB -: GEN_BITS];
@@ -555,7 +558,7 @@ package tmu_model_pkg;
       bit [3:0] reason = RSN_STALE;
       bit rejected = 0;
       bit dropped = 0;
-      bit list_taken;
+      bit credit = 0;
 
       if (opcode == OPC_CONFIG) begin
         do_config(desc);
@@ -568,11 +571,19 @@ package tmu_model_pkg;
       last_kept = 0;
       last_dropped = 0;
 
+      exact = post_is_exact(desc);
+
+      // list credit of a wildcard post, taken from the oldest return when none other is left
       expire_freed(t);
-      list_taken = !post_is_exact(desc) && force_full;
+      if (opcode != OPC_INVALID && !exact && list_wild_entries() < LIST_ENTRIES) begin
+        if (list_wild_entries() + list_freed_at.size() < LIST_ENTRIES) credit = 1;
+        else if (!force_full) begin
+          credit = 1;
+          void'(list_freed_at.pop_front());
+        end
+      end
 
       // the bank stores an exact post before the merge judges it
-      exact = post_is_exact(desc);
       b = key_bank(key, seed);
       s = key_set(key, seed);
       if (exact && !force_full) begin
@@ -612,10 +623,8 @@ package tmu_model_pkg;
         reason = RSN_WINDOW;
       end else if (exact && way >= 0) begin
         quarter[seq[23:22]]++;
-      end else if (list.size() < LIST_ENTRIES && !list_taken) begin
+      end else if (list.size() < LIST_ENTRIES && (exact || credit)) begin
         list_entry_t l;
-        // a wildcard post that found a freed entry took the oldest of those still returning
-        if (!exact && list.size() + list_freed_at.size() >= LIST_ENTRIES) void'(list_freed_at.pop_front());
         l.key = key;
         l.anysrc = opcode == OPC_POST_ANY;
         l.mask = exact ? 32'hffff_ffff : mask;
@@ -632,6 +641,7 @@ package tmu_model_pkg;
       end
 
       if (rejected) begin
+        if (credit) list_freed_at.push_back(t);
         if (way >= 0) begin
           bank[way_index(b, s, way)].valid = 0;
           bank[way_index(b, s, way)].fatal_clear = count_flips(bank[way_index(b, s, way)].flips, ENTRY_CODE_BITS) >= 2;

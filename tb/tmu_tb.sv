@@ -3110,6 +3110,84 @@ module tmu_tb;
     expect_result(msg, 1, h, "receive posted again after the fence record");
   endtask
 
+  // Fifteen wildcard receives stay live, so one list credit is left. A wildcard post X takes it
+  // and is dropped (behind an unread reject) or rejected (stale behind a miss), and a wildcard
+  // post Y accepted k cycles after X may find the credit back for k < 8 and must for k >= 8.
+  // Then an exact receive spills into the list and fills it: a wildcard post finds no room, and
+  // one accepted right after a lookup has matched the exact entry is stored, because the exact
+  // entry held no credit.
+  task automatic test_list_credit();
+    bit [63:0] full_key[WAYS];
+    bit [63:0] spill_key;
+    bit [21:0] spill_handle;
+    bit [21:0] x;
+    bit [21:0] y;
+    bit [7:0] g;
+    string outcomes = "";
+    int msg;
+    int at;
+
+    start_up(10'h26f);
+    for (int i = 0; i < LIST_ENTRIES - 1; i++) send_wild({CTX_FAMILY + 16'h70, 16'h0, 32'(i)}, new_handle(), 1, '1);
+    wait_quiet();
+
+    for (int k = 1; k <= 9; k++) begin
+      for (int rejected = 0; rejected < 2; rejected++) begin
+        bit [31:0] tag = 32'(2 * k + rejected);
+        y = new_handle();
+        g = host_reads[7:0];
+        at = cycle + 2;
+        if (rejected) send_lookup(fresh_key(CTX_MISS, 2'(k % BANKS), 8'h90 + 8'(k)), at);
+        else send_post_word(post_word(OPC_INVALID, g, fresh_key(CTX_DIRECT, 2'd0, 8'h90), new_handle(), '1), 0, at);
+        x = new_handle();
+        send_post_word(post_word(OPC_POST_ANY, g, {CTX_FAMILY + 16'h72, 16'h0, tag}, x, '1), 0, at + 1);
+        send_post_word(post_word(OPC_POST_ANY, g + 8'd1 + 8'(rejected), {CTX_FAMILY + 16'h71, 16'h0, tag}, y, '1),
+                       0, at + 1 + k);
+        msg = next_msg;
+        send_lookup({CTX_FAMILY + 16'h71, 16'h9, tag}, at + k + 4);
+        wait_quiet();
+        if (post_info[int'(y)].fed - post_info[int'(x)].fed != k)
+          fail($sformatf("wildcard posts accepted %0d cycles apart, expected %0d", post_info[int'(y)].fed - post_info[int'(x)].fed, k));
+        if (k >= LIST_FREE_WINDOW)
+          expect_result(msg, 1, y, $sformatf("wildcard post %0d cycles behind a %s one", k, rejected ? "rejected" : "dropped"));
+        outcomes = {outcomes, result_by_msg[msg][RES_HIT] ? "+" : "-"};
+      end
+    end
+    $display("list_credit: wildcard posts 1 to 9 cycles behind a dropped and a rejected one: %s", outcomes);
+
+    // a full set, and exact posts to it that spill into the last list entry
+    for (int i = 0; i < WAYS; i++) begin
+      full_key[i] = fresh_key(CTX_DIRECT, 2'd3, 8'hd0);
+      send_exact(full_key[i], new_handle());
+    end
+    wait_quiet();
+    for (int d = 0; d <= 2; d++) begin
+      spill_key = fresh_key(CTX_DIRECT, 2'd3, 8'hd0);
+      spill_handle = new_handle();
+      send_exact(spill_key, spill_handle);
+      wait_quiet();
+      if (d == 0) begin
+        y = new_handle();
+        send_wild({CTX_FAMILY + 16'h71, 16'h0, 32'h100}, y, 1, '1);
+        wait_quiet();
+        expect_reject(y, RSN_LIST_FULL, "wildcard post to a list that an exact entry fills");
+      end
+
+      // the wildcard post in the lookup's cycle or d cycles after it
+      y = new_handle();
+      at = cycle + 2;
+      msg = next_msg;
+      send_lookup(spill_key, at);
+      send_wild({CTX_FAMILY + 16'h71, 16'h0, 32'h101}, y, 1, '1, at + d);
+      send_lookup({CTX_FAMILY + 16'h71, 16'h9, 32'h101}, at + 4);
+      wait_quiet();
+      expect_result(msg, 1, spill_handle, "exact entry in the list");
+      expect_result(msg + 1, 1, y, $sformatf("wildcard post %0d cycles after a lookup took an exact list entry", d));
+    end
+    for (int i = 0; i < WAYS; i++) send_lookup(full_key[i]);
+    wait_quiet();
+  endtask
+
   // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -3142,6 +3220,7 @@ module tmu_tb;
       "wild_steady_miss": test_wild_steady_miss();
       "seed_stale": test_seed_stale();
       "ack_behind": test_ack_behind();
+      "list_credit": test_list_credit();
       default: fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
@@ -3221,7 +3300,7 @@ module tmu_tb;
     end
 
     if (board.branch.size() > 1) $display("%0d orders of events still open at the end", board.branch.size());
-    if (board.uncertain_posts != 0) $display("%0d posts met a set with a clear in flight", board.uncertain_posts);
+    if (board.uncertain_posts != 0) $display("%0d posts met a way clear or a list credit still on its way back", board.uncertain_posts);
     step(2);
     if (!failed) begin
       $display("BENCH PASS");
