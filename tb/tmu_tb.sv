@@ -2802,8 +2802,14 @@ module tmu_tb;
 
   // A lookup of receive R, a flush and an exact post P of R's key are offered back to back. The
   // lookup takes R, and P lands in the way that the lookup cleared, so a late clear would remove
-  // it. The flush comes one cycle after the lookup, and then two.
+  // it. The flush comes one cycle after the lookup, and then two. Last, a lookup of R and a flush
+  // reach their port heads in the same cycle: the flush goes first and the lookup misses.
   task automatic test_flush_clear();
+    bit [63:0] key;
+    bit [21:0] handle;
+    int msg;
+    int start;
+
     start_up(10'h17d);
     for (int d = 1; d <= 2; d++) begin
       bit [63:0] k = fresh_key(CTX_DIRECT, 2'(d), 8'h5c + 8'(d));
@@ -2828,6 +2834,19 @@ module tmu_tb;
       expect_result(first, 1, r, "lookup ahead of the flush");
       expect_result(second, 1, p, "post behind the flush");
     end
+
+    key = fresh_key(CTX_DIRECT, 2'd3, 8'h5f);
+    handle = new_handle();
+    send_exact(key, handle);
+    wait_quiet();
+    start = cycle + 2;
+    msg = next_msg;
+    send_lookup(key, start);
+    send_post_word(config_flush(), 0, start);
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    expect_result(msg, 0, 0, "lookup that met a flush at the port heads");
   endtask
 
   // Fence writes: the result of a lookup ahead of the write goes out before the fence record,
