@@ -3007,6 +3007,33 @@ module tmu_tb;
     if (board.main().posts_dropped - dropped_before != 3) fail("posts queued behind the fence write were not dropped");
     for (int i = 0; i < 3; i++) send_lookup(behind[i]);
     wait_quiet();
+
+    // A fence write is the last descriptor before two host resets. Each resync travels through
+    // the block with the post port's last descriptor fields, and must make no fence record. At
+    // the first resync the write's own fence record still holds back a second one, at the second
+    // nothing does.
+    send_config(config_fence(host_reads[7:0], 0));
+    wait_quiet();
+    if (last_record[REC_KIND_MSB -: 2] != REC_FENCE) fail("no fence record before the host reset");
+    for (int n = 0; n < 2; n++) begin
+      records_before = records_read;
+      fences_before = fences_read;
+      pulse_host_reset();
+      wait_resync();
+      step(60);
+      if (records_read != records_before + 1 || fences_read != fences_before)
+        fail($sformatf("%0d records and %0d fence records after host reset %0d behind a fence write",
+                       records_read - records_before, fences_read - fences_before, n + 1));
+    end
+    hash_seed = 10'h3d6;
+    send_config(config_resume(host_reads[7:0], 10'h3d6, resync_read));
+    r_key = fresh_key(CTX_DIRECT, 2'd1, 8'h84);
+    send_exact(r_key, r_handle);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(r_key);
+    wait_quiet();
+    expect_result(msg, 1, r_handle, "receive posted after the resyncs");
   endtask
 
   // Misses come faster than software reads their records, so a wildcard receive posted with the
