@@ -58,10 +58,10 @@
       "+test=workload",
       "+test=ordering,ordering_directed",
       "+test=wildcard_repost,wildcard_slots,wild_steady_miss",
-      "+test=long_lived,removal_ages,seed_stale",
+      "+test=long_lived,removal_ages,seed_stale,list_credit",
       "+test=record_backpressure,record_queue",
       "+test=reject_order,reject_drop,credit_hang",
-      "+test=generation",
+      "+test=generation,ack_behind",
       "+test=window",
       "+test=host_reset,resync_number,resync_result_drain",
       "+test=core_reset,resume_drop,fence",

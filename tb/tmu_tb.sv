@@ -2802,8 +2802,14 @@ module tmu_tb;
 
   // A lookup of receive R, a flush and an exact post P of R's key are offered back to back. The
   // lookup takes R, and P lands in the way that the lookup cleared, so a late clear would remove
-  // it. The flush comes one cycle after the lookup, and then two.
+  // it. The flush comes one cycle after the lookup, and then two. Last, a lookup of R and a flush
+  // reach their port heads in the same cycle: the flush goes first and the lookup misses.
   task automatic test_flush_clear();
+    bit [63:0] key;
+    bit [21:0] handle;
+    int msg;
+    int start;
+
     start_up(10'h17d);
     for (int d = 1; d <= 2; d++) begin
       bit [63:0] k = fresh_key(CTX_DIRECT, 2'(d), 8'h5c + 8'(d));
@@ -2828,6 +2834,19 @@ module tmu_tb;
       expect_result(first, 1, r, "lookup ahead of the flush");
       expect_result(second, 1, p, "post behind the flush");
     end
+
+    key = fresh_key(CTX_DIRECT, 2'd3, 8'h5f);
+    handle = new_handle();
+    send_exact(key, handle);
+    wait_quiet();
+    start = cycle + 2;
+    msg = next_msg;
+    send_lookup(key, start);
+    send_post_word(config_flush(), 0, start);
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    expect_result(msg, 0, 0, "lookup that met a flush at the port heads");
   endtask
 
   // Fence writes: the result of a lookup ahead of the write goes out before the fence record,
@@ -2988,6 +3007,33 @@ module tmu_tb;
     if (board.main().posts_dropped - dropped_before != 3) fail("posts queued behind the fence write were not dropped");
     for (int i = 0; i < 3; i++) send_lookup(behind[i]);
     wait_quiet();
+
+    // A fence write is the last descriptor before two host resets. Each resync travels through
+    // the block with the post port's last descriptor fields, and must make no fence record. At
+    // the first resync the write's own fence record still holds back a second one, at the second
+    // nothing does.
+    send_config(config_fence(host_reads[7:0], 0));
+    wait_quiet();
+    if (last_record[REC_KIND_MSB -: 2] != REC_FENCE) fail("no fence record before the host reset");
+    for (int n = 0; n < 2; n++) begin
+      records_before = records_read;
+      fences_before = fences_read;
+      pulse_host_reset();
+      wait_resync();
+      step(60);
+      if (records_read != records_before + 1 || fences_read != fences_before)
+        fail($sformatf("%0d records and %0d fence records after host reset %0d behind a fence write",
+                       records_read - records_before, fences_read - fences_before, n + 1));
+    end
+    hash_seed = 10'h3d6;
+    send_config(config_resume(host_reads[7:0], 10'h3d6, resync_read));
+    r_key = fresh_key(CTX_DIRECT, 2'd1, 8'h84);
+    send_exact(r_key, r_handle);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(r_key);
+    wait_quiet();
+    expect_result(msg, 1, r_handle, "receive posted after the resyncs");
   endtask
 
   // Misses come faster than software reads their records, so a wildcard receive posted with the
@@ -3067,6 +3113,127 @@ module tmu_tb;
     expect_result(msg, 1, h, "exact post after reading the miss and the reject");
   endtask
 
+  // Once an acknowledge passes the newest reject record, the block forgets it. A post or fence
+  // write whose generation is behind the acknowledged value is then not dropped: the exact post
+  // is stale for the unread reject, and the fence write makes its record.
+  task automatic test_ack_behind();
+    bit [63:0] k;
+    bit [21:0] h = new_handle();
+    int msg;
+
+    start_up(10'h1b7);
+    k = fresh_key(CTX_DIRECT, 2'd2, 8'h4d);
+
+    // record 1 rejects an invalid descriptor, and a configuration write acknowledges it
+    send_post_word(post_word(OPC_INVALID, 8'd1, fresh_key(CTX_DIRECT, 2'd0, 8'h4c), 22'h3e0000, '1), 0);
+    wait_quiet();
+    expect_reject(22'h3e0000, RSN_OPCODE, "invalid descriptor");
+    if (last_record[REC_GEN_MSB -: 8] != 8'd1) fail($sformatf("reject of the invalid descriptor is %s", show_record(last_record)));
+    send_config(config_ack(8'd2, resync_read));
+
+    // an exact post that has not read record 1
+    send_post_word(post_word(OPC_POST, 8'd1, k, h, '1), 0);
+    wait_quiet();
+    if (rejects_read != 2 || last_record[REC_GEN_MSB -: 8] != 8'd2)
+      fail($sformatf("exact post behind the acknowledged value gave %s, expected a reject with generation 2",
+                     show_record(last_record)));
+    expect_reject(h, RSN_STALE, "exact post behind the acknowledged value");
+
+    // a fence write that has not read records 1 and 2, once record 2 is acknowledged too
+    send_config(config_ack(8'd3, resync_read));
+    send_config(config_fence(8'd1, 0));
+    wait_quiet();
+    if (fences_read != 1 || last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != 8'd3)
+      fail($sformatf("fence write behind the acknowledged value gave %s, expected a fence record with generation 3",
+                     show_record(last_record)));
+
+    // with every record read, the receive is posted again and stored
+    send_exact(k, h);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(k);
+    wait_quiet();
+    expect_result(msg, 1, h, "receive posted again after the fence record");
+  endtask
+
+  // Fifteen wildcard receives stay live, so one list credit is left. A wildcard post X takes it
+  // and is dropped (behind an unread reject) or rejected (stale behind a miss), and a wildcard
+  // post Y accepted k cycles after X may find the credit back for k < 8 and must for k >= 8.
+  // Then an exact receive spills into the list and fills it: a wildcard post finds no room, and
+  // one accepted right after a lookup has matched the exact entry is stored, because the exact
+  // entry held no credit.
+  task automatic test_list_credit();
+    bit [63:0] full_key[WAYS];
+    bit [63:0] spill_key;
+    bit [21:0] spill_handle;
+    bit [21:0] x;
+    bit [21:0] y;
+    bit [7:0] g;
+    string outcomes = "";
+    int msg;
+    int at;
+
+    start_up(10'h26f);
+    for (int i = 0; i < LIST_ENTRIES - 1; i++) send_wild({CTX_FAMILY + 16'h70, 16'h0, 32'(i)}, new_handle(), 1, '1);
+    wait_quiet();
+
+    for (int k = 1; k <= 9; k++) begin
+      for (int rejected = 0; rejected < 2; rejected++) begin
+        bit [31:0] tag = 32'(2 * k + rejected);
+        y = new_handle();
+        g = host_reads[7:0];
+        at = cycle + 2;
+        if (rejected) send_lookup(fresh_key(CTX_MISS, 2'(k % BANKS), 8'h90 + 8'(k)), at);
+        else send_post_word(post_word(OPC_INVALID, g, fresh_key(CTX_DIRECT, 2'd0, 8'h90), new_handle(), '1), 0, at);
+        x = new_handle();
+        send_post_word(post_word(OPC_POST_ANY, g, {CTX_FAMILY + 16'h72, 16'h0, tag}, x, '1), 0, at + 1);
+        send_post_word(post_word(OPC_POST_ANY, g + 8'd1 + 8'(rejected), {CTX_FAMILY + 16'h71, 16'h0, tag}, y, '1),
+                       0, at + 1 + k);
+        msg = next_msg;
+        send_lookup({CTX_FAMILY + 16'h71, 16'h9, tag}, at + k + 4);
+        wait_quiet();
+        if (post_info[int'(y)].fed - post_info[int'(x)].fed != k)
+          fail($sformatf("wildcard posts accepted %0d cycles apart, expected %0d", post_info[int'(y)].fed - post_info[int'(x)].fed, k));
+        if (k >= LIST_FREE_WINDOW)
+          expect_result(msg, 1, y, $sformatf("wildcard post %0d cycles behind a %s one", k, rejected ? "rejected" : "dropped"));
+        outcomes = {outcomes, result_by_msg[msg][RES_HIT] ? "+" : "-"};
+      end
+    end
+    $display("list_credit: wildcard posts 1 to 9 cycles behind a dropped and a rejected one: %s", outcomes);
+
+    // a full set, and exact posts to it that spill into the last list entry
+    for (int i = 0; i < WAYS; i++) begin
+      full_key[i] = fresh_key(CTX_DIRECT, 2'd3, 8'hd0);
+      send_exact(full_key[i], new_handle());
+    end
+    wait_quiet();
+    for (int d = 0; d <= 2; d++) begin
+      spill_key = fresh_key(CTX_DIRECT, 2'd3, 8'hd0);
+      spill_handle = new_handle();
+      send_exact(spill_key, spill_handle);
+      wait_quiet();
+      if (d == 0) begin
+        y = new_handle();
+        send_wild({CTX_FAMILY + 16'h71, 16'h0, 32'h100}, y, 1, '1);
+        wait_quiet();
+        expect_reject(y, RSN_LIST_FULL, "wildcard post to a list that an exact entry fills");
+      end
+
+      // the wildcard post in the lookup's cycle or d cycles after it
+      y = new_handle();
+      at = cycle + 2;
+      msg = next_msg;
+      send_lookup(spill_key, at);
+      send_wild({CTX_FAMILY + 16'h71, 16'h0, 32'h101}, y, 1, '1, at + d);
+      send_lookup({CTX_FAMILY + 16'h71, 16'h9, 32'h101}, at + 4);
+      wait_quiet();
+      expect_result(msg, 1, spill_handle, "exact entry in the list");
+      expect_result(msg + 1, 1, y, $sformatf("wildcard post %0d cycles after a lookup took an exact list entry", d));
+    end
+    for (int i = 0; i < WAYS; i++) send_lookup(full_key[i]);
+    wait_quiet();
+  endtask
+
   // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -3098,6 +3265,8 @@ module tmu_tb;
       "fence": test_fence();
       "wild_steady_miss": test_wild_steady_miss();
       "seed_stale": test_seed_stale();
+      "ack_behind": test_ack_behind();
+      "list_credit": test_list_credit();
       default: fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
@@ -3177,7 +3346,7 @@ module tmu_tb;
     end
 
     if (board.branch.size() > 1) $display("%0d orders of events still open at the end", board.branch.size());
-    if (board.uncertain_posts != 0) $display("%0d posts met a set with a clear in flight", board.uncertain_posts);
+    if (board.uncertain_posts != 0) $display("%0d posts met a way clear or a list credit still on its way back", board.uncertain_posts);
     step(2);
     if (!failed) begin
       $display("BENCH PASS");
