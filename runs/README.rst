@@ -8,7 +8,9 @@ to the clock tree, on global routes at the global route and on extracted
 wires after detailed routing. DRC counts the router's markers; the kit's
 deck is in the run records.
 
-The RTL was frozen at ``9f20b5a`` (runs 14 on). Each stage writes its database, so a run can restart after the last one that
+The RTL was frozen at ``9f20b5a`` (runs 14 and 15), and run 16 changed it for
+the second plan review, as the README says. Each stage writes its database, so
+a run can restart after the last one that
 did not change: ``make -o build/tmu_bank/cts.odb route-tmu_bank`` keeps the
 clock tree and routes again.
 
@@ -249,3 +251,30 @@ clock tree and routes again.
      - 0
      - 0
      - 2,330
+   * - `15 <15-frozen-signoff.rst>`_
+     - tmu_bank
+     - whole sign-off, PASS
+     - 0 (+22.4)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,175
+   * - `15 <15-frozen-signoff.rst>`_
+     - tmu_wild
+     - whole sign-off, PASS
+     - 0 (+6.3)
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6,576
+   * - `15 <15-frozen-signoff.rst>`_
+     - tmu
+     - whole sign-off, DRC failed (36 markers)
+     - 0 (+49.2)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,315
