@@ -1136,7 +1136,9 @@ nothing. Software reads the record of resync 2 and writes resume with number 2.
 The number restarts at 0 at a core reset. A resume written for a resync
 numbered 0 that is still waiting outside the block through a core reset would
 therefore resume the new resync too, so the post source must be reset with the
-core.
+core. For the same reason software writes nothing to the post port after a core
+reset until it has read the resync record: a write with resync number 0 made
+before that would acknowledge, resume or fence against the new resync.
 
 
 Revisions
