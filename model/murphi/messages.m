@@ -15,12 +15,14 @@ const
   RESULT_DEPTH: 2;
   FAULTS: 1;
   RESETS: 1;
+  NUMBERS: RESETS + 1;
 
 type
   Receive: 0..RECEIVES-1;
   Message: 0..MESSAGES-1;
   Gen: 0..GEN_SIZE-1;
   SetId: 0..1;
+  Number: 0..NUMBERS-1;
   Key: enum { KeyA, KeyB };
   Pattern: enum { ExactA, ExactB, AnyKey };
   RecordKind: enum { MissRecord, RejectRecord, ResyncRecord, FenceRecord };
@@ -33,6 +35,7 @@ type
     msg: Message;
     recv: Receive;
     room: boolean;
+    number: Number;
   end;
 
   Result: record
@@ -45,6 +48,7 @@ type
     resume: boolean;
     fence: boolean;
     gen: Gen;
+    number: Number;
     recv: Receive;
   end;
 
@@ -77,6 +81,7 @@ var
   history_count: 0..HISTORY;
   last_reject: Gen;
   reject_open: boolean;
+  resync_number: Number;
   resumed: boolean;
   in_reset: boolean;
   ecc_fatal: boolean;
@@ -87,6 +92,8 @@ var
   soft: array[Receive] of SoftState;
   read_count: Gen;
   acked: Gen;
+  number: Number;
+  restarting: boolean;
   need_resume: boolean;
   fence_due: boolean;
   fencing: boolean;
@@ -268,6 +275,7 @@ procedure record_resync();
 begin
   records[record_count].kind := ResyncRecord;
   records[record_count].gen := gen_count;
+  records[record_count].number := resync_number;
   record_count := record_count + 1;
   gen_count := (gen_count + 1) % GEN_SIZE;
   remember(true, 0);
@@ -463,7 +471,9 @@ begin
   post_queue[post_count].resume := resume;
   post_queue[post_count].fence := fence;
   post_queue[post_count].gen := read_count;
-  if !config then
+  if config then
+    post_queue[post_count].number := number;
+  else
     post_queue[post_count].recv := r;
   end;
   post_count := post_count + 1;
@@ -517,6 +527,7 @@ ruleset p0: Pattern; p1: Pattern; p2: Pattern; k1: Key; same_set: boolean do
     ack := 0;
     history_count := 0;
     reject_open := false;
+    resync_number := 0;
     resumed := true;
     in_reset := false;
     ecc_fatal := false;
@@ -524,6 +535,8 @@ ruleset p0: Pattern; p1: Pattern; p2: Pattern; k1: Key; same_set: boolean do
     resets_left := RESETS;
     read_count := 0;
     acked := 0;
+    number := 0;
+    restarting := false;
     need_resume := false;
     fence_due := false;
     fencing := false;
@@ -544,7 +557,7 @@ end;
 -- software
 
 rule "software posts the next receive"
-  !need_resume & !fencing & post_count < POST_DEPTH & has_work() & !waiting()
+  !restarting & !need_resume & !fencing & post_count < POST_DEPTH & has_work() & !waiting()
 ==>
 var r: Receive;
     m: 0..MESSAGES;
@@ -576,7 +589,7 @@ begin
 end;
 
 rule "software writes flush and fence"
-  fence_due & post_count < POST_DEPTH
+  !restarting & fence_due & post_count < POST_DEPTH
 ==>
 begin
   send_post(true, false, true, 0);
@@ -591,7 +604,7 @@ begin
 end;
 
 rule "software acknowledges what it read"
-  !need_resume & (!has_work() | waiting()) & post_count < POST_DEPTH & acked != read_count
+  !restarting & !need_resume & (!has_work() | waiting()) & post_count < POST_DEPTH & acked != read_count
 ==>
 begin
   send_post(true, false, false, 0);
@@ -606,6 +619,8 @@ begin
     case ResyncRecord:
       assert head.gen = 0 "resync record out of order";
       read_count := 1;
+      number := head.number;
+      restarting := false;
       for r: Receive do
         if soft[r] = Sent | soft[r] = Fenced | soft[r] = Redo then
           soft[r] := Redo;
@@ -640,12 +655,11 @@ begin
       end;
       read_count := (read_count + 1) % GEN_SIZE;
 
-    -- Every post that had not read the fence record was dropped.
     case FenceRecord:
       assert head.gen = read_count "record out of order";
-      cover "fence record after a resync" !fencing;
+      assert fencing "fence record that software did not wait for";
       for r: Receive do
-        if soft[r] = Sent | soft[r] = Fenced then
+        if soft[r] = Fenced then
           soft[r] := Redo;
         end;
       end;
@@ -720,20 +734,22 @@ ruleset squeeze: boolean do
   ==>
   begin
     alias head: post_queue[0] do
-      -- Until the resume, generations may still count records from before the
-      -- reset, so only the resuming write acknowledges.
+      -- A write made for an earlier resync counts records from before the reset,
+      -- so it still flushes but neither acknowledges, resumes nor fences.
       if head.config then
-        if resumed | head.resume then
+        if head.number = resync_number then
           acknowledge(head.gen);
         end;
         if head.fence then
           flush();
         end;
-        if head.resume then
+        if head.resume & head.number = resync_number then
           resumed := true;
         end;
         if head.fence then
-          if behind_reject(head.gen) then
+          if head.number != resync_number then
+            cover "fence write of an earlier resync" true;
+          elsif behind_reject(head.gen) then
             cover "fence write makes no record" true;
           else
             record_fence();
@@ -763,21 +779,23 @@ ruleset squeeze: boolean do
   end;
 end;
 
-ruleset drop_head: boolean do
-  rule "core reset"
-    resets_left > 0 & (!drop_head | post_count > 0)
-  ==>
-  begin
-    resets_left := resets_left - 1;
-    if drop_head then
-      pop_post();
-    end;
-    stored_count := 0;
-    undefine stored;
-    ecc_fatal := false;
-    in_reset := true;
-    lose_undelivered(true);
-  end;
+-- The post source is reset with the core, and software writes nothing more until it
+-- has read the resync record. A write made for the old numbering would carry resync
+-- number 0, which the new resync also has.
+rule "core reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  post_count := 0;
+  undefine post_queue;
+  restarting := true;
+  stored_count := 0;
+  undefine stored;
+  ecc_fatal := false;
+  resync_number := 0;
+  in_reset := true;
+  lose_undelivered(true);
 end;
 
 rule "host reset"
@@ -785,6 +803,7 @@ rule "host reset"
 ==>
 begin
   resets_left := resets_left - 1;
+  resync_number := (resync_number + 1) % NUMBERS;
   in_reset := true;
   lose_undelivered(false);
 end;
