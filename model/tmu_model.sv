@@ -660,7 +660,7 @@ package tmu_model_pkg;
       end
     endfunction
 
-    // acknowledge and resume answer one resync, named by its number
+    // acknowledge, resume and fence answer one resync, named by its number
     function void do_config(logic [127:0] desc);
       bit answers = desc[CFG_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS] == resync_number;
       if (desc[CFG_ACK] && answers) acknowledge(desc[PST_GEN_MSB -: GEN_BITS]);
@@ -679,7 +679,7 @@ package tmu_model_pkg;
       end
       if (desc[CFG_SEQ_PRESET]) seq_next = desc[CFG_SEQ_MSB -: SEQ_BITS];
       if (desc[CFG_RESUME] && answers) resumed = 1;
-      if (desc[CFG_FENCE]) begin
+      if (desc[CFG_FENCE] && answers) begin
         if (behind_reject(desc[PST_GEN_MSB -: GEN_BITS])) fences_skipped++;
         else record_fence();
       end

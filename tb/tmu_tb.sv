@@ -2897,7 +2897,7 @@ module tmu_tb;
     msg = next_msg;
     at = cycle + 2;
     send_lookup(r_key, at);
-    send_post_word(config_fence(g, 1), 0, at + 1);
+    send_post_word(config_fence(g, 1, resync_read), 0, at + 1);
     send_post_word(post_word(OPC_POST, g, x_key, x_handle, '1), 0);
     send_post_word(post_word(OPC_POST_ANY, g, w_key, w_handle, 32'hffff_0000), 0);
     while (!result_by_msg.exists(msg) && cycle - at < 200) step();
@@ -2955,7 +2955,7 @@ module tmu_tb;
     records_before = records_read;
     fences_before = fences_read;
     send_post_word(post_word(OPC_INVALID, g, fresh_key(CTX_DIRECT, 2'd0, 8'h76), 22'h3f0300, '1), 0);
-    send_post_word(config_fence(g, 1), 0);
+    send_post_word(config_fence(g, 1, resync_read), 0);
     wait_sent();
     step(2 * DRAIN_CYCLES + 8);
     wait_quiet();
@@ -2967,7 +2967,7 @@ module tmu_tb;
     wait_quiet();
     expect_result(msg, 0, 0, "receive flushed by a fence write that made no record");
     g = host_reads[7:0];
-    send_config(config_fence(g, 0));
+    send_config(config_fence(g, 0, resync_read));
     wait_quiet();
     if (fences_read != fences_before + 1) fail("a fence write that had read every record made no record");
 
@@ -2989,7 +2989,7 @@ module tmu_tb;
     lookups_before = lookup_handshakes;
     posts_before = post_handshakes;
     dropped_before = board.main().posts_dropped;
-    send_post_word(config_fence(host_reads[7:0], 0), 0);
+    send_post_word(config_fence(host_reads[7:0], 0, resync_read), 0);
     for (int i = 0; i < 3; i++) send_exact(behind[i], new_handle());
     for (int i = 4; i < 8; i++) send_lookup(held[i], cycle + 6);
     step(150);
@@ -3012,7 +3012,7 @@ module tmu_tb;
     // the block with the post port's last descriptor fields, and must make no fence record. At
     // the first resync the write's own fence record still holds back a second one, at the second
     // nothing does.
-    send_config(config_fence(host_reads[7:0], 0));
+    send_config(config_fence(host_reads[7:0], 0, resync_read));
     wait_quiet();
     if (last_record[REC_KIND_MSB -: 2] != REC_FENCE) fail("no fence record before the host reset");
     for (int n = 0; n < 2; n++) begin
@@ -3141,7 +3141,7 @@ module tmu_tb;
 
     // a fence write that has not read records 1 and 2, once record 2 is acknowledged too
     send_config(config_ack(8'd3, resync_read));
-    send_config(config_fence(8'd1, 0));
+    send_config(config_fence(8'd1, 0, resync_read));
     wait_quiet();
     if (fences_read != 1 || last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != 8'd3)
       fail($sformatf("fence write behind the acknowledged value gave %s, expected a fence record with generation 3",

@@ -108,12 +108,14 @@ package tmu_tb_pkg;
     return d;
   endfunction
 
-  // the generation tells whether software has read the newest reject or fence record
-  function automatic logic [127:0] config_fence(bit [7:0] gen, bit flush);
+  // the generation tells whether software has read the newest reject or fence record, and the
+  // number names the resync that the write answers
+  function automatic logic [127:0] config_fence(bit [7:0] gen, bit flush, bit [RESYNC_NUMBER_BITS-1:0] number);
     logic [127:0] d = config_word();
     d[PST_GEN_MSB -: GEN_BITS] = gen;
     d[CFG_FLUSH] = flush;
     d[CFG_FENCE] = 1;
+    d[CFG_RESYNC_NUMBER_MSB -: RESYNC_NUMBER_BITS] = number;
     return d;
   endfunction
 
