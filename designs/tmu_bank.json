@@ -63,7 +63,7 @@
       "+test=reject_order,reject_drop,credit_hang",
       "+test=generation,ack_behind",
       "+test=window",
-      "+test=host_reset,resync_number,resync_result_drain",
+      "+test=host_reset,resync_number,resync_result_drain,fence_number",
       "+test=core_reset,resume_drop,fence",
       "+test=ecc,handle_ecc",
       "+test=result_backpressure,flush_clear"

@@ -3036,6 +3036,56 @@ module tmu_tb;
     expect_result(msg, 1, r_handle, "receive posted after the resyncs");
   endtask
 
+  // A fence answers one resync, as the acknowledge and the resume do. After a host reset, a write
+  // of flush and fence that carries the number of the resync before makes no fence record, so a
+  // post sent after the resume with the generation of the resync record is stored. The same write
+  // with the current number makes its record.
+  task automatic test_fence_number();
+    bit [63:0] key;
+    bit [21:0] handle;
+    bit [7:0] g;
+    int records_before;
+    int fences_before;
+    int dropped_before;
+    int msg;
+
+    start_up(10'h1e9);
+    pulse_host_reset();
+    wait_resync();
+    if (resync_read != 1) fail($sformatf("the host reset's resync has number %0d", resync_read));
+
+    // fence for resync 0, then the resume and a post with the generation of the resync record
+    g = host_reads[7:0];
+    records_before = records_read;
+    fences_before = fences_read;
+    dropped_before = board.main().posts_dropped;
+    hash_seed = 10'h1ea;
+    key = fresh_key(CTX_DIRECT, 2'd2, 8'h3b);
+    handle = new_handle();
+    send_config(config_fence(g, 1, resync_read - 4'd1));
+    send_config(config_resume(g, 10'h1ea, resync_read));
+    send_post_word(post_word(OPC_POST, g, key, handle, '1), 0);
+    wait_quiet();
+    if (fences_read != fences_before || records_read != records_before)
+      fail($sformatf("a fence write for the resync before made %0d records, last %s", records_read - records_before,
+                     show_record(last_record)));
+    if (board.main().posts_dropped != dropped_before) fail("a post after a fence write for the resync before was dropped");
+    msg = next_msg;
+    send_lookup(key);
+    wait_quiet();
+    expect_result(msg, 1, handle, "post after a fence write for the resync before");
+
+    // the same write for the current resync
+    send_config(config_fence(g, 1, resync_read));
+    wait_quiet();
+    if (fences_read != fences_before + 1 || records_read != records_before + 1)
+      fail($sformatf("%0d fence records and %0d records in all for a fence write for the current resync",
+                     fences_read - fences_before, records_read - records_before));
+    else if (last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != g)
+      fail($sformatf("fence write for the current resync gave %s, expected a fence record with generation %0d",
+                     show_record(last_record), g));
+  endtask
+
   // Misses come faster than software reads their records, so a wildcard receive posted with the
   // generation read comes back stale. Software stops the lookups with enable 0, reads every
   // record, posts the receive again and enables the lookups, and the receive is then stored.
@@ -3263,6 +3313,7 @@ module tmu_tb;
       "credit_hang": test_credit_hang();
       "flush_clear": test_flush_clear();
       "fence": test_fence();
+      "fence_number": test_fence_number();
       "wild_steady_miss": test_wild_steady_miss();
       "seed_stale": test_seed_stale();
       "ack_behind": test_ack_behind();
