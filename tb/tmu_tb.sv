@@ -3039,7 +3039,9 @@ module tmu_tb;
   // A fence answers one resync, as the acknowledge and the resume do. After a host reset, a write
   // of flush and fence that carries the number of the resync before makes no fence record, so a
   // post sent after the resume with the generation of the resync record is stored. The same write
-  // with the current number makes its record.
+  // with the current number makes its record. Then the fence recovery meets a stale reject that
+  // software has not read when it writes the fence: no fence record comes, and software writes
+  // the fence again once it has read the reject.
   task automatic test_fence_number();
     bit [63:0] key;
     bit [21:0] handle;
@@ -3084,6 +3086,40 @@ module tmu_tb;
     else if (last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != g)
       fail($sformatf("fence write for the current resync gave %s, expected a fence record with generation %0d",
                      show_record(last_record), g));
+
+    // A miss of the key is read, and a post of the key that has not read it is rejected as stale.
+    // The flush and fence right behind it carry the generation that includes the miss, not the reject.
+    g = host_reads[7:0];
+    msg = next_msg;
+    send_lookup(key);
+    wait_quiet();
+    expect_result(msg, 0, 0, "lookup of a key whose receive was flushed");
+    records_before = records_read;
+    fences_before = fences_read;
+    send_post_word(post_word(OPC_POST, g, key, handle, '1), 0);
+    send_post_word(config_fence(host_reads[7:0], 1, resync_read), 0);
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    expect_reject(handle, RSN_STALE, "post that has not read the miss of its key");
+    if (fences_read != fences_before || records_read != records_before + 1)
+      fail($sformatf("a fence write that had not read a stale reject made %0d records, last %s",
+                     records_read - records_before, show_record(last_record)));
+
+    // the reject read, software writes the fence again and then posts the receive again
+    g = host_reads[7:0];
+    send_config(config_fence(g, 0, resync_read));
+    wait_quiet();
+    if (fences_read != fences_before + 1 || last_record[REC_KIND_MSB -: 2] != REC_FENCE
+        || last_record[REC_GEN_MSB -: 8] != g)
+      fail($sformatf("fence written again after reading the reject gave %s, expected a fence record with generation %0d",
+                     show_record(last_record), g));
+    send_exact(key, handle);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(key);
+    wait_quiet();
+    expect_result(msg, 1, handle, "receive posted again after the fence record");
   endtask
 
   // Misses come faster than software reads their records, so a wildcard receive posted with the
