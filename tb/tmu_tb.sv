@@ -2897,7 +2897,7 @@ module tmu_tb;
     msg = next_msg;
     at = cycle + 2;
     send_lookup(r_key, at);
-    send_post_word(config_fence(g, 1), 0, at + 1);
+    send_post_word(config_fence(g, 1, resync_read), 0, at + 1);
     send_post_word(post_word(OPC_POST, g, x_key, x_handle, '1), 0);
     send_post_word(post_word(OPC_POST_ANY, g, w_key, w_handle, 32'hffff_0000), 0);
     while (!result_by_msg.exists(msg) && cycle - at < 200) step();
@@ -2955,7 +2955,7 @@ module tmu_tb;
     records_before = records_read;
     fences_before = fences_read;
     send_post_word(post_word(OPC_INVALID, g, fresh_key(CTX_DIRECT, 2'd0, 8'h76), 22'h3f0300, '1), 0);
-    send_post_word(config_fence(g, 1), 0);
+    send_post_word(config_fence(g, 1, resync_read), 0);
     wait_sent();
     step(2 * DRAIN_CYCLES + 8);
     wait_quiet();
@@ -2967,7 +2967,7 @@ module tmu_tb;
     wait_quiet();
     expect_result(msg, 0, 0, "receive flushed by a fence write that made no record");
     g = host_reads[7:0];
-    send_config(config_fence(g, 0));
+    send_config(config_fence(g, 0, resync_read));
     wait_quiet();
     if (fences_read != fences_before + 1) fail("a fence write that had read every record made no record");
 
@@ -2989,7 +2989,7 @@ module tmu_tb;
     lookups_before = lookup_handshakes;
     posts_before = post_handshakes;
     dropped_before = board.main().posts_dropped;
-    send_post_word(config_fence(host_reads[7:0], 0), 0);
+    send_post_word(config_fence(host_reads[7:0], 0, resync_read), 0);
     for (int i = 0; i < 3; i++) send_exact(behind[i], new_handle());
     for (int i = 4; i < 8; i++) send_lookup(held[i], cycle + 6);
     step(150);
@@ -3012,7 +3012,7 @@ module tmu_tb;
     // the block with the post port's last descriptor fields, and must make no fence record. At
     // the first resync the write's own fence record still holds back a second one, at the second
     // nothing does.
-    send_config(config_fence(host_reads[7:0], 0));
+    send_config(config_fence(host_reads[7:0], 0, resync_read));
     wait_quiet();
     if (last_record[REC_KIND_MSB -: 2] != REC_FENCE) fail("no fence record before the host reset");
     for (int n = 0; n < 2; n++) begin
@@ -3034,6 +3034,92 @@ module tmu_tb;
     send_lookup(r_key);
     wait_quiet();
     expect_result(msg, 1, r_handle, "receive posted after the resyncs");
+  endtask
+
+  // A fence answers one resync, as the acknowledge and the resume do. After a host reset, a write
+  // of flush and fence that carries the number of the resync before makes no fence record, so a
+  // post sent after the resume with the generation of the resync record is stored. The same write
+  // with the current number makes its record. Then the fence recovery meets a stale reject that
+  // software has not read when it writes the fence: no fence record comes, and software writes
+  // the fence again once it has read the reject.
+  task automatic test_fence_number();
+    bit [63:0] key;
+    bit [21:0] handle;
+    bit [7:0] g;
+    int records_before;
+    int fences_before;
+    int dropped_before;
+    int msg;
+
+    start_up(10'h1e9);
+    pulse_host_reset();
+    wait_resync();
+    if (resync_read != 1) fail($sformatf("the host reset's resync has number %0d", resync_read));
+
+    // fence for resync 0, then the resume and a post with the generation of the resync record
+    g = host_reads[7:0];
+    records_before = records_read;
+    fences_before = fences_read;
+    dropped_before = board.main().posts_dropped;
+    hash_seed = 10'h1ea;
+    key = fresh_key(CTX_DIRECT, 2'd2, 8'h3b);
+    handle = new_handle();
+    send_config(config_fence(g, 1, resync_read - 4'd1));
+    send_config(config_resume(g, 10'h1ea, resync_read));
+    send_post_word(post_word(OPC_POST, g, key, handle, '1), 0);
+    wait_quiet();
+    if (fences_read != fences_before || records_read != records_before)
+      fail($sformatf("a fence write for the resync before made %0d records, last %s", records_read - records_before,
+                     show_record(last_record)));
+    if (board.main().posts_dropped != dropped_before) fail("a post after a fence write for the resync before was dropped");
+    msg = next_msg;
+    send_lookup(key);
+    wait_quiet();
+    expect_result(msg, 1, handle, "post after a fence write for the resync before");
+
+    // the same write for the current resync
+    send_config(config_fence(g, 1, resync_read));
+    wait_quiet();
+    if (fences_read != fences_before + 1 || records_read != records_before + 1)
+      fail($sformatf("%0d fence records and %0d records in all for a fence write for the current resync",
+                     fences_read - fences_before, records_read - records_before));
+    else if (last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != g)
+      fail($sformatf("fence write for the current resync gave %s, expected a fence record with generation %0d",
+                     show_record(last_record), g));
+
+    // A miss of the key is read, and a post of the key that has not read it is rejected as stale.
+    // The flush and fence right behind it carry the generation that includes the miss, not the reject.
+    g = host_reads[7:0];
+    msg = next_msg;
+    send_lookup(key);
+    wait_quiet();
+    expect_result(msg, 0, 0, "lookup of a key whose receive was flushed");
+    records_before = records_read;
+    fences_before = fences_read;
+    send_post_word(post_word(OPC_POST, g, key, handle, '1), 0);
+    send_post_word(config_fence(host_reads[7:0], 1, resync_read), 0);
+    wait_sent();
+    step(2 * DRAIN_CYCLES + 8);
+    wait_quiet();
+    expect_reject(handle, RSN_STALE, "post that has not read the miss of its key");
+    if (fences_read != fences_before || records_read != records_before + 1)
+      fail($sformatf("a fence write that had not read a stale reject made %0d records, last %s",
+                     records_read - records_before, show_record(last_record)));
+
+    // the reject read, software writes the fence again and then posts the receive again
+    g = host_reads[7:0];
+    send_config(config_fence(g, 0, resync_read));
+    wait_quiet();
+    if (fences_read != fences_before + 1 || last_record[REC_KIND_MSB -: 2] != REC_FENCE
+        || last_record[REC_GEN_MSB -: 8] != g)
+      fail($sformatf("fence written again after reading the reject gave %s, expected a fence record with generation %0d",
+                     show_record(last_record), g));
+    send_exact(key, handle);
+    wait_quiet();
+    msg = next_msg;
+    send_lookup(key);
+    wait_quiet();
+    expect_result(msg, 1, handle, "receive posted again after the fence record");
   endtask
 
   // Misses come faster than software reads their records, so a wildcard receive posted with the
@@ -3141,7 +3227,7 @@ module tmu_tb;
 
     // a fence write that has not read records 1 and 2, once record 2 is acknowledged too
     send_config(config_ack(8'd3, resync_read));
-    send_config(config_fence(8'd1, 0));
+    send_config(config_fence(8'd1, 0, resync_read));
     wait_quiet();
     if (fences_read != 1 || last_record[REC_KIND_MSB -: 2] != REC_FENCE || last_record[REC_GEN_MSB -: 8] != 8'd3)
       fail($sformatf("fence write behind the acknowledged value gave %s, expected a fence record with generation 3",
@@ -3263,6 +3349,7 @@ module tmu_tb;
       "credit_hang": test_credit_hang();
       "flush_clear": test_flush_clear();
       "fence": test_fence();
+      "fence_number": test_fence_number();
       "wild_steady_miss": test_wild_steady_miss();
       "seed_stale": test_seed_stale();
       "ack_behind": test_ack_behind();
