@@ -55,6 +55,43 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "eco: $swaps cells swapped to a faster flavour"
 
+# Slew on the scan enable tree
+# The functional constraints hold scan_en and scan_mode by case analysis,
+# which hides the slew of their trees from every repair, while sign-off limits
+# slew in every mode. A driver of a net over the limit takes a faster flavour,
+# which moves no wire, until the net is within it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set slew_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  tee -variable slews -quiet {report_check_types -max_slew -violators}
+  set drivers {}
+  foreach line [split $slews "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set round_swaps 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+      replace_cell $cell ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+      incr round_swaps
+    }
+  }
+  incr slew_swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+tee -variable slews -quiet {report_check_types -max_slew -violators}
+set slew_left [regexp -all -line {\(VIOLATED\)$} $slews]
+puts "eco: $slew_swaps drivers swapped for slew, $slew_left pins still over the limit"
+read_constraints
+incr swaps $slew_swaps
+
 if {$swaps > 0} {
   write_db $build/final.odb
   write_def $build/final.def
@@ -86,5 +123,6 @@ report_stage final
 set figures [open $build/final.figures a]
 puts $figures "drc_markers $markers"
 puts $figures "vt_swaps $swaps"
+puts $figures "slew_violations $slew_left"
 puts $figures [format "clock_mean_early_ps %.1f" $clock_mean_early]
 close $figures
