@@ -46,6 +46,14 @@ build/%/synth.sdc: constraints/%_func.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
+# synthesis of the respin's patched RTL, the reference for its equivalence
+build/respin/%/synth.v: build/respin/patched constraints/%_func.sdc tools/synth.tcl designs/%_respin.json
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
+		$(call rtl_files,$*_respin) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[012]|SDC-00' $(@D)/synth.log || true
+	@cat $(@D)/reports/threshold.txt
+
 # trial synthesis of the match bank at another way count (make synth-ways WAYS=5)
 WAYS ?= 4
 synth-ways: designs/tmu_bank.json constraints/tmu_bank_func.sdc tools/synth.tcl
