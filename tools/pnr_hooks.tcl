@@ -9,3 +9,10 @@ proc use_extraction_rules {rules_file} {
 proc repair_on_routes {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
+
+# Detailed routing that cures antennas with metal alone: the router's own cure
+# would otherwise insert repeater cells, which a metal-only change must not.
+proc route_with_metal_only {bottom_layer top_layer drc_file} {
+  detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -bridge_antennas
+}
