@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 -include model/murphi/murphi.mk
 
 .PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early signoff handoff handoff-%

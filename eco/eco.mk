@@ -1,0 +1,83 @@
+# Metal-only respin: the patched RTL, the change on each level's routed base,
+# the finishing stage, GDS and views, and the XOR against the base.
+# Included by the top Makefile after tools/tools.mk and flow/flow.mk.
+#
+#   make respin                every level of the respin, from the base databases
+#   make respin-tmu_bank       one level (respin-tmu takes the respin banks)
+#   make respin-rtl            the patched RTL and bench under build/respin
+
+ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+RESPIN := $(BUILD)/respin
+RESPIN_LEVELS := tmu_bank
+ECO_PATCHES := $(ECO_DIR)/tmu_bank.patch $(ECO_DIR)/tmu.patch $(ECO_DIR)/bench.patch
+ECO_SCRIPTS := $(ECO_DIR)/start.tcl $(ECO_DIR)/route.tcl
+PYTHON_EXE ?= python3
+XOR_THREADS ?= 8
+
+.PHONY: respin respin-rtl $(foreach level,$(RESPIN_LEVELS),respin-$(level))
+
+respin: $(foreach level,$(RESPIN_LEVELS),respin-$(level))
+
+# RTL and bench in a copy, with every change of the respin applied
+respin-rtl: $(RESPIN)/patched
+
+$(RESPIN)/patched: $(wildcard rtl/*.sv tb/*) $(ECO_PATCHES)
+	rm -rf $(RESPIN)/rtl $(RESPIN)/tb
+	mkdir -p $(RESPIN)
+	cp -r rtl tb $(RESPIN)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(RESPIN) < $$patch || exit 1; done
+	touch $@
+
+# one run on a respin level: level, script without .tcl, extra environment, log name
+define run_respin
+	@test -n "$(PNR)" || { echo "eco.mk: PNR is not set (tools/tools.mk names the place-and-route program)"; exit 1; }
+	@mkdir -p $(RESPIN)/$(1)
+	LEVEL=$(1) SDC=$(abspath $(SDC_$(1))) BUILD=$(abspath $(RESPIN)/$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(LAYOUT_THREADS) EXTRA_SETTINGS=$(abspath $(EXTRA_SETTINGS_$(1))) $(3) \
+	$(PNR) -exit -no_init -log $(RESPIN)/$(1)/$(or $(4),$(notdir $(2))).log $(2).tcl
+endef
+
+# The change starts from the base's final database, and the flow's own
+# finishing stage and GDS merge follow it.
+define respin_rules
+$(RESPIN)/$(1)/route.odb: $(BUILD)/$(1)/final.odb $(ECO_DIR)/$(1).tcl $(ECO_SCRIPTS) $(STAGE_SETTINGS_$(1)) $(RESPIN_VIEWS_$(1))
+	$$(call run_respin,$(1),$(ECO_DIR)/$(1),BASE_DB=$(abspath $(BUILD)/$(1)/final.odb),eco)
+
+$(RESPIN)/$(1)/final.odb: $(RESPIN)/$(1)/route.odb $(FLOW_DIR)/finish.tcl
+	$$(call run_respin,$(1),$(FLOW_DIR)/finish)
+
+$(RESPIN)/$(1)/final.gds: $(RESPIN)/$(1)/final.odb $(FLOW_DIR)/gds.py $(RESPIN_GDS_BLOCKS_$(1))
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd design_def=$(abspath $(RESPIN)/$(1)/final.def) -rd design=$(1) \
+	  -rd lefs="$(CELL_LEFS) $(RESPIN_MACRO_LEFS_$(1))" -rd cells="$(CELL_GDS)" \
+	  -rd blocks="$(abspath $(RESPIN_GDS_BLOCKS_$(1)))" -rd allow_empty='fakeram.*' \
+	  -rd output=$(abspath $$@) > $(RESPIN)/$(1)/gds.log 2>&1 || { tail -20 $(RESPIN)/$(1)/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(RESPIN)/$(1)/gds.log
+
+$(RESPIN)/$(1)/xor.txt: $(BUILD)/$(1)/final.gds $(RESPIN)/$(1)/final.gds $(ECO_DIR)/xor.py
+	$(PYTHON_EXE) $(ECO_DIR)/xor.py $(BUILD)/$(1)/final.gds $(RESPIN)/$(1)/final.gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyp $(1) $(XOR_THREADS) > $$@.tmp 2>&1 || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	@tail -1 $$@
+
+respin-$(1): $(RESPIN)/$(1)/final.gds $(RESPIN)/$(1)/xor.txt $(RESPIN)/$(1)/synth.v $(RESPIN_OUTPUTS_$(1))
+endef
+
+# views of the respin bank for the respin top, as the base's are made
+define respin_view_rules
+$(RESPIN)/$(1)/$(1).lef $(RESPIN)/$(1)/$(1)_slow.lib &: $(RESPIN)/$(1)/final.odb $(BUILD)/$(1)/views.sdc
+	$$(call run_respin,$(1),$(FLOW_DIR)/abstract,STAGE=final CORNERS=slow SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_slow)
+
+$(RESPIN)/$(1)/$(1)_typical.lib: $(RESPIN)/$(1)/final.odb $(BUILD)/$(1)/views.sdc
+	$$(call run_respin,$(1),$(FLOW_DIR)/abstract,STAGE=final CORNERS=typical SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_typical)
+
+$(RESPIN)/$(1)/$(1)_fast.lib: $(RESPIN)/$(1)/final.odb $(BUILD)/$(1)/views.sdc
+	$$(call run_respin,$(1),$(FLOW_DIR)/abstract,STAGE=final CORNERS=fast SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_fast)
+endef
+
+RESPIN_BANK_VIEWS := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(RESPIN)/tmu_bank/tmu_bank$(view))
+RESPIN_OUTPUTS_tmu_bank := $(RESPIN_BANK_VIEWS)
+RESPIN_MACRO_LEFS_tmu_bank = $(MACRO_LEFS_tmu_bank)
+
+$(eval $(call respin_rules,tmu_bank))
+$(eval $(call respin_view_rules,tmu_bank))
