@@ -1,0 +1,72 @@
+include = "signoff/tmu_bank.limits.toml"
+name = "tmu_bank_respin"
+design = "designs/tmu_bank_respin.json"
+
+[files]
+synth = "build/respin/tmu_bank/synth.v"
+def = "build/respin/tmu_bank/final.def"
+gds = "build/respin/tmu_bank/final.gds"
+
+# The respin changes metal only: every cell, the fill among them, stays where
+# the base put it, and so do the pins and the outline. No routing layer is held,
+# because the router enters the rewired pins with new vias on M1.
+[frozen]
+start = "build/tmu_bank/final.def"
+keep = ["base_layers", "placement", "pins", "outline"]
+reason = "metal-only respin on the base's routed bank, rewiring spare gates that the base placed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_bank_shift.sdc"]
+
+# Partition budget: 20% of the period inside on each side of a top net, 80% outside.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["ip/fakeram_256x128.sv"]
+
+# the wildcard partition's handle SRAM, for the top-level testbench
+[[macro]]
+name = "fakeram7_64x28"
+model = ["ip/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chain; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
+
+# outline of the base (the plan, section Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 17342
+
+# no cell added, removed or moved by the change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
