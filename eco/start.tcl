@@ -26,12 +26,18 @@ global_route -start_incremental -allow_congestion
 set touched {}
 set taken {}
 
-proc the_instance {pattern} {
-  set found [lsearch -all -inline -glob [lmap inst [$::block getInsts] {$inst getName}] $pattern]
-  if {[llength $found] != 1} {
-    error "eco: [llength $found] instances match $pattern, one was expected"
+# The one flop of a register, whose tie cell may carry its name too
+proc the_register {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
   }
-  return [$::block findInst [lindex $found 0]]
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] flops match $pattern, one was expected"
+  }
+  return [lindex $found 0]
 }
 
 # Registers of a vector by bit, from names such as name\[3\]$_SDFF_PP0_
@@ -54,14 +60,24 @@ proc pin_net {inst pin} {
   return $net
 }
 
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc centre {insts} {
   set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
   set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# Nearest spare gate of a kind that is still free: its output drives nothing
-# and every input is on its group's tie net.
+# Nearest spare cell of a kind that is still free: every input but the clock
+# and scan pins is on its group's tie net, and a gate's output drives nothing.
+# A spare flop's QN already drives the next flop of its scan chain.
 proc spare_cell {cell point} {
   lassign $point x y
   set best ""
@@ -74,12 +90,12 @@ proc spare_cell {cell point} {
     set free 1
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getName] in {CLK SE SI}} {
         continue
       }
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "OUTPUT"} {
-        set free [expr {$free && $net eq "NULL"}]
+        set free [expr {$free && ($net eq "NULL" || [[$inst getMaster] isSequential])}]
       } elseif {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
         set free 0
       }

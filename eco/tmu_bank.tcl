@@ -3,8 +3,8 @@
 source [file dirname [info script]]/start.tcl
 
 # registers that the flag reads, and its own
-set flag [the_instance sts_ecc_corr_q*]
-set reset [the_instance rst_n_q*]
+set flag [the_register sts_ecc_corr_q*]
+set reset [the_register rst_n_q*]
 set ways [register_bits way_corrected_q]
 if {[llength $ways] != 5} {
   error "eco: [llength $ways] way_corrected_q flops, five ways were expected"
