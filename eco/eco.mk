@@ -8,7 +8,7 @@
 
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 RESPIN := $(BUILD)/respin
-RESPIN_LEVELS := tmu_bank
+RESPIN_LEVELS := tmu_bank tmu
 ECO_PATCHES := $(ECO_DIR)/tmu_bank.patch $(ECO_DIR)/tmu.patch $(ECO_DIR)/bench.patch
 ECO_SCRIPTS := $(ECO_DIR)/start.tcl $(ECO_DIR)/route.tcl
 PYTHON_EXE ?= python3
@@ -41,7 +41,7 @@ endef
 # finishing stage and GDS merge follow it.
 define respin_rules
 $(RESPIN)/$(1)/route.odb: $(BUILD)/$(1)/final.odb $(ECO_DIR)/$(1).tcl $(ECO_SCRIPTS) $(STAGE_SETTINGS_$(1)) $(RESPIN_VIEWS_$(1))
-	$$(call run_respin,$(1),$(ECO_DIR)/$(1),BASE_DB=$(abspath $(BUILD)/$(1)/final.odb),eco)
+	$$(call run_respin,$(1),$(ECO_DIR)/$(1),BASE_DB=$(abspath $(BUILD)/$(1)/final.odb),change)
 
 $(RESPIN)/$(1)/final.odb: $(RESPIN)/$(1)/route.odb $(FLOW_DIR)/finish.tcl
 	$$(call run_respin,$(1),$(FLOW_DIR)/finish)
@@ -81,3 +81,16 @@ RESPIN_MACRO_LEFS_tmu_bank = $(MACRO_LEFS_tmu_bank)
 
 $(eval $(call respin_rules,tmu_bank))
 $(eval $(call respin_view_rules,tmu_bank))
+
+# The respin top takes the respin banks' views and GDS, and the base's
+# wildcard partition, which the respin leaves as it is.
+RESPIN_WILD_VIEWS := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(RESPIN)/tmu_wild/tmu_wild$(view))
+RESPIN_VIEWS_tmu := $(RESPIN_BANK_VIEWS) $(RESPIN_WILD_VIEWS)
+RESPIN_MACRO_LEFS_tmu = $(abspath $(RESPIN)/tmu_bank/tmu_bank.lef $(RESPIN)/tmu_wild/tmu_wild.lef)
+RESPIN_GDS_BLOCKS_tmu = $(RESPIN)/tmu_bank/final.gds $(BUILD)/tmu_wild/final.gds
+
+$(RESPIN_WILD_VIEWS): $(RESPIN)/tmu_wild/%: $(BUILD)/tmu_wild/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call respin_rules,tmu))

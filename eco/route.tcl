@@ -8,14 +8,14 @@ foreach name $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $touched] nets to route: [join $touched { }]"
+puts "respin: [llength $touched] nets to route: [join $touched { }]"
 global_route -end_incremental
 
-route_with_metal_only $min_layer $max_layer $build/eco.drc
-set antennas [check_antennas -report_file $build/eco.antenna]
-tee -variable check "detailed_route -check_only -output_drc $build/eco.drc"
+route_with_metal_only $min_layer $max_layer $build/change.drc
+set antennas [check_antennas -report_file $build/change.antenna]
+tee -variable check "detailed_route -check_only -output_drc $build/change.drc"
 if {![regexp {Number of violations = ([0-9]+)} $check -> markers]} {
-  error "eco: no violation count in the router's check"
+  error "respin: no violation count in the router's check"
 }
 set wiring_faults [check_wiring]
 
@@ -33,12 +33,12 @@ if {[llength [$block getInsts]] != [dict size $base_cells]} {
   lappend changed "[expr {[dict size $base_cells] - [llength [$block getInsts]]}] fewer cells"
 }
 
-puts "eco: $markers markers, $wiring_faults wiring faults, $antennas antenna violations, [llength $changed] cells changed"
+puts "respin: $markers markers, $wiring_faults wiring faults, $antennas antenna violations, [llength $changed] cells changed"
 if {$markers > 0 || $wiring_faults > 0 || $antennas > 0 || [llength $changed] > 0} {
-  error "eco: $markers markers, $wiring_faults wiring faults, $antennas antenna violations, cells changed: [lrange $changed 0 4]"
+  error "respin: $markers markers, $wiring_faults wiring faults, $antennas antenna violations, cells changed: [lrange $changed 0 4]"
 }
 
-set figures [open $build/eco.figures w]
+set figures [open $build/change.figures w]
 puts $figures "spare_cells_used [llength $taken]"
 puts $figures "nets_routed [llength $touched]"
 close $figures

@@ -35,7 +35,7 @@ proc the_register {pattern} {
     }
   }
   if {[llength $found] != 1} {
-    error "eco: [llength $found] flops match $pattern, one was expected"
+    error "respin: [llength $found] flops match $pattern, one was expected"
   }
   return [lindex $found 0]
 }
@@ -55,7 +55,7 @@ proc register_bits {name} {
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
-    error "eco: [$inst getName]/$pin is not connected"
+    error "respin: [$inst getName]/$pin is not connected"
   }
   return $net
 }
@@ -111,10 +111,10 @@ proc spare_cell {cell point} {
     }
   }
   if {$best eq ""} {
-    error "eco: no free spare $cell is left"
+    error "respin: no free spare $cell is left"
   }
   lappend ::taken [$best getName]
-  puts [format "eco: %s at %.1f um from the logic" [$best getName] [microns $best_distance]]
+  puts [format "respin: %s at %.1f um from the logic" [$best getName] [microns $best_distance]]
   return $best
 }
 

@@ -14,29 +14,27 @@
  module tmu_arbiter
    import tmu_pkg::*;
  (
-@@ -187,8 +187,24 @@
+@@ -187,14 +187,18 @@
      end
    end
  
-+  // A post that has lost its bank to a lookup in eight cycles in a row wins the
-+  // next one, and the lookup waits. The count needs no reset: a reset of either
-+  // clock closes the ports, so the count clears at the first edge.
-+  logic [3:0] post_losses;
-+  logic post_turn;
-+
-+  assign post_turn = post_losses[3];
-+
-+  always_ff @(posedge clk) begin
+-  // The post's turn already holds back the lookup of a conflict, so that the
+-  // timing of the base covers that path, but this revision holds it low. The
+-  // respin drives it from a loss counter of spare cells, which reads the
+-  // conflict, so that is kept as a net of its own.
++  // A post that has lost its bank to a lookup in eight cycles in a row has its
++  // turn in the next one, and the lookup waits. The count needs no reset: a
++  // reset of either clock closes the ports, so it clears at the first edge.
+   logic post_turn;
++  logic [2:0] post_losses;
+ 
+   always_ff @(posedge clk) begin
+-    post_turn <= 1'b0;
 +    if (bank_conflict && !post_turn) begin
-+      post_losses <= post_losses + 4'd1;
++      {post_turn, post_losses} <= {post_turn, post_losses} + 4'd1;
 +    end else begin
-+      post_losses <= '0;
++      {post_turn, post_losses} <= '0;
 +    end
-+  end
-+
+   end
+ 
    assign bank_conflict = lookup_request & post_request & post_is_exact & same_bank;
--  assign lookup_grant = lookup_request;
-+  assign lookup_grant = lookup_request & !(bank_conflict & post_turn);
-   assign post_grant = post_request & !(bank_conflict & lookup_grant);
-   assign config_grant = post_grant & post_is_config;
-   assign post_sequenced = post_grant & !post_is_config;

@@ -7,7 +7,7 @@ set flag [the_register sts_ecc_corr_q*]
 set reset [the_register rst_n_q*]
 set ways [register_bits way_corrected_q]
 if {[llength $ways] != 5} {
-  error "eco: [llength $ways] way_corrected_q flops, five ways were expected"
+  error "respin: [llength $ways] way_corrected_q flops, five ways were expected"
 }
 
 # Every flop gives its value inverted on QN, so each way offers a clean flag,
