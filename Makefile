@@ -26,6 +26,7 @@ help:
 	@echo "make checks             own checks of the targets that sign-off does not measure"
 	@echo "make ci                 what CI runs"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
+	@echo "make respin             the metal-only respin of the bank and the top, and its XOR with the base"
 	@echo "make signoff            every level to GDS, the whole sign-off of each, and the own checks"
 
 synth-all: $(foreach level,$(LEVELS),build/$(level)/synth.v)

@@ -1071,15 +1071,17 @@ changes, each of at most 30 gates built from spare cells by a script on the
 routed base database:
 
 * in the top, a post that has lost its bank to a lookup in eight cycles in a row
-  wins the next cycle (a four-flop counter beside the arbiter),
+  wins the next cycle (a four-bit count beside the arbiter),
 * in each bank, a sticky flag set by any corrected read of a valid way drives
   ``sts_ecc_corr``.
 
 The base keeps everything that these changes need, because no cell can be added
 or moved later:
 
-* the arbiter's conflict and grant terms as named nets, and a lookup pin
-  register that holds its header while it is not accepted,
+* the post's turn register, which already holds back the lookup of a conflict
+  but stays low, so that the base's own timing covers that path, the conflict
+  kept as a net of its own, and a lookup pin register that holds its header
+  while it is not accepted,
 * each way's registered corrected flag, masked by its valid bit, including ways
   that did not hit,
 * an ``sts_ecc_corr`` flop in each bank and a matching register at the east end
@@ -1089,6 +1091,14 @@ or moved later:
   to the ways' corrected flags.
 
 ASAP7's scan flops have no reset pin, so the sticky flop's reset is made from
-spare gates. Each change is proved equivalent to the patched RTL and signed off
-again at the same limits, and the base and respin GDS must be identical below
-M1.
+spare gates. The loss count needs none, because either reset closes the ports
+and the count clears in any cycle without a conflict. Its low three bits are
+spare flops and its top bit is the turn register. Gating the grant with spare
+cells instead would put the late conflict ahead of the grant's long fanout,
+which missed setup by 214 ps in a trial (run 16).
+
+Each change is proved equivalent to the patched RTL and signed off again at the
+same limits, and the base and respin GDS must be identical below M1. The
+changes are scripts in ``eco/`` that start from each level's final database
+(``make respin``), with the RTL and bench changes as patches that are applied
+to a copy under ``build/respin``.
