@@ -5,6 +5,7 @@
 #   make respin                every level of the respin, from the base databases
 #   make respin-tmu_bank       one level (respin-tmu takes the respin banks)
 #   make respin-rtl            the patched RTL and bench under build/respin
+#   make respin-handoff        GDS, netlist and SPEF of each respin level, and the bank's views
 
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 RESPIN := $(BUILD)/respin
@@ -14,7 +15,7 @@ ECO_SCRIPTS := $(ECO_DIR)/start.tcl $(ECO_DIR)/route.tcl
 PYTHON_EXE ?= python3
 XOR_THREADS ?= 8
 
-.PHONY: respin respin-rtl $(foreach level,$(RESPIN_LEVELS),respin-$(level))
+.PHONY: respin respin-rtl respin-handoff $(foreach level,$(RESPIN_LEVELS),respin-$(level))
 
 respin: $(foreach level,$(RESPIN_LEVELS),respin-$(level))
 
@@ -94,3 +95,13 @@ $(RESPIN_WILD_VIEWS): $(RESPIN)/tmu_wild/%: $(BUILD)/tmu_wild/%
 	cp $< $@
 
 $(eval $(call respin_rules,tmu))
+
+# hand-off views of the respin, under build/handoff/LEVEL/respin
+respin-handoff: respin
+	for level in $(RESPIN_LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level/respin && \
+	  cp $(RESPIN)/$$level/final.gds $(HANDOFF_DIR)/$$level/respin/$$level.gds && \
+	  cp $(RESPIN)/$$level/final.v $(HANDOFF_DIR)/$$level/respin/$$level.v && \
+	  cp $(RESPIN)/$$level/final.spef $(HANDOFF_DIR)/$$level/respin/$$level.spef || exit 1; \
+	done
+	cp $(RESPIN_BANK_VIEWS) $(HANDOFF_DIR)/tmu_bank/respin/
