@@ -278,3 +278,21 @@ clock tree and routes again.
      - 0
      - 0
      - 2,315
+   * - `16 <16-respin.rst>`_
+     - tmu_bank, respin
+     - GDS, XOR below M1 empty
+     - 0 (+22.4)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,211
+   * - `16 <16-respin.rst>`_
+     - tmu, respin
+     - GDS, XOR below M1 empty
+     - 0 (+79.7)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,362
