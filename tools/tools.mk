@@ -47,10 +47,12 @@ build/%/synth.sdc: constraints/%_func.sdc
 	cp $< $@
 
 # synthesis of the respin's patched RTL, the reference for its equivalence
-build/respin/%/synth.v: build/respin/patched constraints/%_func.sdc tools/synth.tcl designs/%_respin.json
+respin_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/respin/$(1).json)
+
+build/respin/%/synth.v: build/respin/%.json constraints/%_func.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
-		$(call rtl_files,$*_respin) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+		$(call respin_rtl_files,$*) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]|SDC-00' $(@D)/synth.log || true
 	@cat $(@D)/reports/threshold.txt
 
