@@ -20,7 +20,7 @@ XOR_THREADS ?= 8
 respin: $(foreach level,$(RESPIN_LEVELS),respin-$(level))
 
 # RTL and bench in a copy, with every change of the respin applied
-respin-rtl: $(RESPIN)/patched
+respin-rtl: $(RESPIN)/patched $(foreach level,$(RESPIN_LEVELS),$(RESPIN)/$(level).json)
 
 $(RESPIN)/patched: $(wildcard rtl/*.sv tb/*) $(ECO_PATCHES)
 	rm -rf $(RESPIN)/rtl $(RESPIN)/tb
@@ -28,6 +28,14 @@ $(RESPIN)/patched: $(wildcard rtl/*.sv tb/*) $(ECO_PATCHES)
 	cp -r rtl tb $(RESPIN)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(RESPIN) < $$patch || exit 1; done
 	touch $@
+
+# Each level's design file names the copy's RTL and bench in place of the
+# project's, and is made from the level's own so that the two never part.
+$(RESPIN)/%.json: designs/%.json $(RESPIN)/patched
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  move = lambda files: [sys.argv[2] + "/" + f if f.split("/")[0] in ("rtl", "tb") else f for f in files]; \
+	  d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $< $(RESPIN) $@
 
 # one run on a respin level: level, script without .tcl, extra environment, log name
 define run_respin
@@ -61,7 +69,7 @@ $(RESPIN)/$(1)/xor.txt: $(BUILD)/$(1)/final.gds $(RESPIN)/$(1)/final.gds $(ECO_D
 	mv $$@.tmp $$@
 	@tail -1 $$@
 
-respin-$(1): $(RESPIN)/$(1)/final.gds $(RESPIN)/$(1)/xor.txt $(RESPIN)/$(1)/synth.v $(RESPIN_OUTPUTS_$(1))
+respin-$(1): $(RESPIN)/$(1)/final.gds $(RESPIN)/$(1)/xor.txt $(RESPIN)/$(1)/synth.v $(RESPIN)/$(1).json $(RESPIN_OUTPUTS_$(1))
 endef
 
 # views of the respin bank for the respin top, as the base's are made

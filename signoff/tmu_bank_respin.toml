@@ -1,6 +1,6 @@
 include = "signoff/tmu_bank.limits.toml"
 name = "tmu_bank_respin"
-design = "designs/tmu_bank_respin.json"
+design = "build/respin/tmu_bank.json"
 
 [files]
 synth = "build/respin/tmu_bank/synth.v"

@@ -1,6 +1,6 @@
 include = "signoff/tmu.limits.toml"
 name = "tmu_respin"
-design = "designs/tmu_respin.json"
+design = "build/respin/tmu.json"
 
 [files]
 synth = "build/respin/tmu/synth.v"
