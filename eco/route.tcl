@@ -29,8 +29,10 @@ foreach inst [$block getInsts] {
     lappend changed "$name changed"
   }
 }
-if {[llength [$block getInsts]] != [dict size $base_cells]} {
-  lappend changed "[expr {[dict size $base_cells] - [llength [$block getInsts]]}] fewer cells"
+foreach name [dict keys $base_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend changed "$name removed"
+  }
 }
 
 puts "respin: $markers markers, $wiring_faults wiring faults, $antennas antenna violations, [llength $changed] cells changed"
