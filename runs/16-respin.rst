@@ -57,7 +57,7 @@ lookup grant on a conflict, and keeps the conflict as a net of its own
 builds the four-bit loss count: three spare flops for its low bits, the turn
 register as its top bit, and 13 spare gates. The count has no reset, because
 either reset closes the ports, and it clears in every cycle without a
-conflict. The change reroutes 24 nets.
+conflict. The change reroutes 23 nets.
 
 Results
 -------
@@ -77,14 +77,15 @@ Results
      - 0 shapes on 18 layers
    * - ``tmu``
      - 13, 3
-     - +79.6, +79.7 ps
-     - +4.7, +4.6 ps
+     - +31.4, +31.3 ps
+     - +6.3, +6.3 ps
      - 0 shapes on 18 layers
 
 The slacks are sign-off's (``--only slack`` on the base, and the respin's
-partial runs below), and the respin top is timed with the respin banks'
-views. Neither change added, removed or moved a cell, and the finishing stage
-placed no filler.
+partial runs below), at ``450f61e`` on the base that make builds there, and
+the respin top is timed with the respin banks' views. Sign-off's frozen check
+counts no cell added, removed, resized or moved, and 15 and 23 nets rerouted,
+exactly those that the scripts touched. The finishing stage placed no filler.
 
 The XOR check refused a copy of the base bank in which one spare inverter was
 stepped one site east:
@@ -94,18 +95,21 @@ stepped one site east:
    layer 2/0: 10 shapes differ, within (165.402, 49.690) to (165.456, 49.940) um
    FAIL xor: 18 layers below M1 compared, 39 differing shapes
 
-Sign-off, in two partial runs of each respin configuration, with the bench
-in respin mode:
+Sign-off, one partial run of each respin configuration (``--only
+logic,timing,routing,placement,design,bench,gatesim,goals``), with the bench in
+respin mode:
 
 .. code-block:: text
 
-   tmu_bank_respin: size structure frozen parasitics electrical corners slack crossings
-                    placement routing equiv exceptions clocks constrained sdc rtl goals
-                    design bench gatesim: all PASS (bench 15 of 15, gatesim 24 of 24)
-   tmu_respin:      size structure frozen electrical parasitics slack corners crossings
-                    placement routing equiv rtl clocks constrained exceptions sdc
-                    design bench: all PASS (bench 16 of 16), goals 4 of 6 and 2 of 6,
-                    each run having the figures of its own checks only
+   SIGNOFF PARTIAL tmu_bank_respin (not signed off): 20 passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF FAIL tmu_respin (not signed off): 19 passed; failed: electrical
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 33 pins over; worst u_arbiter.op_cfg_resync$_DFF_P_/SE 0.3253 ns (at most 0.32)
+
+The base top fails the same 33 scan enable pins by the same figure, on a net
+whose wiring the respin leaves as it was, so the slew miss is the base's.
 
 The frozen check first failed on a held M1 layer, because the router enters
 the rewired pins with new vias on M1, so the configurations hold no routing

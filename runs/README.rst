@@ -290,9 +290,9 @@ clock tree and routes again.
    * - `16 <16-respin.rst>`_
      - tmu, respin
      - GDS, XOR below M1 empty
-     - 0 (+79.7)
+     - 0 (+53.5)
      - 0
-     - +5.0
+     - +6.9
      - 0
      - 0
-     - 2,362
+     - 2,322
