@@ -80,11 +80,14 @@ handoff-%: build/$$*/final.gds build/$$*/$$*.lef build/$$*/$$*_slow.lib build/$$
 	cp build/$*/$*.lef build/$*/$*_slow.lib build/$*/$*_typical.lib build/$*/$*_fast.lib $(HANDOFF_DIR)/$*/
 	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF_DIR)/$*/
 
-# Every level from a clean checkout to GDS, then the whole sign-off of each, one run at
-# a time and the partitions first, since the top's check of its levels reads their
-# runs. The own checks follow on the final databases. Outside CI.
-signoff: handoff
-	@status=0; for level in $(LEVELS); do \
+# Every level from a clean checkout to GDS, and the respin from the base's databases,
+# then the whole sign-off of each, one run at a time and the partitions first, since
+# a top's check of its levels reads their runs. The own checks follow on the base's
+# final databases. Outside CI.
+SIGNOFF_CONFIGS := $(LEVELS) tmu_bank_respin tmu_respin
+
+signoff: handoff respin-handoff
+	@status=0; for level in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff-$$level.log 2>&1 || status=1; \
 	  tail -1 build/signoff-$$level.log; \
 	done; \

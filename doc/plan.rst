@@ -1095,7 +1095,7 @@ spare gates. The loss count needs none, because either reset closes the ports
 and the count clears in any cycle without a conflict. Its low three bits are
 spare flops and its top bit is the turn register. Gating the grant with spare
 cells instead would put the late conflict ahead of the grant's long fanout,
-which missed setup by 214 ps in a trial (run 16).
+which missed setup by 214 ps in a trial (run 17).
 
 Each change is proved equivalent to the patched RTL and signed off again at the
 same limits, and the base and respin GDS must be identical below M1. The

@@ -278,7 +278,7 @@ clock tree and routes again.
      - 0
      - 0
      - 2,315
-   * - `16 <16-respin.rst>`_
+   * - `17 <17-respin.rst>`_
      - tmu_bank, respin
      - GDS, XOR below M1 empty
      - 0 (+22.4)
@@ -287,7 +287,7 @@ clock tree and routes again.
      - 0
      - 0
      - 2,211
-   * - `16 <16-respin.rst>`_
+   * - `17 <17-respin.rst>`_
      - tmu, respin
      - GDS, XOR below M1 empty
      - 0 (+53.5)

@@ -1,4 +1,4 @@
-16: The metal-only respin of the bank and the top
+17: The metal-only respin of the bank and the top
 =================================================
 
 Both respin changes are scripts in ``eco/`` that start from a level's final
