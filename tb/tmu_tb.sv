@@ -1832,7 +1832,10 @@ module tmu_tb;
       if (sts_ecc_fatal !== 1'b0) fail("sts_ecc_fatal not cleared by a flush");
     end
 
-    // a single-bit error in every way of every bank, each written right behind its injection
+    // A single-bit error in every way of every bank, each written right behind its injection.
+    // A wildcard receive of the same key follows each one, so that a corrected sequence that
+    // comes out younger than the wildcard's loses the match. The result carries only the low 16
+    // sequence bits.
     begin
       int bits[5] = '{5, 66, 95, 111, 117};
       bit [63:0] target[$];
@@ -1841,17 +1844,21 @@ module tmu_tb;
           for (int i = 0; i < w; i++) send_exact(fresh_key(CTX_DIRECT, 2'(b), 8'h50 + 8'(w)), new_handle());
       wait_quiet();
       for (int b = 0; b < BANKS; b++) begin
+        target.delete();
         for (int w = 0; w < WAYS; w++) begin
           target.push_back(fresh_key(CTX_DIRECT, 2'(b), 8'h50 + 8'(w)));
           send_post_word(config_inject(3'(b), w % 2 == 0, 7'(bits[w]), w % 2 == 1, 7'(bits[w])), 0);
           send_exact(target[$], new_handle());
+          send_wild(target[$], new_handle(), 1, '1);
           wait_sent();
           step(4);
         end
+        wait_quiet();
+
+        // bank entries first, then the wildcards
+        repeat (2) foreach (target[i]) send_lookup(target[i]);
+        wait_quiet();
       end
-      wait_quiet();
-      foreach (target[i]) send_lookup(target[i]);
-      wait_quiet();
     end
 
     // a post into a set right after its uncorrectable way was cleared keeps its entry
