@@ -65,7 +65,7 @@
       "+test=window",
       "+test=host_reset,resync_number,resync_result_drain,fence_number",
       "+test=core_reset,resume_drop,fence",
-      "+test=ecc,handle_ecc",
+      "+test=ecc,handle_ecc,fatal_sets",
       "+test=result_backpressure,flush_clear"
     ]
   },

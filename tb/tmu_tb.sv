@@ -2619,6 +2619,26 @@ module tmu_tb;
     end
   endtask
 
+  // Every set of bank 0 gets an uncorrectable word and two receives of one key behind it. The
+  // first lookup of each key takes the older receive and reports the word, and the second, a set
+  // sweep later, takes the other one without bit 16, since the way was cleared in the valid bits.
+  // The two flipped bits walk over the code word, the second enable's 59 places ahead of the first.
+  task automatic test_fatal_sets();
+    bit [63:0] key[SETS];
+
+    start_up(10'h15d);
+    for (int s = 0; s < SETS; s++) begin
+      key[s] = fresh_key(CTX_DIRECT, 2'd0, 8'(s));
+      send_post_word(config_inject(3'd0, 1, 7'(s % 118), 1, 7'((s + 59) % 118)), 0);
+      repeat (3) send_exact(key[s], new_handle());
+      wait_sent();
+    end
+    wait_quiet();
+
+    repeat (2) foreach (key[s]) send_lookup(key[s]);
+    wait_quiet();
+  endtask
+
   // The record queue is filled with the host stalled until it holds records 28 to 46, whose
   // places wrap around its 32 entries. The last two come from a miss and a reject of one cycle.
   // Every queued record must still come out unchanged.
@@ -3351,6 +3371,7 @@ module tmu_tb;
       "ordering_directed": test_ordering_directed();
       "wildcard_slots": test_wildcard_slots();
       "handle_ecc": test_handle_ecc();
+      "fatal_sets": test_fatal_sets();
       "record_queue": test_record_queue();
       "removal_ages": test_removal_ages();
       "credit_hang": test_credit_hang();
