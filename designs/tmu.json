@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=ordering,ordering_directed",
       "+test=wildcard_repost,wildcard_slots,wild_steady_miss",
-      "+test=long_lived,removal_ages,seed_stale,list_credit",
+      "+test=long_lived,removal_ages,seed_stale,list_credit,bank_slots",
       "+test=record_backpressure,record_queue",
       "+test=reject_order,reject_drop,credit_hang",
       "+test=generation,ack_behind",

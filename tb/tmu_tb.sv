@@ -2698,6 +2698,38 @@ module tmu_tb;
     end
   endtask
 
+  // Five receives of one key fill a set with their ages rotated against the ways, and five lookups
+  // of the key follow back to back. The second to the fourth reach the sort before the clears of
+  // the lookups ahead of them, so lookup k takes sort slot k past the removal table, while the
+  // fifth finds the first clear landed and takes slot 3. Over the rotations every way passes
+  // through slots 0 to 3.
+  task automatic test_bank_slots();
+    start_up(10'h0b7);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < WAYS; r++) begin
+        bit [63:0] key = fresh_key(CTX_DIRECT, 2'(b), 8'h20 + 8'(r));
+        bit [63:0] filler[$];
+        int at;
+
+        // ways below r hold fillers while the key takes the others
+        for (int w = 0; w < r; w++) begin
+          filler.push_back(fresh_key(CTX_DIRECT, 2'(b), 8'h20 + 8'(r)));
+          send_exact(filler[$], new_handle());
+        end
+        for (int w = r; w < WAYS; w++) send_exact(key, new_handle());
+        wait_quiet();
+        foreach (filler[i]) send_lookup(filler[i]);
+        wait_quiet();
+        for (int w = 0; w < r; w++) send_exact(key, new_handle());
+        wait_quiet();
+
+        at = cycle + 2;
+        for (int k = 0; k < WAYS; k++) send_lookup(key, at + k);
+        wait_quiet();
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // fence, list credits and the flush
 
@@ -3374,6 +3406,7 @@ module tmu_tb;
       "fatal_sets": test_fatal_sets();
       "record_queue": test_record_queue();
       "removal_ages": test_removal_ages();
+      "bank_slots": test_bank_slots();
       "credit_hang": test_credit_hang();
       "flush_clear": test_flush_clear();
       "fence": test_fence();
