@@ -6,6 +6,7 @@
 #   make respin-tmu_bank       one level (respin-tmu takes the respin banks)
 #   make respin-rtl            the patched RTL and bench under build/respin
 #   make respin-handoff        GDS, netlist and SPEF of each respin level, and the bank's views
+#   make respin-checks         the own checks on the respin, with the base's wildcard partition
 
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 RESPIN := $(BUILD)/respin
@@ -15,7 +16,7 @@ ECO_SCRIPTS := $(ECO_DIR)/start.tcl $(ECO_DIR)/route.tcl
 PYTHON_EXE ?= python3
 XOR_THREADS ?= 8
 
-.PHONY: respin respin-rtl respin-handoff $(foreach level,$(RESPIN_LEVELS),respin-$(level))
+.PHONY: respin respin-rtl respin-handoff respin-checks $(foreach level,$(RESPIN_LEVELS),respin-$(level))
 
 respin: $(foreach level,$(RESPIN_LEVELS),respin-$(level))
 
@@ -113,3 +114,11 @@ respin-handoff: respin
 	  cp $(RESPIN)/$$level/final.spef $(HANDOFF_DIR)/$$level/respin/$$level.spef || exit 1; \
 	done
 	cp $(RESPIN_BANK_VIEWS) $(HANDOFF_DIR)/tmu_bank/respin/
+
+# The own checks read every level's final files under one build folder, so the
+# base's wildcard partition is linked in beside its views.
+RESPIN_WILD_FINAL := final.odb final.def final.v final.spef final.figures final.gds synth.v
+
+respin-checks: respin $(RESPIN_WILD_VIEWS)
+	for file in $(RESPIN_WILD_FINAL); do ln -sfn $(abspath $(BUILD)/tmu_wild/$$file) $(RESPIN)/tmu_wild/$$file || exit 1; done
+	$(MAKE) -k checks CHECK_STAGE=final BUILD=$(RESPIN)
