@@ -117,6 +117,47 @@ layer. The counter's spare flops pass the equivalence checks under their own
 names. The bank's ``rtl`` check rests 285 of 7296 points, all at the SRAMs'
 write data, on random cycles.
 
-Not run: the whole sign-off of either respin level (coverage, mutants, grid,
-power, drop, DRC, LVS and the check of the levels), and the project's own
-checks on the respin databases.
+Whole sign-off
+--------------
+
+The respin was built again from the base databases of run 16, and each respin
+configuration had a whole run after the base's levels had passed. The respin
+bank's first run failed only its mutant bar, since the patched copy of the RTL
+draws other mutants than the base:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+
+Four of the five survivors got sharper tests (the ECC and sort cases
+``fatal_sets`` and ``bank_slots``, and a wildcard receive behind each corrected
+word in ``ecc``). The fifth needs a word with three or more flipped bits,
+which no write makes, since the injection flips at most two. The second run
+of the bank, and the top's run after it, at ``e9f522d``, whose check of its
+levels took the respin bank's run and the base wildcard partition's:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu_bank_respin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tmu_respin: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tmu_bank``, base and respin
+     - ``tmu``, base and respin
+   * - Setup slack, slow corner
+     - +23.1, +23.1 ps
+     - +31.4, +31.3 ps
+   * - Hold slack, fast corner
+     - +6.3, +6.3 ps
+     - +6.3, +6.3 ps
+   * - Mutants caught, overall
+     - 86.7%, 96.7%
+     - 86.7%, 86.7%
+
+The project's own checks, run on the respin databases with the base's wildcard
+partition (``make respin-checks``), pass all 87 verdicts, with the
+same flat slack as the base (setup +11.3 ps, hold +7.1 ps).

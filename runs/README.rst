@@ -278,9 +278,45 @@ clock tree and routes again.
      - 0
      - 0
      - 2,315
+   * - `16 <16-review-cases.rst>`_
+     - tmu_wild
+     - final, before the closing swaps
+     - -0.9
+     - -1.2
+     - +0.5
+     - 0
+     - 0
+     - 6,631
+   * - `16 <16-review-cases.rst>`_
+     - tmu_bank
+     - whole sign-off, PASS
+     - 0 (+22.5)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,211
+   * - `16 <16-review-cases.rst>`_
+     - tmu_wild
+     - whole sign-off, PASS
+     - 0 (+13.0)
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 6,735
+   * - `16 <16-review-cases.rst>`_
+     - tmu
+     - whole sign-off, PASS
+     - 0 (+53.5)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,322
    * - `17 <17-respin.rst>`_
      - tmu_bank, respin
-     - GDS, XOR below M1 empty
+     - whole sign-off, PASS; XOR below M1 empty
      - 0 (+22.4)
      - 0
      - +5.6
@@ -289,7 +325,7 @@ clock tree and routes again.
      - 2,211
    * - `17 <17-respin.rst>`_
      - tmu, respin
-     - GDS, XOR below M1 empty
+     - whole sign-off, PASS; XOR below M1 empty
      - 0 (+53.5)
      - 0
      - +6.9
