@@ -87,3 +87,8 @@ min = 781.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 12
+
+# outline at RTL freeze, 423.36 x 211.68 um, from the utilization targets
+[[goal]]
+figure = "die_area_um2"
+max = 89617

@@ -84,7 +84,3 @@ names = [
 ]
 reason = "the lookup header's bits 41 to 0 carry nothing that matching uses"
 
-# outline at RTL freeze, 423.36 x 211.68 um (the plan, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 89617

@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at RTL freeze, 174.528 x 99.36 um, from the utilization targets
+[[goal]]
+figure = "die_area_um2"
+max = 17342

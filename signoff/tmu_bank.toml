@@ -44,7 +44,3 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
 
-# outline at RTL freeze, 174.528 x 99.36 um (the plan, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 17342

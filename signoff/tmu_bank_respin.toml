@@ -53,10 +53,6 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
 
-# outline of the base (the plan, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 17342
 
 # no cell added, removed or moved by the change
 [[goal]]

@@ -93,10 +93,6 @@ names = [
 ]
 reason = "the lookup header's bits 41 to 0 carry nothing that matching uses"
 
-# outline of the base (the plan, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 89617
 
 # no cell added, removed or moved by the change
 [[goal]]

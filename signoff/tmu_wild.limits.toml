@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at RTL freeze, 55.296 x 187.92 um, from the utilization targets
+[[goal]]
+figure = "die_area_um2"
+max = 10392

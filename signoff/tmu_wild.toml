@@ -39,7 +39,3 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches both chains; the RTL ties scan_out low"
 
-# outline at RTL freeze, 55.296 x 187.92 um (the plan, section Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 10392
