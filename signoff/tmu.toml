@@ -83,4 +83,3 @@ names = [
     "lkp_data[40]", "lkp_data[41]"
 ]
 reason = "the lookup header's bits 41 to 0 carry nothing that matching uses"
-

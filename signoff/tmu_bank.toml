@@ -43,4 +43,3 @@ reason = "the layout flow swaps in scan flops and stitches the chain; the RTL ti
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
-

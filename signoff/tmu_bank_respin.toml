@@ -53,7 +53,6 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
 
-
 # no cell added, removed or moved by the change
 [[goal]]
 figure = "cells_added"

@@ -93,7 +93,6 @@ names = [
 ]
 reason = "the lookup header's bits 41 to 0 carry nothing that matching uses"
 
-
 # no cell added, removed or moved by the change
 [[goal]]
 figure = "cells_added"

@@ -38,4 +38,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches both chains; the RTL ties scan_out low"
-
