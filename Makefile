@@ -7,13 +7,19 @@ LEVELS := tmu_bank tmu_wild tmu
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
+# hand-off files, here since the respin's rules name them too
+HANDOFF_DIR := build/handoff
+HANDOFF_LAYOUT := gds odb def v
+HANDOFF_VIEWS = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(1)/$(2)$(view))
+
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 -include model/murphi/murphi.mk
 
-.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early signoff handoff handoff-%
+.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early signoff handoff \
+  $(foreach level,$(LEVELS),handoff-$(level))
 
 help:
 	@echo "make model              ordering models (Murphi), outside CI"
@@ -67,29 +73,46 @@ ci-early: synth-all build/tmu_bank/place.def
 	@mkdir -p build/ci
 	$(MAKE) early
 
-# hand-off views of every level, under build/handoff/LEVEL
-HANDOFF_DIR := build/handoff
-
+# hand-off views of every level, under build/handoff/LEVEL: the layout and its
+# routed database, netlist, parasitics extracted as sign-off extracts them,
+# abstract, timing views at three corners and the constraints of each mode
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
-handoff-%: build/$$*/final.gds build/$$*/$$*.lef build/$$*/$$*_slow.lib build/$$*/$$*_typical.lib build/$$*/$$*_fast.lib
-	mkdir -p $(HANDOFF_DIR)/$*
-	cp build/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
-	cp build/$*/final.v $(HANDOFF_DIR)/$*/$*.v
-	cp build/$*/final.spef $(HANDOFF_DIR)/$*/$*.spef
-	cp build/$*/$*.lef build/$*/$*_slow.lib build/$*/$*_typical.lib build/$*/$*_fast.lib $(HANDOFF_DIR)/$*/
-	cp constraints/$*_func.sdc constraints/$*_shift.sdc $(HANDOFF_DIR)/$*/
+define handoff_rule
+handoff-$(1): $(foreach file,$(HANDOFF_LAYOUT),build/$(1)/final.$(file)) $(call HANDOFF_VIEWS,build/$(1),$(1)) \
+  build/$(1)/handoff_func.sdc build/$(1)/handoff_shift.sdc build/$(1)/handoff.spef
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	for file in $(HANDOFF_LAYOUT); do cp build/$(1)/final.$$$$file $(HANDOFF_DIR)/$(1)/$(1).$$$$file || exit 1; done
+	cp build/$(1)/handoff.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(call HANDOFF_VIEWS,build/$(1),$(1)) $(HANDOFF_DIR)/$(1)/
+	for mode in func shift; do cp build/$(1)/handoff_$$$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc || exit 1; done
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
-# Every level from a clean checkout to GDS, and the respin from the base's databases,
-# then the whole sign-off of each, one run at a time and the partitions first, since
-# a top's check of its levels reads their runs. The own checks follow on the base's
-# final databases. Outside CI.
+# DEF and netlist are written with the database
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+
+# Every level from a clean checkout to GDS and its hand-off views, and the respin
+# from the base's databases, then the release sign-off of each configuration, one
+# run at a time and the partitions first, since a top's check of its levels reads
+# their runs. The own checks of both revisions and the hand-off timing follow.
+# Each step's verdict and wall time go to build/signoff-steps.txt. Outside CI.
 SIGNOFF_CONFIGS := $(LEVELS) tmu_bank_respin tmu_respin
+SIGNOFF_STEPS := build/signoff-steps.txt
 
-signoff: handoff respin-handoff
-	@status=0; for level in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff-$$level.log 2>&1 || status=1; \
-	  tail -1 build/signoff-$$level.log; \
+# one step: name, command, log
+timed_step = start=$$(date +%s); $(2) > $(3) 2>&1; rc=$$?; \
+  printf '%-16s %6d s  exit %d  %s\n' $(1) $$(( $$(date +%s) - start )) $$rc "$$(tail -1 $(3))" | tee -a $(SIGNOFF_STEPS); \
+  test $$rc -eq 0 || status=1
+
+signoff:
+	@mkdir -p build && rm -f $(SIGNOFF_STEPS)
+	@status=0; \
+	$(call timed_step,build,$(MAKE) handoff respin-handoff,build/signoff-build.log); \
+	for level in $(SIGNOFF_CONFIGS); do \
+	  $(call timed_step,$$level,$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release,build/signoff-$$level.log); \
 	done; \
-	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	$(call timed_step,checks,$(MAKE) -k checks CHECK_STAGE=final,build/signoff-checks.log); \
+	$(call timed_step,respin-checks,$(MAKE) -k respin-checks,build/signoff-respin-checks.log); \
+	$(call timed_step,check-handoff,$(MAKE) -k check-handoff,build/signoff-handoff.log); \
 	exit $$status

@@ -5,7 +5,7 @@
 #   make respin                every level of the respin, from the base databases
 #   make respin-tmu_bank       one level (respin-tmu takes the respin banks)
 #   make respin-rtl            the patched RTL and bench under build/respin
-#   make respin-handoff        GDS, netlist and SPEF of each respin level, and the bank's views
+#   make respin-handoff        the hand-off views of each respin level, as make handoff gives the base's
 #   make respin-checks         the own checks on the respin, with the base's wildcard partition
 
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -73,7 +73,8 @@ $(RESPIN)/$(1)/xor.txt: $(BUILD)/$(1)/final.gds $(RESPIN)/$(1)/final.gds $(ECO_D
 respin-$(1): $(RESPIN)/$(1)/final.gds $(RESPIN)/$(1)/xor.txt $(RESPIN)/$(1)/synth.v $(RESPIN)/$(1).json $(RESPIN_OUTPUTS_$(1))
 endef
 
-# views of the respin bank for the respin top, as the base's are made
+# views of a respin level, as the base's are made: the bank's for the respin
+# top, and the top's own for the chip
 define respin_view_rules
 $(RESPIN)/$(1)/$(1).lef $(RESPIN)/$(1)/$(1)_slow.lib &: $(RESPIN)/$(1)/final.odb $(BUILD)/$(1)/views.sdc
 	$$(call run_respin,$(1),$(FLOW_DIR)/abstract,STAGE=final CORNERS=slow SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_slow)
@@ -83,6 +84,13 @@ $(RESPIN)/$(1)/$(1)_typical.lib: $(RESPIN)/$(1)/final.odb $(BUILD)/$(1)/views.sd
 
 $(RESPIN)/$(1)/$(1)_fast.lib: $(RESPIN)/$(1)/final.odb $(BUILD)/$(1)/views.sdc
 	$$(call run_respin,$(1),$(FLOW_DIR)/abstract,STAGE=final CORNERS=fast SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_fast)
+
+$(RESPIN)/$(1)/handoff.spef: $(RESPIN)/$(1)/final.odb $(FLOW_DIR)/handoff_spef.tcl
+	$$(call extract_spef,$(RESPIN)/$(1),$(RESPIN_MACRO_LEFS_$(1)))
+
+$(RESPIN)/$(1)/handoff_func.sdc $(RESPIN)/$(1)/handoff_shift.sdc: $(RESPIN)/$(1)/handoff_%.sdc: $(RESPIN)/$(1)/final.odb \
+  constraints/$(1)_%.sdc $(FLOW_DIR)/handoff_sdc.tcl
+	$$(call run_respin,$(1),$(FLOW_DIR)/handoff_sdc,MODE=$$* SDC=$$(abspath constraints/$(1)_$$*.sdc) OUTPUT=$$(abspath $$@),handoff_sdc_$$*)
 endef
 
 RESPIN_BANK_VIEWS := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(RESPIN)/tmu_bank/tmu_bank$(view))
@@ -104,16 +112,22 @@ $(RESPIN_WILD_VIEWS): $(RESPIN)/tmu_wild/%: $(BUILD)/tmu_wild/%
 	cp $< $@
 
 $(eval $(call respin_rules,tmu))
+$(eval $(call respin_view_rules,tmu))
 
-# hand-off views of the respin, under build/handoff/LEVEL/respin
-respin-handoff: respin
+# Hand-off views of the respin, under build/handoff/LEVEL/respin, as the base's.
+# The wildcard partition is not changed by the respin, so its folder holds
+# copies of the base's files.
+respin-handoff: respin $(foreach level,$(RESPIN_LEVELS),$(call HANDOFF_VIEWS,$(RESPIN)/$(level),$(level)) \
+  $(RESPIN)/$(level)/handoff_func.sdc $(RESPIN)/$(level)/handoff_shift.sdc $(RESPIN)/$(level)/handoff.spef) handoff-tmu_wild
 	for level in $(RESPIN_LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level/respin && \
-	  cp $(RESPIN)/$$level/final.gds $(HANDOFF_DIR)/$$level/respin/$$level.gds && \
-	  cp $(RESPIN)/$$level/final.v $(HANDOFF_DIR)/$$level/respin/$$level.v && \
-	  cp $(RESPIN)/$$level/final.spef $(HANDOFF_DIR)/$$level/respin/$$level.spef || exit 1; \
+	  for file in $(HANDOFF_LAYOUT); do cp $(RESPIN)/$$level/final.$$file $(HANDOFF_DIR)/$$level/respin/$$level.$$file || exit 1; done && \
+	  cp $(RESPIN)/$$level/handoff.spef $(HANDOFF_DIR)/$$level/respin/$$level.spef && \
+	  for view in .lef _slow.lib _typical.lib _fast.lib; do cp $(RESPIN)/$$level/$$level$$view $(HANDOFF_DIR)/$$level/respin/ || exit 1; done && \
+	  for mode in func shift; do cp $(RESPIN)/$$level/handoff_$$mode.sdc $(HANDOFF_DIR)/$$level/respin/$${level}_$$mode.sdc || exit 1; done; \
 	done
-	cp $(RESPIN_BANK_VIEWS) $(HANDOFF_DIR)/tmu_bank/respin/
+	mkdir -p $(HANDOFF_DIR)/tmu_wild/respin
+	cp $(HANDOFF_DIR)/tmu_wild/tmu_wild.* $(HANDOFF_DIR)/tmu_wild/tmu_wild_* $(HANDOFF_DIR)/tmu_wild/respin/
 
 # The own checks read every level's final files under one build folder, so the
 # base's wildcard partition is linked in beside its views.

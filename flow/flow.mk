@@ -104,8 +104,17 @@ IMAGE_RESOLUTION_tmu_bank = 0.16
 IMAGE_RESOLUTION_tmu_wild = 0.2
 IMAGE_RESOLUTION_tmu = 0.25
 
+# hand-off parasitics of a level's final DEF by the open extractor: folder, macro LEFs
+EXTRACTOR ?= openroad
+define extract_spef
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(2))" DESIGN_DEF=$(abspath $(1))/final.def \
+	  OUTPUT=$(abspath $(1))/handoff.spef $(EXTRACTOR) -exit -no_init -no_splash $(FLOW_DIR)/handoff_spef.tcl \
+	  > $(1)/handoff_spef.log 2>&1 || { tail -20 $(1)/handoff_spef.log; rm -f $(1)/handoff.spef; exit 1; }
+endef
+
 # timing and abstract views of a level, one corner a session: the partitions'
-# for the top, and the top's own for the chip
+# for the top, and the top's own for the chip; and the hand-off constraints of
+# each mode, written from the final layout
 define view_rules
 $(BUILD)/$(1)/views.sdc: $(SDC_$(1))
 	mkdir -p $$(@D)
@@ -119,6 +128,13 @@ $(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1
 
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1)/views.sdc
 	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=fast SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_fast)
+
+$(BUILD)/$(1)/handoff.spef: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/handoff_spef.tcl
+	$$(call extract_spef,$(BUILD)/$(1),$(MACRO_LEFS_$(1)))
+
+$(BUILD)/$(1)/handoff_func.sdc $(BUILD)/$(1)/handoff_shift.sdc: $(BUILD)/$(1)/handoff_%.sdc: $(BUILD)/$(1)/final.odb \
+  constraints/$(1)_%.sdc $(FLOW_DIR)/handoff_sdc.tcl $(STAGE_SETTINGS_$(1))
+	$$(call run_layout,$(1),handoff_sdc,MODE=$$* SDC=$$(abspath constraints/$(1)_$$*.sdc) OUTPUT=$$(abspath $$@),handoff_sdc_$$*)
 endef
 
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(p)/$(p)$(view)))
