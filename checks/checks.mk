@@ -9,6 +9,7 @@
 #   make check-timing              setup and hold, flat, at the slow and fast corners (LEVEL=NAME likewise)
 #   make check-scan LEVEL=NAME     shift through every chain of the placed netlist
 #   make check-reset-x LEVEL=NAME  no unknown control output after reset
+#   make check-handoff             the hand-off views of each level timed afresh, against its sign-off run
 #   make checks-bad                every check refuses its bad input
 #
 # The checks read the latest stage that every level has reached, or the one
@@ -133,6 +134,42 @@ check-timing: check-views
 	  $(call verdicts,$$report,timing $$mode $$corner) || status=1; \
 	done; done; exit $$status
 
+# Hand-off timing: each level's hand-off netlist, parasitics and constraints in
+# a fresh timing session at every corner, against its sign-off run's figures.
+# The session must read every file without an error or a new warning. The
+# hand-off constraints name one reference register for every corner, where
+# sign-off picks one at each corner, so port paths may differ by up to 2.5 ps.
+STA ?= sta
+SIGNOFF_OUT ?= build/signoff
+HANDOFF_TOLERANCE_PS := 2.5
+HANDOFF_RUNS := tmu_bank tmu_wild tmu tmu_bank_respin tmu_respin
+handoff_level = $(patsubst %_respin,%,$(1))
+handoff_folder = $(HANDOFF_DIR)/$(call handoff_level,$(1))$(if $(filter %_respin,$(1)),/respin)
+handoff_partitions = $(if $(filter $(CHECK_TOP),$(call handoff_level,$(1))),$(foreach p,$(PARTITIONS),$(p) \
+  $(abspath $(HANDOFF_DIR)/$(p)$(if $(filter %_respin,$(1)),/respin))))
+STA_ALLOWED := Warning 1212|Warning 198: .* module TAPCELL_ASAP7_75t_R not found
+
+# fresh sessions of one hand-off level: results folder, views, level, partitions
+define handoff_sessions
+	@rm -rf $(1) && mkdir -p $(1)
+	@for mode in func shift; do for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(abspath $(2)) LEVEL=$(3) CORNER=$$corner PARTITIONS="$(4)" LIB_COPIES=$(abspath $(1))/libs \
+	    SDC_NAME=$(3)_$$mode.sdc REPORT=$(abspath $(1))/$${mode}_$$corner.txt \
+	    $(STA) -exit -no_init $(CHECKS_DIR)/handoff_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1; \
+	  if grep -E '^(Warning|Error)' $(1)/$${mode}_$$corner.log | grep -v -E '$(STA_ALLOWED)'; then \
+	    rm -f $(1)/$${mode}_$$corner.txt; fi; \
+	done; done
+endef
+
+.PHONY: check-handoff $(addprefix check-handoff-,$(HANDOFF_RUNS))
+check-handoff: $(addprefix check-handoff-,$(HANDOFF_RUNS))
+
+$(addprefix check-handoff-,$(HANDOFF_RUNS)): check-handoff-%:
+	$(call need_files,$(call handoff_folder,$*)/$(call handoff_level,$*).v $(SIGNOFF_OUT)/$*/report.json,handoff $*)
+	$(call handoff_sessions,$(CHECK_BUILD)/handoff/$*,$(call handoff_folder,$*),$(call handoff_level,$*),$(call handoff_partitions,$*))
+	$(call judged,python3 $(CHECKS_DIR)/handoff_timing.py $(HANDOFF_TOLERANCE_PS) $(CHECK_BUILD)/handoff/$* \
+	  $(SIGNOFF_OUT)/$*/report.json $*,$(CHECK_BUILD)/handoff/$*.txt,handoff $*)
+
 # cell models for the simulator, one copy for each threshold flavour
 STDCELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 STDCELL_MODELS = $(addprefix $(STDCELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -175,7 +212,7 @@ refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)
 	  grep -q '^FAIL' $(CHECK_BUILD)/bad/$(1).log || { echo "checks-bad: $(1) stopped before judging"; exit 1; }; \
 	  grep '^FAIL' $(CHECK_BUILD)/bad/$(1).log | sed 's/^/checks-bad: $(1) refused: /'
 
-BAD_CHECKS := bad-slvt bad-spares bad-outline bad-clock bad-timing bad-scan bad-reset-x
+BAD_CHECKS := bad-slvt bad-spares bad-outline bad-clock bad-timing bad-scan bad-reset-x bad-handoff
 .PHONY: $(BAD_CHECKS) $(addprefix refuse-,$(BAD_CHECKS))
 
 checks-bad: $(addprefix refuse-,$(BAD_CHECKS))
@@ -210,3 +247,12 @@ bad-scan:
 bad-reset-x:
 	$(call reset_x_run,$(CHECK_BUILD)/bad/reset_x,reset_bad,clk 1.0667,rst_n,$(CASES)/reset_x_bad/reset_bad.sv,\
 	  $(CASES)/reset_x_bad/reset_bad.v)
+
+# A block whose path is far longer than the period, against a sign-off report
+# in which it met timing: the hand-off check must fail it.
+bad-handoff:
+	@rm -rf $(CHECK_BUILD)/bad/handoff_views && mkdir -p $(CHECK_BUILD)/bad/handoff_views
+	@cp $(CASES)/flat_bad/bad_block.v $(CASES)/flat_bad/bad_block.spef $(CASES)/handoff_bad/*.sdc $(CHECK_BUILD)/bad/handoff_views/
+	$(call handoff_sessions,$(CHECK_BUILD)/bad/handoff,$(CHECK_BUILD)/bad/handoff_views,bad_block,)
+	$(call judged,python3 $(CHECKS_DIR)/handoff_timing.py $(HANDOFF_TOLERANCE_PS) $(CHECK_BUILD)/bad/handoff \
+	  $(CASES)/handoff_bad/report.json bad_block,$(CHECK_BUILD)/bad/handoff.txt,handoff)
