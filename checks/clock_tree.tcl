@@ -71,6 +71,14 @@ foreach clock [get_clocks *] {
   verdict [expr {$skew <= $skew_limit}] [format "%s %s skew: %.1f ps, from %.1f ps at %s, limit %.0f ps" \
     $name $corner $skew $earliest $earliest_pin $skew_limit]
 
+  # spread of the arrivals, for the neighbours that balance against the port clocks
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  puts $report [format "%s %s arrival: minimum %.1f ps, mean %.1f ps, maximum %.1f ps over %d sinks" \
+    $name $corner $earliest [expr {$total / [llength $arrivals]}] $latest [llength $arrivals]]
+
   puts $report "\n$name $corner: latest sinks"
   foreach entry [lrange [lreverse $sorted] 0 19] {
     puts $report [format "  %8.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
