@@ -28,7 +28,9 @@ File                    Contents
 ``LEVEL.def``           Routed DEF.
 ``LEVEL.v``             Netlist of the routed layout, without fill cells.
                         ``tmu.v`` instantiates ``tmu_bank`` and ``tmu_wild``.
-``LEVEL.spef``          Parasitics, extracted with the kit's rules.
+``LEVEL.spef``          Parasitics, extracted from the routed DEF with the
+                        kit's rules by the open extractor, as sign-off
+                        extracts them.
 ``LEVEL.lef``           Abstract: outline, pins and obstructions.
 ``LEVEL_CORNER.lib``    Timing views, ``slow`` at SS (0.63 V, 100 C),
                         ``typical`` at TT (0.70 V, 25 C) and ``fast`` at FF
@@ -55,8 +57,10 @@ all three levels together. Either way can be used at the chip.
 
 ``make check-handoff`` times each level's hand-off netlist, SPEF and SDC in a
 fresh OpenSTA session at SS, TT and FF in both modes, and compares setup and
-hold slack with the sign-off run of the same configuration, within 2 ps. It
-was not part of runs 16 and 17.
+hold slack with the sign-off run of the same configuration. They must agree
+within 2.5 ps. The hand-off constraints name one reference register for all
+corners where sign-off picks one at each corner, and that accounts for the
+small differences on port paths. Run 18 gives the figures.
 
 Note for OpenSTA users: the kit's clock gate (``ICGx*``) states its rising
 ``GCLK`` arc with the condition ``(ENA) + (!ENA * SE)``. OpenSTA cannot prove

@@ -957,13 +957,13 @@ channels between 0 and 12 um without the north channel:
    * - Bank utilization
      - 51.7%
      - 8,957 um2 over 17,341 um2, just under 52% because the width is
-       rounded up; 53.2% after placement
+       rounded up; 53.5% after placement (run 18)
    * - ``u_wild``, width x height
      - 55.296 x 187.92 um
      - 128 x 0.432 um and 87 x 2.16 um
    * - ``u_wild`` utilization
      - 54.6%
-     - 5,673 um2 over 10,391 um2; 59.7% after placement
+     - 5,673 um2 over 10,391 um2; 60.6% after placement (run 18)
    * - Die, width x height
      - 423.36 x 211.68 um
      - 2 x 211.68 and 110.16 + 99.36 + 2.16
@@ -1008,6 +1008,26 @@ The north channel can only be one step of 2.16 um. With two steps the die is
 213.84 um tall and 427.68 um wide, ``u_wild`` must be 190.08 um tall to keep
 its end channels within 12 um, and at 54.432 um wide it leaves channels of
 12.096 um beside it, over the limit.
+
+The utilization targets size the outline from the synthesized netlist. Layout
+then adds cells in three steps, and the floorplan check lets the placed
+utilization exceed the target by at most 6 points, which is what the first two
+steps need in ``u_wild``, the partition that is almost all cells:
+
+* Spares, at least 3% of the final standard-cell area (3.2%, 215 um2, in
+  ``u_wild``). That area is 1.2 times the synthesized one, so the spares take
+  3.8% of the synthesized area, 2.1 points at 55%.
+* Placement's repair of slew, fanout and setup, and the tap cells. In
+  ``u_wild`` the repair added 318 um2 (5.7% of the synthesized area, 3.1
+  points) and the taps 60 um2 (0.6 points).
+* The clock tree and the repairs of setup and hold after it, which the check
+  does not see. They added 587 um2 (10.5%, 5.6 points) more.
+
+The allowance is the sum of the first two steps, 2.1 + 3.1 + 0.6 = 5.8
+points, rounded up to 6. ``u_wild`` is sized at 54.9%, placed at 60.6% and
+routed at 66.2% with no router marker (run 18), the highest figure at which
+this partition has been routed. A bank is 78% SRAM by area, and the same steps
+move it only from 51.7% to 53.5% at placement and 53.9% at the end.
 
 The channels have 9.5 um each in hand. The banks may grow by up to 9.5 um of
 width (about 490 um2 of cells at 52%) or ``u_wild`` by up to 19 um (about
