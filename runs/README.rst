@@ -332,3 +332,48 @@ clock tree and routes again.
      - 0
      - 0
      - 2,322
+   * - `18 <18-release.rst>`_
+     - tmu_bank
+     - release sign-off, PASS
+     - 0 (+22.5)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,211
+   * - `18 <18-release.rst>`_
+     - tmu_wild
+     - release sign-off, PASS
+     - 0 (+13.0)
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 6,735
+   * - `18 <18-release.rst>`_
+     - tmu
+     - release sign-off, PASS
+     - 0 (+53.5)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,322
+   * - `18 <18-release.rst>`_
+     - tmu_bank, respin
+     - release sign-off, PASS; XOR below M1 empty
+     - 0 (+22.4)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,211
+   * - `18 <18-release.rst>`_
+     - tmu, respin
+     - release sign-off, PASS; XOR below M1 empty
+     - 0 (+53.5)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,322
