@@ -144,9 +144,11 @@ The clock check now also prints the mean arrival. ``clk`` arrives between
 (mean 196.0 ps). ``hst_clk`` arrives between 92.8 and 94.8 ps at SS (mean
 94.0 ps) and between 56.3 and 58.5 ps at FF (mean 57.4 ps).
 
-Not run
--------
+Not in the run
+--------------
 
-``make model`` is not part of ``make signoff`` and was not run again. The
-run covered the flow at one thread count (8 for layout), and the wall times
-above hold for 15 cores.
+``make model`` is not part of ``make signoff``. Run afterwards on the same
+commit's models, both found no error: the message model in 64 s (5,311,676
+states) and the pipeline model in 174 s (5,813,931 states). The run covered
+the flow at one thread count (8 for layout), and the wall times above hold for
+15 cores.
