@@ -11,6 +11,7 @@
 #   make check-reset-x LEVEL=NAME  no unknown control output after reset
 #   make check-handoff             the hand-off views of each level timed afresh, against its sign-off run
 #   make checks-bad                every check refuses its bad input
+#   make breakdown                 power, cell area and clock gating of each sign-off level by kind (SIGNOFF_OUT=DIR)
 #
 # The checks read the latest stage that every level has reached, or the one
 # that CHECK_STAGE names; CHECK_STAGE_<level> sets another for one level
@@ -169,6 +170,16 @@ $(addprefix check-handoff-,$(HANDOFF_RUNS)): check-handoff-%:
 	$(call handoff_sessions,$(CHECK_BUILD)/handoff/$*,$(call handoff_folder,$*),$(call handoff_level,$*),$(call handoff_partitions,$*))
 	$(call judged,python3 $(CHECKS_DIR)/handoff_timing.py $(HANDOFF_TOLERANCE_PS) $(CHECK_BUILD)/handoff/$* \
 	  $(SIGNOFF_OUT)/$*/report.json $*,$(CHECK_BUILD)/handoff/$*.txt,handoff $*)
+
+# Power, standard-cell area and clock gating of each sign-off level and of the
+# whole block, split by kind of cell for the run record. It judges no limit,
+# but it fails when its kinds do not add up to the sign-off report's figures.
+BREAKDOWN_OUT ?= $(BUILD)/breakdown.txt
+BREAKDOWN_LEFS = $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
+
+.PHONY: breakdown
+breakdown:
+	@python3 $(CHECKS_DIR)/breakdown.py $(SIGNOFF_OUT) signoff $(CHECK_TOP) "$(PARTITIONS)" $(BREAKDOWN_OUT) $(BREAKDOWN_LEFS)
 
 # cell models for the simulator, one copy for each threshold flavour
 STDCELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
