@@ -2,6 +2,7 @@
   "top": "tmu_bank",
   "files": [
     "rtl/tmu_pkg.sv",
+    "rtl/tmu_clock_gate.sv",
     "rtl/tmu_bank_sort.sv",
     "rtl/tmu_bank_valid.sv",
     "rtl/tmu_secded_decode.sv",
@@ -30,7 +31,6 @@
       "rtl/tmu_control.sv",
       "rtl/tmu_hash.sv",
       "rtl/tmu_ingress.sv",
-      "rtl/tmu_clock_gate.sv",
       "rtl/tmu_sync.sv",
       "rtl/tmu_record_fifo.sv",
       "rtl/tmu_reset_sync.sv",

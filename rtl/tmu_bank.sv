@@ -13,9 +13,9 @@ module tmu_bank
   input  logic rst_n,
   // verilator lint_off UNUSEDSIGNAL
   input  logic scan_en,
-  input  logic scan_mode,
   input  logic scan_in,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic scan_mode,
   output logic scan_out,
   input  logic op_valid,
   input  logic [1:0] op_kind,
@@ -161,9 +161,11 @@ module tmu_bank
 
   tmu_bank_valid u_valid (
     .clk(clk),
+    .scan_mode(scan_mode),
     .clear_all(!rst_n_q || e2_flush),
     .set(op_set_q),
     .valid(stored_valid),
+    .fill(e2_post),
     .fill_ways(fill),
     .clear(clr_valid_q),
     .clear_set(clr_set_q),
@@ -281,13 +283,27 @@ module tmu_bank
                       | (fatal_set == e3_set_q ? fatal_clear : '0);
   assign e3_live = e3_valid_q & ~e3_cleared;
 
+  // The SRAMs are clocked only in cycles with a lookup or a post. Their enables
+  // stay per way, and a post writes only the way it fills.
+  logic sram_access;
+
+  assign sram_access = e2_lookup || e2_post;
+
   for (genvar w = 0; w < WAYS; w++) begin : gen_way
     // verilator lint_off UNUSEDSIGNAL
     logic [WORD_BITS-1:0] read_word;
     // verilator lint_on UNUSEDSIGNAL
+    logic sram_clk;
+
+    tmu_clock_gate u_sram_gate (
+      .clk(clk),
+      .enable(sram_access),
+      .scan_mode(scan_mode),
+      .gated_clk(sram_clk)
+    );
 
     tmu_sram_256x128 u_sram (
-      .clk(clk),
+      .clk(sram_clk),
       .enable(e2_lookup || fill[w]),
       .write(fill[w]),
       .address(op_set_q),
@@ -339,6 +355,20 @@ module tmu_bank
     e4_full_q <= e3_full_q;
     e4_way_q <= e3_way_q;
     e4_set_q <= e3_set_q;
+  end
+
+  // The ways' sequences and handles are read only where a way hits, and a
+  // way hits only in a lookup's E4 cycle.
+  logic way_data_clk;
+
+  tmu_clock_gate u_way_data_gate (
+    .clk(clk),
+    .enable(e3_lookup_q),
+    .scan_mode(scan_mode),
+    .gated_clk(way_data_clk)
+  );
+
+  always_ff @(posedge way_data_clk) begin
     way_seq_q <= way_seq;
     way_handle_q <= way_handle;
   end
@@ -393,7 +423,19 @@ module tmu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Outside a lookup's E4 cycle the slots are zero, so the candidate fields
+  // load in that cycle, in the one after it (back to zero) and in reset, and
+  // hold zero in between.
+  logic cand_data_clk;
+
+  tmu_clock_gate u_cand_data_gate (
+    .clk(clk),
+    .enable(e4_lookup_q || cand_valid || !rst_n_q),
+    .scan_mode(scan_mode),
+    .gated_clk(cand_data_clk)
+  );
+
+  always_ff @(posedge cand_data_clk) begin
     cand_way <= slot_way;
     cand_seq <= slot_seq;
     cand_handle <= slot_handle;

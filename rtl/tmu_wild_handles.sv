@@ -199,9 +199,22 @@ module tmu_wild_handles
     end
   end
 
-  tmu_sram_64x28 u_sram (
+  // The SRAM is clocked only in cycles that read or write it.
+  logic sram_access;
+  logic sram_clk;
+
+  assign sram_access = read_q || drain;
+
+  tmu_clock_gate u_sram_gate (
     .clk(clk),
-    .enable(read_q || drain),
+    .enable(sram_access),
+    .scan_mode(scan_mode),
+    .gated_clk(sram_clk)
+  );
+
+  tmu_sram_64x28 u_sram (
+    .clk(sram_clk),
+    .enable(sram_access),
     .write(!read_q),
     .address(read_q ? read_slot_q : drain_slot),
     .write_data(drain_word),
