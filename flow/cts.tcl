@@ -47,10 +47,14 @@ proc port_registers {} {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] in $clock_ports} {
       continue
     }
-    set frontier [list [$bterm getNet]]
+    # Buffers and inverters pass, and so do up to port_register_gates other
+    # gates on the way, such as the load-enable muxes of a register that takes
+    # the port's data.
+    set frontier [list [list [$bterm getNet] 0]]
     for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
       set next {}
-      foreach net $frontier {
+      foreach entry $frontier {
+        lassign $entry net gates
         foreach iterm [$net getITerms] {
           if {![$iterm isInputSignal]} {
             continue
@@ -59,11 +63,21 @@ proc port_registers {} {
           set master [$inst getMaster]
           if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
             dict set found [$inst getName] 1
-          } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
+            continue
+          }
+          if {[$master isSequential] || [$master isBlock]} {
+            continue
+          }
+          if {[regexp {^(BUF|INV)} [$master getName]]} {
+            set passed $gates
+          } elseif {$gates < $::port_register_gates} {
+            set passed [expr {$gates + 1}]
+          } else {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] $passed]
             }
           }
         }
@@ -168,8 +182,11 @@ if {[llength $partition_clock_pins] > 0} {
   }
   # When even a bare branch clocks a partition's registers after the ones
   # here, the register tree here is delayed at its root instead. A delay
-  # buffer there drives the whole tree and adds about 70 ps, so it goes in
-  # only for a larger gap, and the branches make up the rest.
+  # buffer there drives the whole tree and adds 35 to 45 ps. Buffers go in
+  # until the latest partition is within half a step, because a partition
+  # left later than the rest takes hold buffers on every net from the others
+  # (35 ps left on u_wild cost 215 of them), and the branches then bring the
+  # earlier partitions up to the registers here.
   set root_loads {}
   foreach iterm [[$port getNet] getITerms] {
     if {[$iterm getInst] ne $root && [$iterm isInputSignal]} {
@@ -186,7 +203,7 @@ if {[llength $partition_clock_pins] > 0} {
     }]]
     puts [format "cts: register tree with %d delay buffers, partitions' registers %.1f ps after the ones here" \
       $added [expr {$latest - $here}]]
-    if {$latest - $here < $trunk_delay_step} {
+    if {$latest - $here < $trunk_delay_step / 2.0} {
       break
     }
     if {$added == $trunk_delay_limit} {
@@ -229,6 +246,9 @@ if {[llength $partition_clock_pins] > 0} {
     puts [format "cts: %s clock pin at %.1f ps, its registers near %.1f ps" [$inst getName] $arrival [expr {$arrival + $inside}]]
   }
 }
+
+# chains by leaf now that the tree is final
+source $flow_dir/scan_leaves.tcl
 
 # The SRAMs stay on the clock net while the tree is built, and the builder
 # gives each one a leaf buffer of its own among the registers' leaves. Taking

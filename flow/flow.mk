@@ -48,7 +48,7 @@ $(BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS) $(FLOW_
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/floorplan.odb
 	$$(call run_layout,$(1),place)
 
-$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(STAGE_SETTINGS_$(1))
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_leaves.tcl $(STAGE_SETTINGS_$(1))
 	$$(call run_layout,$(1),cts)
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb $(FLOW_DIR)/grt.tcl $(STAGE_SETTINGS_$(1))

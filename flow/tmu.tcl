@@ -70,6 +70,8 @@ set max_fanout 24
 set clock_max_skew 30
 set clock_cluster_size 24
 set port_clock_advance 30
+# The ingress registers take the port data through two load-enable muxes.
+set port_register_gates 2
 set trunk_buffer BUFx12f_ASAP7_75t_R
 set trunk_delay_buffer BUFx4_ASAP7_75t_R
 set trunk_delay_step 40.0

@@ -63,7 +63,8 @@ set max_fanout 24
 # clock tree and repair after it (ps)
 set clock_max_skew 50
 set clock_cluster_size 24
-set port_clock_advance 30
+set port_clock_advance 20
+set port_register_gates 1
 set setup_margin 10
 set hold_margin 6
 

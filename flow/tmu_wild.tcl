@@ -90,14 +90,16 @@ set max_fanout 24
 # clock tree and repair after it (ps)
 set clock_max_skew 50
 set clock_cluster_size 24
-set port_clock_advance 30
+set port_clock_advance 20
+set port_register_gates 1
 set setup_margin 10
 set hold_margin 6
 
 # routing
-# The hold buffers on the candidate inputs crowd M3 beside the west edge, where
-# one gcell read over capacity at the usual 0.25.
-set routing_adjustment 0.2
+# The candidate inputs and their first registers crowd M3 beside the west
+# edge, where one gcell read over capacity at the usual 0.25, and two at 0.2
+# once the scan chains ran by clock leaf.
+set routing_adjustment 0.15
 # The merge beside the spine is the densest part. Its cells are reached on
 # M2 and M3, so M4 to M6 keep less in hand; with 0.2 everywhere two or three
 # gcells there were over by one track.
