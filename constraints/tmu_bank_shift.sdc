@@ -32,6 +32,9 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set outside [expr {0.80 * $shift_period}]
 set_input_delay {*}$core_clock -max $outside [all_inputs -no_clocks]
-set_input_delay {*}$core_clock -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -max $outside [all_outputs]
-set_output_delay {*}$core_clock -min 0 [all_outputs]
+
+# outputs held as in functional mode, 2% of the core period
+set held 21.3
+set_input_delay {*}$core_clock -min $held [all_inputs -no_clocks]
+set_output_delay {*}$core_clock -min [expr {-$held}] [all_outputs]

@@ -33,6 +33,11 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set outside [expr {0.80 * $clk_period}]
 set_input_delay {*}$core_clock -max $outside [all_inputs -no_clocks]
-set_input_delay {*}$core_clock -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -max $outside [all_outputs]
-set_output_delay {*}$core_clock -min 0 [all_outputs]
+
+# A top net's data changes no earlier than a register's clock to output after
+# the edge. Each partition holds its outputs for 2% of the period past its mean
+# clock arrival, and its inputs count on that much.
+set held [expr {0.02 * $clk_period}]
+set_input_delay {*}$core_clock -min $held [all_inputs -no_clocks]
+set_output_delay {*}$core_clock -min [expr {-$held}] [all_outputs]

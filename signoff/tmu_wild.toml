@@ -15,10 +15,23 @@ name = "shift"
 sdc = ["constraints/tmu_wild_shift.sdc"]
 
 # Partition budget: 20% of the period inside on each side of a top net, 80% outside.
+# In functional mode outputs hold for 2% of the period after the edge, and inputs
+# count on it.
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 80.0]
-output_pct = [0.0, 80.0]
+modes = ["func"]
+input_pct = [2.0, 80.0]
+output_pct = [-2.0, 80.0]
+
+# In shift mode the same 21.3 ps, a smaller share of the 10 ns period.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.25, 80.0]
+output_pct = [-0.2, 80.0]
+
+[[timing.port]]
+name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
