@@ -100,9 +100,12 @@ build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 SIGNOFF_CONFIGS := $(LEVELS) tmu_bank_respin tmu_respin
 SIGNOFF_STEPS := build/signoff-steps.txt
 
-# one step: name, command, log
+# one step: name, command, log, and 'counts' where the step's verdicts are
+# PASS and FAIL lines rather than a last line of its own
 timed_step = start=$$(date +%s); $(2) > $(3) 2>&1; rc=$$?; \
-  printf '%-16s %6d s  exit %d  %s\n' $(1) $$(( $$(date +%s) - start )) $$rc "$$(tail -1 $(3))" | tee -a $(SIGNOFF_STEPS); \
+  if [ "$(4)" = counts ]; then summary="$$(grep -c '^PASS' $(3)) PASS, $$(grep -c '^FAIL' $(3)) FAIL"; \
+  else summary="$$(tail -1 $(3))"; fi; \
+  printf '%-16s %6d s  exit %d  %s\n' $(1) $$(( $$(date +%s) - start )) $$rc "$$summary" | tee -a $(SIGNOFF_STEPS); \
   test $$rc -eq 0 || status=1
 
 signoff:
@@ -112,7 +115,7 @@ signoff:
 	for level in $(SIGNOFF_CONFIGS); do \
 	  $(call timed_step,$$level,$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release,build/signoff-$$level.log); \
 	done; \
-	$(call timed_step,checks,$(MAKE) -k checks CHECK_STAGE=final,build/signoff-checks.log); \
-	$(call timed_step,respin-checks,$(MAKE) -k respin-checks,build/signoff-respin-checks.log); \
-	$(call timed_step,check-handoff,$(MAKE) -k check-handoff,build/signoff-handoff.log); \
+	$(call timed_step,checks,$(MAKE) -k checks CHECK_STAGE=final,build/signoff-checks.log,counts); \
+	$(call timed_step,respin-checks,$(MAKE) -k respin-checks,build/signoff-respin-checks.log,counts); \
+	$(call timed_step,check-handoff,$(MAKE) -k check-handoff,build/signoff-handoff.log,counts); \
 	exit $$status
