@@ -61,11 +61,6 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chain; the RTL ties scan_out low"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the bank has no clock gate to open; the port is kept so that both partitions have the same scan ports"
-
 # no cell added, removed or moved by the change
 [[goal]]
 figure = "cells_added"
