@@ -1,5 +1,9 @@
 include = "signoff/tmu_wild.limits.toml"
 design = "designs/tmu_wild.json"
+# The exception audit times each of the 1,591 ports on its own, and in 1.1 a
+# query takes about 1.2 s where it took 0.4 s in 1.0, over the hour that the
+# default allows (run 19).
+patience = 6
 
 [files]
 synth = "build/tmu_wild/synth.v"
