@@ -60,7 +60,11 @@ fresh OpenSTA session at SS, TT and FF in both modes, and compares setup and
 hold slack with the sign-off run of the same configuration. They must agree
 within 2.5 ps. The hand-off constraints name one reference register for all
 corners where sign-off picks one at each corner, and that accounts for the
-small differences on port paths. In run 18 the largest difference was 2.2 ps, on the respin top's setup at FF, and hold agreed within 0.6 ps.
+small differences on port paths. In run 19 the largest difference was
+2.78 ps, on the top's setup at TT, over the 2.5 ps, and the other 59 items
+agreed within 2.5 ps, hold within 1.1 ps. A chip timer that reads these
+constraints should allow 3 ps on the top's port paths, or time the top
+flat.
 
 Note for OpenSTA users: the kit's clock gate (``ICGx*``) states its rising
 ``GCLK`` arc with the condition ``(ENA) + (!ENA * SE)``. OpenSTA cannot prove
@@ -137,19 +141,19 @@ Sign-off measured the drop at the workload's power (see Power at the workload),
 feeding each level's nets over its supply pins (M7 at the top, M6 in a
 partition):
 
-.. table:: Static IR drop at sign-off, run 18 (estimates)
+.. table:: Static IR drop at sign-off, run 19 (estimates)
 
    ===================  ==========  ===============
    Level                Budget      Drop
    ===================  ==========  ===============
-   ``tmu``, top grid    2% (14 mV)  0.62% (4.34 mV)
-   ``tmu_bank``         1% (7 mV)   0.18% (1.28 mV)
-   ``tmu_wild``         1% (7 mV)   0.67% (4.66 mV)
+   ``tmu``, top grid    2% (14 mV)  0.39% (2.75 mV)
+   ``tmu_bank``         1% (7 mV)   0.13% (0.91 mV)
+   ``tmu_wild``         1% (7 mV)   0.13% (0.89 mV)
    ===================  ==========  ===============
 
 Added as the plan adds them, the worst case, through the top's grid to a cell
-in ``u_wild``, comes to 1.29% of the 3%. The respin's top and bank read the
-same figures (run 18).
+in a partition, comes to 0.52% of the 3%. The respin's top and bank read the
+same figures (run 19).
 
 
 Clocks
@@ -172,18 +176,26 @@ and SRAM clock pins (21 of the ``clk`` pins are SRAMs), flat across the
 levels. They are late arrivals with the constraints' 5% on-chip variation, so
 they lean to the pessimistic side.
 
-.. table:: Clock arrival at the registers, run 18 (``make check-clock``)
+.. table:: Clock arrival at the registers, run 19 (``make check-clock``)
 
    ===========  ======  ==========  ============  =========  ============  =========
    Clock        Corner  Clock pins  Minimum (ps)  Mean (ps)  Maximum (ps)  Skew (ps)
    ===========  ======  ==========  ============  =========  ============  =========
-   ``clk``      SS      22,393      287.3         324.8      347.0         59.7
-   ``clk``      FF      22,393      174.8         196.0      221.4         46.6
-   ``hst_clk``  SS      216         92.8          94.0       94.8          2.0
-   ``hst_clk``  FF      216         56.3          57.4       58.5          2.2
+   ``clk``      SS      22,393      283.6         331.0      357.9         74.3
+   ``clk``      FF      22,393      164.1         196.8      223.4         59.3
+   ``hst_clk``  SS      216         68.7          99.2       100.5         31.8
+   ``hst_clk``  FF      216         38.3          60.0       62.0          23.7
    ===========  ======  ==========  ============  =========  ============  =========
 
-The respin reads the same, except 347.1 ps for the latest ``clk`` pin at SS.
+The respin reads the same. The earliest ``hst_clk`` pins are the host port registers,
+which the tree clocks 30 ps ahead of the others so that they take no hold
+buffers behind the host pins.
+
+The ``clk`` tree passes 277 clock gates (``ICGx1`` cells): 39 in each bank,
+105 in ``tmu_wild`` and 16 in the top's record FIFO. The figures above count
+every register and SRAM behind them. In functional use ``scan_mode`` is 0 and
+each gate opens only in the cycles in which its registers or its SRAM load;
+in scan shift ``scan_mode`` opens them all.
 
 These figures matter to the neighbours. The port budgets count from the mean
 arrival at this block's registers, and the receive transport and the DMA
@@ -264,7 +276,7 @@ Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz.
 released. Both are held at 0 in functional use. Only shift is constrained,
 and no capture mode is timed.
 
-.. table:: Scan chains, run 18 (``make check-scan``)
+.. table:: Scan chains, run 19 (``make check-scan``)
 
    ======  ============================  ===========  ==========  ===================
    Chain   Level                         Clock        Flops       Returns the pattern
@@ -275,7 +287,7 @@ and no capture mode is timed.
    7       top                           ``hst_clk``  214         as shifted in
    ======  ============================  ===========  ==========  ===================
 
-The shift simulation in run 18 moved a pattern through each chain of the final
+The shift simulation in run 19 moved a pattern through each chain of the final
 netlists and found all 22,582 scan flops on a chain. A scan flop passes its
 data on inverted, so a chain of odd length returns the pattern inverted. Chain
 6 holds the record FIFO's 1,536 storage flops. The reset synchronizers' flops
@@ -293,29 +305,37 @@ throughput run (``+test=workload``). That run offers a lookup in five of every
 six cycles against receives posted ahead, posts new receives continuously and
 holds both ready inputs at 1, and it reaches 781.23 M lookups/s at 937.5 MHz.
 
-.. table:: Power on the workload at TT, run 18
+.. table:: Power on the workload at TT, run 19
 
    ===========================  ==========  ==================================
    Part                         Power (mW)  SRAMs (mW, estimate)
    ===========================  ==========  ==================================
-   ``tmu``, top's cells         5.59        none
-   ``tmu_bank``, each of four   28.83       23.32 (five ``fakeram_256x128``)
-   ``tmu_wild``                 12.70       3.05 (one ``fakeram7_64x28``)
-   Whole block                  133.60      96.33
+   ``tmu``, top's cells         5.62        none
+   ``tmu_bank``, each of four   18.30       15.64 (five ``fakeram_256x128``)
+   ``tmu_wild``                 10.36       0.58 (one ``fakeram7_64x28``)
+   Whole block                  89.20       63.16
    ===========================  ==========  ==================================
 
-In the top's report ``power_mw`` is 133.60 and ``macro_power_mw`` is 128.01,
-the partitions' power as their runs measured it. The top's cells draw 3.40 mW
-internal, 2.17 mW switching and 0.02 mW leakage power, of which 1.29 mW is in
-the clock network. The run took 14.1 us and 1,887 nJ. The respin reads the
-same power within 0.01 mW (run 18).
+In the top's report ``power_mw`` is 89.20 and ``macro_power_mw`` is 83.57,
+the partitions' power as their runs measured it. The top's cells draw 3.43 mW
+internal, 2.17 mW switching and 0.02 mW leakage power, of which 1.32 mW is in
+the clock network. The respin reads the same power within 0.01 mW (run 19).
+Release 1.0 drew 133.60 mW at the same workload (run 18). Most of the
+difference is the SRAMs' clock charge, which the clock gates in front of the
+SRAMs now leave to the cycles that use a macro, and the rest is the banks'
+clock gates on their valid bits and wide registers.
 
-The SRAM share, 72% of the whole, is an estimate. The SRAMs
+The SRAM share, 71% of the whole, is an estimate. The SRAMs
 (``fakeram_256x128`` and ``fakeram7_64x28``) have only abstract and
 typical-only views. Sign-off counts each with the power that its typical model
-gives at the workload's activity (about 2.66 mW for either macro), plus the
-specification's assumed figure, 2.0 mW for a 256x128 and 0.4 mW for the
-64x28, which the sign-off configuration adds to each instance.
+gives at the workload's activity, plus the specification's assumed figure,
+2.0 mW for a 256x128 and 0.4 mW for the 64x28, which the sign-off
+configuration adds to each instance. The model charges 1.345 pJ on every edge
+of an SRAM's clock, enabled or not, so the model's part depends mostly on how
+often the clock runs: about 1.1 mW for a bank's SRAM, clocked in about 40% of
+the cycles behind its clock gate, and 0.18 mW for the handle SRAM. A real
+macro gates its own clock on its enable, so the clock gates would save less
+on silicon than the model shows.
 
 These views and figures rest on the SRAM models and are estimates:
 

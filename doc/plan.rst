@@ -537,6 +537,16 @@ Each SRAM sits behind a wrapper module (``tmu_sram_256x128``,
 ``tmu_sram_64x28``), as do the clock gates and synchronizers. Figures that rest
 on these models are estimates, because the kit gives them only a typical view.
 
+Each SRAM's clock passes a clock gate that opens only in cycles that use the
+macro. A bank's five gates open for a lookup or a post in E2 (a post enables
+every way's clock but writes only the way it fills), and the handle SRAM's
+opens for a read or a drain of the write buffer. Both enables come straight
+from registers, so they meet the gate's setup with room. The model's Liberty
+charges 1.345 pJ on each clock edge whether ``ce_in`` is high or not, about
+2.5 mW a macro at 937.5 MHz, so in the model the gate saves that charge in
+every idle cycle. A real macro gates its own clock on its enable and would
+save less, so this saving is an estimate of the model, not of silicon.
+
 The critical bank path runs from the SRAM through SEC-DED to the key compare.
 After the derated 240 ps clock to output and the 35 ps uncertainty, the decode,
 compare and valid mask have about 790 ps before E4. The E3 path has the valid
@@ -578,12 +588,37 @@ are balanced to the partitions' leaves, so every register pair across a top net
 sees the same clock within the skew budget. The SRAM clock pins hang on the same
 register tree as the flops of their partition.
 
+Clock gates (``ICGx1`` in the ``tmu_clock_gate`` wrapper, opened by
+``scan_mode``) stand where a register group loads only now and then. A bank
+has 39: one for each group of eight sets of valid bits (40 flops), one for
+each way's SRAM, one for the ways' sequences and handles at E4, which are
+read only where a way hits, and one for the candidate fields, which load in a
+lookup's E4 cycle, in the cycle after it and in reset, and hold zero between.
+``u_wild`` has 105, on its record, list, history, handle and result entries
+and its handle SRAM, and the top has 16 on the record FIFO's rows. The tree
+builder places each gate among the leaves and builds a subtree below it, and
+the insertion and skew limits hold at every flop and SRAM pin behind a gate
+as at the others.
+
+Scan hops need hold care of their own. A hop joins one flop's output straight
+to the next flop's scan input, and when the two sit on different leaves the
+5% derates apply to both clock paths below the point where they part. In run
+18 the chains were stitched by location before the tree existed, 8,228 of
+``u_wild``'s 10,417 hops crossed leaves, and 3,985 hold buffers sat on hops.
+The clock tree step therefore orders each chain again once the tree is final,
+walking the tree depth first so that neighbours on a chain share a leaf, or
+part as low in the tree as possible (``flow/scan_leaves.tcl``). The chains
+keep their ports, lengths and clocks.
+
 The trunk has three branches from a buffer beside the ``clk`` pin: one for
 the west banks, one for the east banks and one for ``u_wild``, whose own tree
-is about 35 ps longer than a bank's at the slow corner. Each branch takes
-delay buffers until its partitions' registers are clocked with the top's
-registers, and when every branch is already later, the top's register tree
-takes a delay buffer at its root instead. A partition's registers count at
+is about 20 ps longer than a bank's at the slow corner (run 19). The top's
+register tree takes delay buffers at its root until the latest partition's
+registers are within half a step (20 ps) of its own, and then each branch
+takes delay buffers until its partitions' registers are clocked with the
+top's registers. A whole step left ``u_wild`` 35 ps after the banks in a
+trial of release 1.1, and the top then needed 215 hold buffers on the nets
+between them. A partition's registers count at
 their mean arrival: the latest arrival from its timing view, less the distance
 from the latest to the mean that its final stage writes beside the view. The
 port budgets on both sides of a top net count from the mean arrival, and
@@ -675,8 +710,14 @@ can be closed alone.
 * A partition may spend 0.20 x 1066.7 = 213.3 ps on each side, uncertainty
   included.
 * Its port delays are therefore 0.80 x 1066.7 = 853.4 ps outside, on every
-  input and output, counted from the mean clock arrival. The minimum delays are
-  zero, and hold across a boundary is checked flat at the fast corner.
+  input and output, counted from the mean clock arrival.
+* Every net between two levels runs flop to flop, so its data cannot change
+  before a clock to output after the driving edge (about 25 ps for a scan
+  flop at FF). Each partition holds its outputs for 2% of the period,
+  21.3 ps, past its mean clock arrival, and its inputs count on that much in
+  both modes. With zero on both sides, ``u_wild`` took about 1,500 hold
+  buffers behind its candidate and operation inputs (run 18). Hold across a
+  boundary is checked flat at the fast corner.
 * Between two partitions the top's wire and buffers get
   1066.7 - 2 x 213.3 - 35 = 605 ps, or 505 ps once the full 100 ps skew is
   taken off.
@@ -725,6 +766,61 @@ bank's current is drawn mostly along its outer edge, where the SRAMs stand, so
 the bank grid has straps on M5 and M6 across the SRAMs' M4 supply pins and its
 power pins on M6. The top grid uses M7, and is fed at points that stand for the
 chip's M8 straps rather than over whole straps.
+
+Power at the workload
+---------------------
+
+Sign-off measures power at TT on the workload run (``+test=workload``), a
+lookup in five of every six cycles with posts keeping the banks filled. The
+table splits it as ``make breakdown`` does, for release 1.1 (run 19) against
+1.0 (run 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mW
+     - Bank (one)
+     - ``u_wild``
+     - Block
+   * - Clock network, 1.0 and 1.1
+     - 1.70, 0.65
+     - 2.57, 2.64
+     - 10.67, 6.57
+   * - Registers
+     - 2.62, 0.85
+     - 5.41, 5.55
+     - 18.25, 11.33
+   * - Combinational logic
+     - 1.19, 1.16
+     - 1.67, 1.60
+     - 8.35, 8.14
+   * - Standard cells, all
+     - 5.51, 2.66
+     - 9.65, 9.79
+     - 37.27, 26.04
+   * - SRAMs, the model's part
+     - 13.32, 5.64
+     - 2.65, 0.18
+     - 55.93, 22.75
+   * - SRAMs, assumed by the limits
+     - 10.00, 10.00
+     - 0.40, 0.40
+     - 40.40, 40.40
+   * - Total
+     - 28.83, 18.30
+     - 12.70, 10.36
+     - 133.60, 89.20
+
+The block's total counts the top's own cells (5.59 and 5.62 mW) with four
+banks and ``u_wild``. Most of the saving is in the SRAMs' clocks. The model
+charges each macro 2.5 mW for its clock whether it is enabled or not, and the
+clock gates in front of the SRAMs (section Memories) leave that charge to the
+cycles that use a macro, about 40% of them in a bank and 2% in ``u_wild``.
+This part rests on the model alone. A real macro gates its own clock on its
+enable and would draw less than the model in 1.0, so the real saving is
+smaller. The standard cells' saving is the bank's clock gates (section
+Clocks), which take 80% of a bank's flops off the free-running clock.
 
 
 Spare cells
@@ -957,13 +1053,13 @@ channels between 0 and 12 um without the north channel:
    * - Bank utilization
      - 51.7%
      - 8,957 um2 over 17,341 um2, just under 52% because the width is
-       rounded up; 53.5% after placement (run 18)
+       rounded up; 53.6% after placement (run 19)
    * - ``u_wild``, width x height
      - 55.296 x 187.92 um
      - 128 x 0.432 um and 87 x 2.16 um
    * - ``u_wild`` utilization
      - 54.6%
-     - 5,673 um2 over 10,391 um2; 60.6% after placement (run 18)
+     - 5,673 um2 over 10,391 um2; 60.5% after placement (run 19)
    * - Die, width x height
      - 423.36 x 211.68 um
      - 2 x 211.68 and 110.16 + 99.36 + 2.16
@@ -1027,7 +1123,11 @@ The allowance is the sum of the first two steps, 2.1 + 3.1 + 0.6 = 5.8
 points, rounded up to 6. ``u_wild`` is sized at 54.9%, placed at 60.6% and
 routed at 66.2% with no router marker (run 18), the highest figure at which
 this partition has been routed. A bank is 78% SRAM by area, and the same steps
-move it only from 51.7% to 53.5% at placement and 53.9% at the end.
+move it only from 51.7% to 53.5% at placement and 53.9% at the end. In
+release 1.1 the third step is smaller, because the scan chains follow the
+clock leaves and the partitions' outputs hold 2% of the period: ``u_wild`` is
+placed at 60.5% and routed at 62.8% with 1,290 hold buffers where 1.0 had
+6,014, and a bank at 53.6% and 54.0% (run 19).
 
 The channels have 9.5 um each in hand. The banks may grow by up to 9.5 um of
 width (about 490 um2 of cells at 52%) or ``u_wild`` by up to 19 um (about

@@ -377,3 +377,48 @@ clock tree and routes again.
      - 0
      - 0
      - 2,322
+   * - `19 <19-release.rst>`_
+     - tmu_bank
+     - release sign-off, PASS
+     - 0 (+7.4)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2,231
+   * - `19 <19-release.rst>`_
+     - tmu_wild
+     - release sign-off, audit timed out; PASS when rerun with patience 6
+     - 0 (+13.0)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,379
+   * - `19 <19-release.rst>`_
+     - tmu
+     - release sign-off, FAIL: mutants 25 of 30 (pending), levels until the wildcard rerun
+     - 0 (+124.1)
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 2,252
+   * - `19 <19-release.rst>`_
+     - tmu_bank, respin
+     - release sign-off, PASS; XOR below M1 empty
+     - -4.3 in the flow's report, 0 (+24.5) at sign-off
+     - -4.3 in the flow's report, 0 at sign-off
+     - +6.6
+     - 0
+     - 0
+     - 2,231
+   * - `19 <19-release.rst>`_
+     - tmu, respin
+     - release sign-off, FAIL as the top; XOR below M1 empty
+     - 0 (+124.1)
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 2,252
