@@ -30,7 +30,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Each partition may spend 20% of the period between its register and its pin, so
 # 80% lies outside: the other end's 20% and 60% for the top's wire and buffers.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+# The layout flow times each corner in a mode of its own and names it in
+# port_corner, so that each mode counts from its own corner's mean.
+if {[info exists ::port_corner]} {
+  set core_clock [reference_at_corner clk $::port_corner]
+} else {
+  set core_clock [at_mean_arrival clk]
+}
 set outside [expr {0.80 * $clk_period}]
 set_input_delay {*}$core_clock -max $outside [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -max $outside [all_outputs]

@@ -25,8 +25,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set host_clock [at_mean_arrival hst_clk]
+# The layout flow times each corner in a mode of its own and names it in
+# port_corner, so that each mode counts from its own corner's mean.
+if {[info exists ::port_corner]} {
+  set core_clock [reference_at_corner clk $::port_corner]
+  set host_clock [reference_at_corner hst_clk $::port_corner]
+} else {
+  set core_clock [at_mean_arrival clk]
+  set host_clock [at_mean_arrival hst_clk]
+}
 
 # lookup, west edge
 set lookup_in [get_ports {lkp_valid lkp_data[*]}]

@@ -24,8 +24,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # port budgets, 40% of the shift period outside
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set host_clock [at_mean_arrival hst_clk]
+# The layout flow times each corner in a mode of its own and names it in
+# port_corner, so that each mode counts from its own corner's mean.
+if {[info exists ::port_corner]} {
+  set core_clock [reference_at_corner clk $::port_corner]
+  set host_clock [reference_at_corner hst_clk $::port_corner]
+} else {
+  set core_clock [at_mean_arrival clk]
+  set host_clock [at_mean_arrival hst_clk]
+}
 set outside [expr {0.40 * $shift_period}]
 
 # core clock ports, chains 0 to 6

@@ -28,15 +28,46 @@ proc cell_libraries {process} {
   return $files
 }
 
+# After the tree, each corner is timed in a mode of its own, with the
+# constraints read into every mode. The port budgets then count from each
+# corner's own mean clock arrival, as sign-off counts them in its one-corner
+# sessions, where a single mode over both corners would take one register for
+# both. Before the tree every budget counts from the clock's edge, so the
+# floorplan and placement keep one mode, in which both corners are timed.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
-define_corners {*}$corners
+set corner_modes [expr {![info exists before_tree] || !$before_tree}]
+if {!$corner_modes} {
+  define_corners {*}$corners
+}
+set read_libraries {}
 foreach corner $corners {
   set process [dict get {slow SS typical TT fast FF} $corner]
-  foreach lib [cell_libraries $process] {
-    read_liberty -corner $corner $lib
+  set files [concat [cell_libraries $process] [dict get $macro_libs $corner]]
+  foreach lib $files {
+    if {!$corner_modes} {
+      read_liberty -corner $corner $lib
+    } elseif {$lib ni $read_libraries} {
+      read_liberty $lib
+      lappend read_libraries $lib
+    }
   }
-  foreach lib [dict get $macro_libs $corner] {
-    read_liberty -corner $corner $lib
+  if {$corner_modes} {
+    set_mode $corner
+    define_scene $corner -mode $corner -liberty $files
+  }
+}
+set modes [expr {$corner_modes ? $corners : [list default]}]
+
+# a constraint command in every mode
+proc in_every_mode {script} {
+  foreach mode $::modes {
+    if {$::corner_modes} {
+      set_mode $mode
+    }
+    uplevel 1 $script
+  }
+  if {$::corner_modes} {
+    set_mode [lindex $::modes 0]
   }
 }
 
@@ -65,10 +96,111 @@ proc read_design {stage} {
 # so we stop on it. Read again once the tree is built, the port budgets
 # move to the registers' mean clock arrival.
 proc read_constraints {} {
-  tee -variable messages "read_sdc $::env(SDC)"
+  if {!$::corner_modes} {
+    tee -variable messages "read_sdc $::env(SDC)"
+    check_unmatched $messages
+    return
+  }
+  foreach corner $::corners {
+    if {[llength $::corners] > 1} {
+      set ::port_corner $corner
+      rename ::set_output_delay ::output_delay_as_read
+      rename ::output_delay_at_corner ::set_output_delay
+    }
+    set failed [catch {tee -variable messages "read_sdc -mode $corner $::env(SDC)"} fault]
+    if {[info exists ::port_corner]} {
+      rename ::set_output_delay ::output_delay_at_corner
+      rename ::output_delay_as_read ::set_output_delay
+      unset ::port_corner
+    }
+    if {$failed} {
+      error $fault
+    }
+    check_unmatched $messages
+  }
+  set_mode [lindex $::corners 0]
+}
+
+proc check_unmatched {messages} {
   set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
   if {[llength $unmatched] > 0} {
     error "constraints: [llength $unmatched] objects in $::env(SDC) match nothing: [join $unmatched { }]"
+  }
+}
+
+# early and late clock arrival at a register's clock pin in one corner
+proc clock_arrival_at {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  return [list [expr {$early - $rise}] [expr {$late - $rise}]]
+}
+
+# Port budgets of one corner's mode, in a session that holds several: the
+# register clock pin nearest that corner's mean arrival of the clock, which is
+# the one that sign-off's helper picks in a session of that corner alone.
+# Before the tree the budgets count from the clock's edge.
+proc reference_at_corner {clock corner} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set mean [mean_clock_arrival $clock $corner]
+  set ranked {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set gates [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]
+    if {1 in $gates} {
+      continue
+    }
+    set arrival [clock_arrival_at $pin $clock $corner]
+    if {[llength $arrival] == 2} {
+      lappend ranked [list [expr {abs([tcl::mathop::+ {*}$arrival] / 2.0 - $mean)}] [get_full_name $pin]]
+    }
+  }
+  if {[llength $ranked] == 0} {
+    error "reference_at_corner: no register of $clock has an arrival at $corner"
+  }
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  return [list -clock $clock -reference_pin [get_pins $chosen]]
+}
+
+# An output's budget against a reference register, as sign-off's timer takes
+# it: the register's late arrival for setup and its early one for hold. The
+# router's timer takes them the other way round and adds the common clock
+# path's credit, which read the bank's outputs 22 to 29 ps short of sign-off
+# (run 20), so each mode of the flow gets the delay as a number against the
+# ideal edge of its own corner.
+proc output_delay_at_corner {args} {
+  set index [lsearch -exact $args -reference_pin]
+  if {$index < 0} {
+    return [output_delay_as_read {*}$args]
+  }
+  set pin [lindex $args $index+1]
+  set args [lreplace $args $index $index+1]
+  set clock [lindex $args [lsearch -exact $args -clock]+1]
+  set arrival [clock_arrival_at $pin $clock $::port_corner]
+  if {[llength $arrival] != 2} {
+    error "constraints: no arrival of $clock at [get_full_name $pin] in $::port_corner"
+  }
+  lassign $arrival early late
+  set delay [lindex $args end-1]
+  set ports [lindex $args end]
+  set flags [lrange $args 0 end-2]
+  set sides [lmap side {-max -min} {expr {$side in $flags ? $side : [continue]}}]
+  if {[llength $sides] == 0} {
+    set sides {-max -min}
+  }
+  set flags [lsearch -all -inline -not -regexp $flags {^-(max|min)$}]
+  foreach side $sides {
+    set shift [expr {$side eq "-max" ? $late : $early}]
+    output_delay_as_read {*}$flags $side [expr {$delay - $shift}] $ports
   }
 }
 
@@ -238,9 +370,21 @@ proc report_stage {stage} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     foreach scene [sta::scenes] {
       set corner [$scene name]
+      if {$::corner_modes} {
+        set_mode $corner
+      }
       puts $report [format "setup_slack_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
       puts $report [format "setup_tns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
       puts $report [format "hold_slack_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+      foreach {way objects} [list in [list -from [all_inputs -no_clocks]] out [list -to [all_outputs]]] {
+        foreach {check side} {setup max hold min} {
+          set ends [find_timing_paths -path_delay $side -scenes $corner {*}$objects -group_path_count 1]
+          if {[llength $ends] > 0} {
+            set worst [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+            puts $report [format "port_%s_%s_%s_ps %.1f" $check $way $corner $worst]
+          }
+        }
+      }
       foreach clock [all_clocks] {
         set name [get_name $clock]
         tee -variable latency -quiet "report_clock_latency -clock $name -scenes $corner -digits 1"
@@ -252,6 +396,9 @@ proc report_stage {stage} {
           puts $report "skew_${name}_${corner}_ps $value"
         }
       }
+    }
+    if {$::corner_modes} {
+      set_mode [lindex $::modes 0]
     }
     puts "$level $stage: worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   }

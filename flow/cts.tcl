@@ -90,7 +90,7 @@ proc port_registers {} {
 set port_clock_pins [lmap name [port_registers] {get_pins $name/CLK}]
 puts "cts: [llength $port_clock_pins] registers behind input ports, clocked $port_clock_advance ps early"
 
-set_clock_latency -$port_clock_advance $port_clock_pins
+in_every_mode {set_clock_latency -$port_clock_advance $port_clock_pins}
 clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -apply_ndr none -latency_as_skew
 estimate_parasitics -placement

@@ -60,7 +60,7 @@ puts "eco: $swaps cells swapped to a faster flavour"
 # which hides the slew of their trees from every repair, while sign-off limits
 # slew in every mode. A driver of a net over the limit takes a faster flavour,
 # which moves no wire, until the net is within it.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+in_every_mode {unset_case_analysis [get_ports {scan_en scan_mode}]}
 set slew_swaps 0
 for {set round 0} {$round < 2} {incr round} {
   tee -variable slews -quiet {report_check_types -max_slew -violators}

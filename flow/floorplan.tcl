@@ -1,3 +1,4 @@
+set before_tree 1
 source [file dirname [info script]]/common.tcl
 read_design netlist
 check_constraints

@@ -1,3 +1,4 @@
+set before_tree 1
 source [file dirname [info script]]/common.tcl
 read_design floorplan
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
