@@ -80,12 +80,12 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 define handoff_rule
 handoff-$(1): $(foreach file,$(HANDOFF_LAYOUT),build/$(1)/final.$(file)) $(call HANDOFF_VIEWS,build/$(1),$(1)) \
-  build/$(1)/handoff_func.sdc build/$(1)/handoff_shift.sdc build/$(1)/handoff.spef
+  $(call HANDOFF_SDCS,build/$(1)) build/$(1)/handoff.spef
 	mkdir -p $(HANDOFF_DIR)/$(1)
 	for file in $(HANDOFF_LAYOUT); do cp build/$(1)/final.$$$$file $(HANDOFF_DIR)/$(1)/$(1).$$$$file || exit 1; done
 	cp build/$(1)/handoff.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $(call HANDOFF_VIEWS,build/$(1),$(1)) $(HANDOFF_DIR)/$(1)/
-	for mode in func shift; do cp build/$(1)/handoff_$$$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc || exit 1; done
+	for sdc in $(notdir $(call HANDOFF_SDCS,build/$(1))); do cp build/$(1)/$$$$sdc $(HANDOFF_DIR)/$(1)/$(1)_$$$${sdc#handoff_} || exit 1; done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
@@ -95,9 +95,12 @@ build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 # Every level from a clean checkout to GDS and its hand-off views, and the respin
 # from the base's databases, then the release sign-off of each configuration, one
 # run at a time and the partitions first, since a top's check of its levels reads
-# their runs. The own checks of both revisions and the hand-off timing follow.
+# their runs. The own checks of both revisions, the hand-off timing and the
+# flow's port slacks against sign-off's follow.
 # Each step's verdict and wall time go to build/signoff-steps.txt. Outside CI.
 SIGNOFF_CONFIGS := $(LEVELS) tmu_bank_respin tmu_respin
+# A release run renews runs/signoff.csv, which is then committed with its record.
+SIGNOFF_FLAGS ?= --release --record
 SIGNOFF_STEPS := build/signoff-steps.txt
 
 # one step: name, command, log, and 'counts' where the step's verdicts are
@@ -113,9 +116,10 @@ signoff:
 	@status=0; \
 	$(call timed_step,build,$(MAKE) handoff respin-handoff,build/signoff-build.log); \
 	for level in $(SIGNOFF_CONFIGS); do \
-	  $(call timed_step,$$level,$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release,build/signoff-$$level.log); \
+	  $(call timed_step,$$level,$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff-$$level.log); \
 	done; \
 	$(call timed_step,checks,$(MAKE) -k checks CHECK_STAGE=final,build/signoff-checks.log,counts); \
 	$(call timed_step,respin-checks,$(MAKE) -k respin-checks,build/signoff-respin-checks.log,counts); \
 	$(call timed_step,check-handoff,$(MAKE) -k check-handoff,build/signoff-handoff.log,counts); \
+	$(call timed_step,port-slack,$(MAKE) port-slack,build/signoff-port-slack.log); \
 	exit $$status

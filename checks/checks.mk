@@ -12,6 +12,7 @@
 #   make check-handoff             the hand-off views of each level timed afresh, against its sign-off run
 #   make checks-bad                every check refuses its bad input
 #   make breakdown                 power, cell area and clock gating of each sign-off level by kind (SIGNOFF_OUT=DIR)
+#   make port-slack                the flow's port-path slacks beside sign-off's, for the run record (SIGNOFF_OUT=DIR)
 #
 # The checks read the latest stage that every level has reached, or the one
 # that CHECK_STAGE names; CHECK_STAGE_<level> sets another for one level
@@ -138,8 +139,9 @@ check-timing: check-views
 # Hand-off timing: each level's hand-off netlist, parasitics and constraints in
 # a fresh timing session at every corner, against its sign-off run's figures.
 # The session must read every file without an error or a new warning. The
-# hand-off constraints name one reference register for every corner, where
-# sign-off picks one at each corner, so port paths may differ by up to 2.5 ps.
+# hand-off constraints of each corner name the register that sign-off picks
+# there, and the hand-off parasitics come from another extraction run, so
+# slacks may differ by up to 2.5 ps.
 STA ?= sta
 SIGNOFF_OUT ?= build/signoff
 HANDOFF_TOLERANCE_PS := 2.5
@@ -155,7 +157,7 @@ define handoff_sessions
 	@rm -rf $(1) && mkdir -p $(1)
 	@for mode in func shift; do for corner in slow typical fast; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(abspath $(2)) LEVEL=$(3) CORNER=$$corner PARTITIONS="$(4)" LIB_COPIES=$(abspath $(1))/libs \
-	    SDC_NAME=$(3)_$$mode.sdc REPORT=$(abspath $(1))/$${mode}_$$corner.txt \
+	    SDC_NAME=$(3)_$${mode}_$$corner.sdc REPORT=$(abspath $(1))/$${mode}_$$corner.txt \
 	    $(STA) -exit -no_init $(CHECKS_DIR)/handoff_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1; \
 	  if grep -E '^(Warning|Error)' $(1)/$${mode}_$$corner.log | grep -v -E '$(STA_ALLOWED)'; then \
 	    rm -f $(1)/$${mode}_$$corner.txt; fi; \
@@ -180,6 +182,15 @@ BREAKDOWN_LEFS = $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
 .PHONY: breakdown
 breakdown:
 	@python3 $(CHECKS_DIR)/breakdown.py $(SIGNOFF_OUT) signoff $(CHECK_TOP) "$(PARTITIONS)" $(BREAKDOWN_OUT) $(BREAKDOWN_LEFS)
+
+# The flow's final report against sign-off on the paths through the ports,
+# each configuration from its own layout folder. It judges no limit.
+PORT_SLACK_OUT ?= $(BUILD)/port_slack.txt
+PORT_SLACK_RUNS = tmu_bank tmu_wild tmu tmu_bank_respin=respin/tmu_bank tmu_respin=respin/tmu
+
+.PHONY: port-slack
+port-slack:
+	@python3 $(CHECKS_DIR)/port_slack.py $(BUILD) $(SIGNOFF_OUT) $(PORT_SLACK_OUT) $(PORT_SLACK_RUNS)
 
 # cell models for the simulator, one copy for each threshold flavour
 STDCELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
@@ -263,7 +274,9 @@ bad-reset-x:
 # in which it met timing: the hand-off check must fail it.
 bad-handoff:
 	@rm -rf $(CHECK_BUILD)/bad/handoff_views && mkdir -p $(CHECK_BUILD)/bad/handoff_views
-	@cp $(CASES)/flat_bad/bad_block.v $(CASES)/flat_bad/bad_block.spef $(CASES)/handoff_bad/*.sdc $(CHECK_BUILD)/bad/handoff_views/
+	@cp $(CASES)/flat_bad/bad_block.v $(CASES)/flat_bad/bad_block.spef $(CHECK_BUILD)/bad/handoff_views/
+	@for mode in func shift; do for corner in slow typical fast; do \
+	  cp $(CASES)/handoff_bad/bad_block_$$mode.sdc $(CHECK_BUILD)/bad/handoff_views/bad_block_$${mode}_$$corner.sdc; done; done
 	$(call handoff_sessions,$(CHECK_BUILD)/bad/handoff,$(CHECK_BUILD)/bad/handoff_views,bad_block,)
 	$(call judged,python3 $(CHECKS_DIR)/handoff_timing.py $(HANDOFF_TOLERANCE_PS) $(CHECK_BUILD)/bad/handoff \
 	  $(CASES)/handoff_bad/report.json bad_block,$(CHECK_BUILD)/bad/handoff.txt,handoff)

@@ -18,34 +18,39 @@ Hand-off files
 ``make handoff`` writes the views of each level (``tmu``, ``tmu_bank`` and
 ``tmu_wild``) to ``build/handoff/LEVEL/``.
 
-======================  =====================================================
-File                    Contents
-======================  =====================================================
-``LEVEL.gds``           Layout. The top's has the partitions' layouts merged
-                        in.
-``LEVEL.odb``           Routed database, in the place-and-route program's
-                        format.
-``LEVEL.def``           Routed DEF.
-``LEVEL.v``             Netlist of the routed layout, without fill cells.
-                        ``tmu.v`` instantiates ``tmu_bank`` and ``tmu_wild``.
-``LEVEL.spef``          Parasitics, extracted from the routed DEF with the
-                        kit's rules by the open extractor, as sign-off
-                        extracts them.
-``LEVEL.lef``           Abstract: outline, pins and obstructions.
-``LEVEL_CORNER.lib``    Timing views, ``slow`` at SS (0.63 V, 100 C),
-                        ``typical`` at TT (0.70 V, 25 C) and ``fast`` at FF
-                        (0.77 V, 0 C), each written in a timing session of
-                        that corner.
-``LEVEL_MODE.sdc``      Constraints of the modes ``func`` and ``shift``.
-======================  =====================================================
+==========================  =====================================================
+File                        Contents
+==========================  =====================================================
+``LEVEL.gds``               Layout. The top's has the partitions' layouts merged
+                            in.
+``LEVEL.odb``               Routed database, in the place-and-route program's
+                            format.
+``LEVEL.def``               Routed DEF.
+``LEVEL.v``                 Netlist of the routed layout, without fill cells.
+                            ``tmu.v`` instantiates ``tmu_bank`` and ``tmu_wild``.
+``LEVEL.spef``              Parasitics, extracted from the routed DEF with the
+                            kit's rules by the open extractor, as sign-off
+                            extracts them.
+``LEVEL.lef``               Abstract: outline, pins and obstructions.
+``LEVEL_CORNER.lib``        Timing views, ``slow`` at SS (0.63 V, 100 C),
+                            ``typical`` at TT (0.70 V, 25 C) and ``fast`` at FF
+                            (0.77 V, 0 C), each written in a timing session of
+                            that corner.
+``LEVEL_MODE_CORNER.sdc``   Constraints of the modes ``func`` and ``shift`` at
+                            the corners ``slow``, ``typical`` and ``fast``.
+==========================  =====================================================
 
-The hand-off constraints are written from the timing session of the final
-layout, so they stand alone. All values are resolved and no file is sourced.
-The port delays count from a named register clock pin (``-reference_pin``),
-the register whose arrival lies nearest the mean of its clock's registers, and
-the header gives that arrival at the slow and fast corners. The sources under
-``constraints/`` need the sign-off installation to read, so the chip takes the
-hand-off files instead.
+The hand-off constraints are written from the final layout in one timing
+session for each mode and corner, so they stand alone. All values are resolved
+and no file is sourced. The port delays count from a named register clock pin
+(``-reference_pin``), the register whose arrival lies nearest the mean of its
+clock's registers at that corner, which is the register that sign-off picks
+there. The header gives the mean arrival. A chip timer with several corners
+should read each corner's file into the mode that times that corner. With
+one file for all corners, the register is right for one corner only (release
+1.1 had such a file, and its top read setup at TT 2.78 ps away from sign-off).
+The sources under ``constraints/`` need the
+sign-off installation to read, so the chip takes the hand-off files instead.
 
 ``make respin-handoff`` writes the same set for the respin under
 ``build/handoff/LEVEL/respin/``. The respin leaves ``tmu_wild`` as it is, so
@@ -56,15 +61,11 @@ netlists. The flat check (``make check-timing``) reads the netlists and SPEF of
 all three levels together. Either way can be used at the chip.
 
 ``make check-handoff`` times each level's hand-off netlist, SPEF and SDC in a
-fresh OpenSTA session at SS, TT and FF in both modes, and compares setup and
-hold slack with the sign-off run of the same configuration. They must agree
-within 2.5 ps. The hand-off constraints name one reference register for all
-corners where sign-off picks one at each corner, and that accounts for the
-small differences on port paths. In run 19 the largest difference was
-2.78 ps, on the top's setup at TT, over the 2.5 ps, and the other 59 items
-agreed within 2.5 ps, hold within 1.1 ps. A chip timer that reads these
-constraints should allow 3 ps on the top's port paths, or time the top
-flat.
+fresh OpenSTA session at SS, TT and FF in both modes, reading that corner's
+constraints, and compares setup and hold slack with the sign-off run of the
+same configuration. They must agree within 2.5 ps. The remaining differences
+come from the extraction, which the hand-off check and sign-off each run on
+their own. The figures of the last release are in the README.
 
 Note for OpenSTA users: the kit's clock gate (``ICGx*``) states its rising
 ``GCLK`` arc with the condition ``(ENA) + (!ENA * SE)``. OpenSTA cannot prove

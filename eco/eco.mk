@@ -88,9 +88,10 @@ $(RESPIN)/$(1)/$(1)_fast.lib: $(RESPIN)/$(1)/final.odb $(BUILD)/$(1)/views.sdc
 $(RESPIN)/$(1)/handoff.spef: $(RESPIN)/$(1)/final.odb $(FLOW_DIR)/handoff_spef.tcl
 	$$(call extract_spef,$(RESPIN)/$(1),$(RESPIN_MACRO_LEFS_$(1)))
 
-$(RESPIN)/$(1)/handoff_func.sdc $(RESPIN)/$(1)/handoff_shift.sdc: $(RESPIN)/$(1)/handoff_%.sdc: $(RESPIN)/$(1)/final.odb \
-  constraints/$(1)_%.sdc $(FLOW_DIR)/handoff_sdc.tcl
-	$$(call run_respin,$(1),$(FLOW_DIR)/handoff_sdc,MODE=$$* SDC=$$(abspath constraints/$(1)_$$*.sdc) OUTPUT=$$(abspath $$@),handoff_sdc_$$*)
+$(call HANDOFF_SDCS,$(RESPIN)/$(1)): $(RESPIN)/$(1)/handoff_%.sdc: $(RESPIN)/$(1)/final.odb \
+  constraints/$(1)_$$$$(call handoff_mode,$$$$*).sdc $(FLOW_DIR)/handoff_sdc.tcl
+	$$(call run_respin,$(1),$(FLOW_DIR)/handoff_sdc,MODE=$$(call handoff_mode,$$*) CORNERS=$$(call handoff_corner,$$*) \
+	  SDC=$$(abspath constraints/$(1)_$$(call handoff_mode,$$*).sdc) OUTPUT=$$(abspath $$@),handoff_sdc_$$*)
 endef
 
 RESPIN_BANK_VIEWS := $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(RESPIN)/tmu_bank/tmu_bank$(view))
@@ -118,13 +119,13 @@ $(eval $(call respin_view_rules,tmu))
 # The wildcard partition is not changed by the respin, so its folder holds
 # copies of the base's files.
 respin-handoff: respin $(foreach level,$(RESPIN_LEVELS),$(call HANDOFF_VIEWS,$(RESPIN)/$(level),$(level)) \
-  $(RESPIN)/$(level)/handoff_func.sdc $(RESPIN)/$(level)/handoff_shift.sdc $(RESPIN)/$(level)/handoff.spef) handoff-tmu_wild
+  $(call HANDOFF_SDCS,$(RESPIN)/$(level)) $(RESPIN)/$(level)/handoff.spef) handoff-tmu_wild
 	for level in $(RESPIN_LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level/respin && \
 	  for file in $(HANDOFF_LAYOUT); do cp $(RESPIN)/$$level/final.$$file $(HANDOFF_DIR)/$$level/respin/$$level.$$file || exit 1; done && \
 	  cp $(RESPIN)/$$level/handoff.spef $(HANDOFF_DIR)/$$level/respin/$$level.spef && \
 	  for view in .lef _slow.lib _typical.lib _fast.lib; do cp $(RESPIN)/$$level/$$level$$view $(HANDOFF_DIR)/$$level/respin/ || exit 1; done && \
-	  for mode in func shift; do cp $(RESPIN)/$$level/handoff_$$mode.sdc $(HANDOFF_DIR)/$$level/respin/$${level}_$$mode.sdc || exit 1; done; \
+	  for sdc in $(notdir $(call HANDOFF_SDCS,.)); do cp $(RESPIN)/$$level/$$sdc $(HANDOFF_DIR)/$$level/respin/$${level}_$${sdc#handoff_} || exit 1; done; \
 	done
 	mkdir -p $(HANDOFF_DIR)/tmu_wild/respin
 	cp $(HANDOFF_DIR)/tmu_wild/tmu_wild.* $(HANDOFF_DIR)/tmu_wild/tmu_wild_* $(HANDOFF_DIR)/tmu_wild/respin/

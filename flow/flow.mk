@@ -112,6 +112,13 @@ define extract_spef
 	  > $(1)/handoff_spef.log 2>&1 || { tail -20 $(1)/handoff_spef.log; rm -f $(1)/handoff.spef; exit 1; }
 endef
 
+# hand-off constraints, one file for each mode and corner: handoff_MODE_CORNER.sdc
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff_$(mode)_$(corner).sdc))
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
 # timing and abstract views of a level, one corner a session: the partitions'
 # for the top, and the top's own for the chip; and the hand-off constraints of
 # each mode, written from the final layout
@@ -132,9 +139,10 @@ $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1)/v
 $(BUILD)/$(1)/handoff.spef: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/handoff_spef.tcl
 	$$(call extract_spef,$(BUILD)/$(1),$(MACRO_LEFS_$(1)))
 
-$(BUILD)/$(1)/handoff_func.sdc $(BUILD)/$(1)/handoff_shift.sdc: $(BUILD)/$(1)/handoff_%.sdc: $(BUILD)/$(1)/final.odb \
-  constraints/$(1)_%.sdc $(FLOW_DIR)/handoff_sdc.tcl $(STAGE_SETTINGS_$(1))
-	$$(call run_layout,$(1),handoff_sdc,MODE=$$* SDC=$$(abspath constraints/$(1)_$$*.sdc) OUTPUT=$$(abspath $$@),handoff_sdc_$$*)
+$(call HANDOFF_SDCS,$(BUILD)/$(1)): $(BUILD)/$(1)/handoff_%.sdc: $(BUILD)/$(1)/final.odb \
+  constraints/$(1)_$$$$(call handoff_mode,$$$$*).sdc $(FLOW_DIR)/handoff_sdc.tcl $(STAGE_SETTINGS_$(1))
+	$$(call run_layout,$(1),handoff_sdc,MODE=$$(call handoff_mode,$$*) CORNERS=$$(call handoff_corner,$$*) \
+	  SDC=$$(abspath constraints/$(1)_$$(call handoff_mode,$$*).sdc) OUTPUT=$$(abspath $$@),handoff_sdc_$$*)
 endef
 
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(BUILD)/$(p)/$(p)$(view)))
