@@ -1,8 +1,13 @@
 include = "signoff/tmu_wild.limits.toml"
 design = "designs/tmu_wild.json"
-# The exception audit times each of the 1,591 ports on its own, and in 1.1 a
-# query takes about 1.2 s where it took 0.4 s in 1.0, over the hour that the
-# default allows (run 19).
+# The exception audit times each of the 1,591 ports on its own, twice. A query
+# from an input sweeps every endpoint, and its time follows the arrivals that
+# the endpoints hold, about 1.7 us each. Within the common-clock credit (about
+# 32 ps) the timer keeps each launching register's arrival apart, and since
+# the 1.1 repairs left the candidate sequence registers' paths to the record
+# and list registers close to their valid paths, 5,083 endpoints hold 100
+# arrivals or more. That took a query from 0.35 s to 1.5 s (run 20), so the
+# audit runs about 65 minutes, over the hour that the default allows.
 patience = 6
 
 [files]
