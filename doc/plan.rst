@@ -725,6 +725,14 @@ can be closed alone.
   before skew.
 * In ``shift`` the partitions keep the same 20%, so 8 ns of the 10 ns lies
   outside.
+* The mean clock arrival is taken at each corner. Sign-off times one corner
+  at a time, so its reference register is right at each. The layout flow
+  times the slow and fast corners together after the clock tree, each in a
+  mode of its own with the reference register of that corner, and gives the
+  output delays as numbers at that register's late (setup) and early (hold)
+  arrival, the way sign-off's timer counts a reference pin. With one mode
+  for both corners, release 1.1's flow read the bank's outputs 22 to 29 ps
+  short of sign-off and repaired them further than needed (run 20).
 
 The longest top nets in the first-cut floorplan are the lookup bus from the
 west pins to the arbiter (about 300 um, inside the top's E0 to E1 stage) and the
