@@ -387,3 +387,134 @@ flush already makes every unread record concern every post
        Software posts again only after the record, leaving out the receives
        that earlier results consumed.
      - ``+test=fence``, ``make model``
+
+
+Mutant survivors of release 1.1
+===============================
+
+The release run of 1.1 (run 19) left survivors in the mutant draws of the top,
+the respin top and the bank. Each was taken as a case against the
+specification: where a port or a stated rule can tell the mutant from the
+design, a test now shows it, and where none can, the reason stands in the Fix
+column. The RTL did not change; every row is a gap or a limit of the
+testbench, and the severity is that of the fault had the RTL held it. Numbers
+are those of the draw in ``mutants.csv`` (``all`` unless marked control).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - Top and respin top #12: bank 3's valid-bit group of sets 88 to 95
+       never opens for an uncorrectable clear (bit 4 of ``fatal_set`` stuck
+       at 0 in the group compare). An uncorrectable word there stays valid,
+       so every later lookup of its set reports bit 16 again and the way is
+       never free. The bench sent uncorrectable words only into bank 0's sets
+       and set 0x33 of the others.
+     - serious
+     - None in the RTL. A test puts an uncorrectable word into one set of
+       each of the 32 valid-bit groups of each bank, with two receives of one
+       key behind it, and looks each key up twice: the second lookup must not
+       report the word.
+     - ``+test=fatal_groups``
+   * - 36
+     - Top and respin top #2: way 4 of bank 3 does not correct a single
+       flipped bit at data bit 103 (handle bit 15), so a lookup that matches
+       that way returns a wrong handle with bit 17 set. Way 4 takes a post
+       only when the other four ways of its set are full, and no test flipped
+       that bit there.
+     - serious
+     - None in the RTL. A test fills ways 0 to 3 of 118 sets in every bank
+       and puts a word with one flipped bit into way 4 of each, one set for
+       each of the 118 bits that are read, and looks each up.
+     - ``+test=corr_ways``
+   * - 37
+     - Top control #105: bank 2 never loads ``inject_en0_q`` from an
+       injection write. Every earlier injection into bank 2 either set enable
+       0 or named the same index with both enables, so the stale enable went
+       unseen.
+     - minor
+     - None in the RTL. In ``corr_ways`` each flip comes from one enable
+       while the other, off, names another index; a flip of the disabled
+       index turns the single error into an uncorrectable one.
+     - ``+test=corr_ways``
+   * - 38
+     - Top control #91: bank 0 clears ``recent_ways_q`` in every cycle out of
+       reset, so a merge clear that lands within two edges of the bank's own
+       clear of an uncorrectable way is not dropped. Case: a post with an
+       uncorrectable word is dropped (its generation has not read a reject
+       record), a lookup of its set accepted one cycle later clears the way,
+       and a receive with a newer generation takes the way from the second
+       cycle on. The merge's clear for the dropped post then removes the
+       receive, and its lookup misses.
+     - serious
+     - None in the RTL. A test builds that case with the receive one to four
+       cycles behind the lookup, and checks that the receive's lookup hits.
+     - ``+test=reused_way``
+   * - 39
+     - Top and respin top #16: bit 0 of the removal table's fifth post entry
+       stuck at 1 in its compare with the fifth candidate slot.
+     - minor
+     - No test can show it. A candidate in slot 4 needs five hits in the set,
+       and the slot is picked only when slots 0 to 3 are all listed in the
+       removal table. An entry still reported as a hit at E4 was pushed at
+       most three cycles before the lookup's E6 (its clear lands otherwise),
+       and a bank takes one operation a cycle, so at most three of the four
+       can be listed. The fifth post entry is also too old to remove a real
+       hit. ``+test=reject_removal`` adds lookups one to four cycles behind a
+       stale post, of even and odd sequence, which the other entries serve.
+     - ``+test=reject_removal`` (the reachable entries)
+   * - 40
+     - Top and respin top #24: the host reset synchronizer's first stage
+       stuck at 1, so the host side leaves reset one ``hst_clk`` edge after
+       the record reset instead of two.
+     - minor
+     - No port shows it. The host side holds nothing until the resync record
+       arrives, at least 19 ``clk`` edges after the reset ends, and asserting
+       the reset is still immediate. ``hst_rec_valid`` stays 0 until then in
+       both cases.
+     - none
+   * - 41
+     - Top and respin top #25: bit 5 of the handle SRAM's address stuck at 1.
+     - minor
+     - No port shows it. A slot is taken lowest free first and freed when its
+       handle is read or the list flushed, so with at most 16 list entries no
+       slot above 31 is ever used. The bit is 0 at every access, and the
+       mutant only moves every word to the upper half of the SRAM.
+     - none
+   * - 42
+     - Top and respin top control #92: bit 3 of the quiet counter's increment
+       inverted.
+     - minor
+     - Equivalent from reset. The counter then steps 0, 9, 2, 11, 4, 13, 6,
+       15, 24, 17, 26, 19, 28, 21, 30, 23, 16 and reaches 16, the only value
+       that is read, after exactly 16 quiet cycles, as the design does.
+     - none
+   * - 43
+     - Bank control #96: the candidate fields' clock gate held open. Bank
+       control #105: ``e4_lookup_q`` stuck at 1, which also holds bank 0's
+       ``cand_valid`` at 1.
+     - minor
+     - No port shows either. Outside a lookup's E4 cycle the sort's slots
+       are zero, so the candidate fields load zero again; the cost is clock
+       power only. A ``cand_valid`` held at 1 selects bank 0's candidate
+       fields in the merge, which are zero whenever bank 0 has no lookup.
+       The plan's gate rules could be asserted only inside the design: the
+       sign-off's bench rules forbid references into ``dut``, and mutants are
+       run on a flattened netlist with assertions removed.
+     - none
+   * - 44
+     - Respin bank #1: way 1's decoder takes a parity error alone as a single
+       error (``!outside`` stuck at 1), so a word whose syndrome names none of
+       the 118 bits that are read would set the respin's ``sts_ecc_corr``.
+     - minor
+     - No port can reach it. Odd parity with such a syndrome needs three or
+       more flipped bits, and error injection flips at most two. In the base
+       the mutant is proved equivalent, since a way that does not hit never
+       reports a correction.
+     - none

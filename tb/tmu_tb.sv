@@ -2639,6 +2639,144 @@ module tmu_tb;
     wait_quiet();
   endtask
 
+  // Every valid-bit group of every bank (32 groups of eight sets, four banks) gets an
+  // uncorrectable word and two receives of one key behind it, as fatal_sets does for every set of
+  // bank 0. The set takes a different one of its group's eight places as the group and the bank
+  // change, and the two flipped bits walk over the code word. The first lookup of each key takes
+  // the older receive and reports the word, and the second, a sweep later, takes the other one
+  // without bit 16, since the bank cleared the way in that group's valid bits.
+  task automatic test_fatal_groups();
+    localparam int GROUPS = SETS / 8;
+    bit [63:0] key[BANKS * GROUPS];
+
+    start_up(10'h2f3);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        int i = b * GROUPS + g;
+        key[i] = fresh_key(CTX_DIRECT, 2'(b), 8'(g * 8 + (g + 3 * b) % 8));
+        send_post_word(config_inject(3'(b), 1, 7'((i * 7) % ENTRY_CODE_BITS), 1,
+                                     7'((i * 7 + 41) % ENTRY_CODE_BITS)), 0);
+        repeat (3) send_exact(key[i], new_handle());
+        wait_sent();
+      end
+    end
+    wait_quiet();
+
+    repeat (2) foreach (key[i]) send_lookup(key[i]);
+    wait_quiet();
+  endtask
+
+  // A single flipped bit at each of the 118 bits that are read, in the fifth way of every bank:
+  // the way that a post takes only when the other four of its set are full. Four receives fill
+  // ways 0 to 3 of a set first, and the receive behind each injection goes to way 4, where its
+  // lookup must hit with the word corrected and result bit 17 set. The flip comes from one bit
+  // enable while the other, off, names another index, which must flip nothing.
+  task automatic test_corr_ways();
+    bit [63:0] target[BANKS * ENTRY_CODE_BITS];
+
+    start_up(10'h0e5);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < ENTRY_CODE_BITS; i++) begin
+        repeat (WAYS - 1) send_exact(fresh_key(CTX_DIRECT, 2'(b), 8'(i)), new_handle());
+        while (pst_queue.size() > 2) step();
+      end
+    end
+    wait_quiet();
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < ENTRY_CODE_BITS; i++) begin
+        bit [6:0] other = 7'((i + 50 + b) % ENTRY_CODE_BITS);
+        target[b * ENTRY_CODE_BITS + i] = fresh_key(CTX_DIRECT, 2'(b), 8'(i));
+        if ((i + b) % 2 == 0) send_post_word(config_inject(3'(b), 1, 7'(i), 0, other), 0);
+        else send_post_word(config_inject(3'(b), 0, other, 1, 7'(i)), 0);
+        send_exact(target[b * ENTRY_CODE_BITS + i], new_handle());
+        wait_sent();
+      end
+    end
+    wait_quiet();
+
+    foreach (target[i]) send_lookup(target[i]);
+    wait_quiet();
+  endtask
+
+  // An exact post that finds an unread miss record of its bank and set is rejected as stale after
+  // the bank has stored it, and a lookup of its key accepted one to four cycles behind it reads the
+  // word before the merge's clear lands. That lookup must still miss, since the block never matches
+  // a post that it rejects. The rejected posts take even and odd sequences in turn.
+  task automatic test_reject_removal();
+    start_up(10'h1a9);
+    for (int k = 0; k < 8; k++) begin
+      bit [63:0] key = fresh_key(CTX_DIRECT, 2'(k % BANKS), 8'h90 + 8'(k));
+      int at;
+
+      // software has read every record; a receive elsewhere sets the sequence's parity
+      host_mode = READY_HIGH;
+      wait_quiet();
+      while (!host_caught_up()) step();
+      if (board.main().seq_next[0] != 1'(k % 2)) begin
+        send_exact(fresh_key(CTX_DIRECT, 2'((k + 1) % BANKS), 8'h90 + 8'(k)), new_handle());
+        wait_quiet();
+      end
+
+      // a miss whose record software leaves unread, then the stale post and the lookup
+      host_mode = READY_LOW;
+      send_lookup(key);
+      wait_quiet();
+      at = cycle + 2;
+      send_exact(key, new_handle(), at);
+      send_lookup(key, at + 1 + k / 2);
+      wait_quiet();
+      if (board.main().last_kept || last_result[RES_HIT])
+        fail($sformatf("stale post %0d kept, or its lookup %0d cycles behind hit: %h", k, 1 + k / 2, last_result));
+    end
+    host_mode = READY_HIGH;
+    wait_quiet();
+  endtask
+
+  // An exact post with an uncorrectable word, dropped because its generation has not read a
+  // reject record, is stored in bank 0 and read by a lookup of its set one cycle later, which
+  // clears the way itself. A receive whose generation has read the record posts to that set one
+  // to four cycles behind the lookup and is kept; from the second cycle on it finds the way free
+  // and takes it. The merge's clear for the dropped post lands after that and must not remove
+  // it, so the receive's own lookup hits.
+  task automatic test_reused_way();
+    start_up(10'h0d5);
+    for (int d = 1; d <= 4; d++) begin
+      bit [7:0] s = 8'h18 + 8'(d);
+      bit [63:0] older = fresh_key(CTX_DIRECT, 2'd0, s);
+      bit [63:0] dropped = fresh_key(CTX_DIRECT, 2'd0, s);
+      bit [63:0] reused = fresh_key(CTX_DIRECT, 2'd0, s);
+      bit [21:0] h = new_handle();
+      bit [7:0] unread;
+      int at;
+
+      // a receive in way 0 for the lookup to take, and the injection for the next word
+      send_exact(older, new_handle());
+      wait_quiet();
+      send_config(config_inject(3'd0, 1, 7'(3 * d), 1, 7'(60 + 9 * d)));
+
+      // an invalid post makes a reject record, which software reads after noting its generation
+      wait_quiet();
+      while (!host_caught_up()) step();
+      host_mode = READY_LOW;
+      unread = host_reads[7:0];
+      send_post_word(post_word(OPC_INVALID, 0, fresh_key(CTX_DIRECT, 2'd1, s), new_handle(), '1), 1);
+      wait_quiet();
+      host_mode = READY_HIGH;
+      wait_quiet();
+      while (!host_caught_up()) step();
+
+      at = cycle + 2;
+      send_post_word(post_word(OPC_POST, unread, dropped, new_handle(), '1), 0, at);
+      send_lookup(older, at + 1);
+      send_exact(reused, h, at + 1 + d);
+      wait_quiet(24);
+      send_lookup(reused);
+      wait_quiet();
+      expect_hit(h, $sformatf("receive posted %0d cycles behind the lookup that cleared a dropped word", d));
+    end
+  endtask
+
   // The record queue is filled with the host stalled until it holds records 28 to 46, whose
   // places wrap around its 32 entries. The last two come from a miss and a reject of one cycle.
   // Every queued record must still come out unchanged.
@@ -3404,6 +3542,10 @@ module tmu_tb;
       "wildcard_slots": test_wildcard_slots();
       "handle_ecc": test_handle_ecc();
       "fatal_sets": test_fatal_sets();
+      "fatal_groups": test_fatal_groups();
+      "corr_ways": test_corr_ways();
+      "reject_removal": test_reject_removal();
+      "reused_way": test_reused_way();
       "record_queue": test_record_queue();
       "removal_ages": test_removal_ages();
       "bank_slots": test_bank_slots();
