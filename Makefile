@@ -18,7 +18,7 @@ include checks/checks.mk
 include eco/eco.mk
 -include model/murphi/murphi.mk
 
-.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early signoff handoff \
+.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early signoff record handoff \
   $(foreach level,$(LEVELS),handoff-$(level))
 
 help:
@@ -34,6 +34,7 @@ help:
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
 	@echo "make respin             the metal-only respin of the bank and the top, and its XOR with the base"
 	@echo "make signoff            every level to GDS, the whole sign-off of each, and the own checks"
+	@echo "make record             whole sign-off runs that renew runs/signoff.csv from the current build"
 
 synth-all: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
@@ -99,8 +100,7 @@ build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 # flow's port slacks against sign-off's follow.
 # Each step's verdict and wall time go to build/signoff-steps.txt. Outside CI.
 SIGNOFF_CONFIGS := $(LEVELS) tmu_bank_respin tmu_respin
-# A release run renews runs/signoff.csv, which is then committed with its record.
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_STEPS := build/signoff-steps.txt
 
 # one step: name, command, log, and 'counts' where the step's verdicts are
@@ -110,6 +110,17 @@ timed_step = start=$$(date +%s); $(2) > $(3) 2>&1; rc=$$?; \
   else summary="$$(tail -1 $(3))"; fi; \
   printf '%-16s %6d s  exit %d  %s\n' $(1) $$(( $$(date +%s) - start )) $$rc "$$summary" | tee -a $(SIGNOFF_STEPS); \
   test $$rc -eq 0 || status=1
+
+# Whole runs of each configuration on the current build that renew
+# runs/signoff.csv, which a release run compares its figures with. Sign-off
+# writes no record in a release run, so these come first and are committed.
+record:
+	@mkdir -p build
+	@for level in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/record-$$level.log 2>&1 \
+	    || { tail -20 build/record-$$level.log; exit 1; }; \
+	  tail -1 build/record-$$level.log; \
+	done
 
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_STEPS)

@@ -4,85 +4,85 @@ tmu,bench_activity_to_ns,8242.2
 tmu,bench_all_miss_mlps,698.12
 tmu,bench_latency_max_cycles,12
 tmu,bench_lookup_mlps,781.23
-tmu,cell_area_um2,2252.17
+tmu,cell_area_um2,2316.79
 tmu,core_area_um2,89616.8
 tmu,die_area_um2,89616.8
 tmu,excepted_endpoints,836
 tmu,exceptions,14
-tmu,hold_slack_ns,0.003262
+tmu,hold_slack_ns,0.010137
 tmu,max_delays_ns,11.0667
 tmu,period_ns,1.0667
-tmu,power_mw,89.196
-tmu,setup_slack_ns,0.13097
+tmu,power_mw,89.1026
+tmu,setup_slack_ns,0.112714
 tmu,synth_cells,8310
 tmu,timed_endpoints,17721
-tmu,wire_length_um,185402
+tmu,wire_length_um,187970
 tmu_bank,bench_activity_from_ns,5242.2
 tmu_bank,bench_activity_to_ns,8242.2
 tmu_bank,bench_all_miss_mlps,698.12
 tmu_bank,bench_latency_max_cycles,12
 tmu_bank,bench_lookup_mlps,781.23
-tmu_bank,cell_area_um2,2231.47
+tmu_bank,cell_area_um2,2261.52
 tmu_bank,core_area_um2,17341.1
 tmu_bank,die_area_um2,17341.1
 tmu_bank,excepted_endpoints,0
 tmu_bank,exceptions,2
-tmu_bank,hold_slack_ns,0.006591
+tmu_bank,hold_slack_ns,0.007869
 tmu_bank,period_ns,1.0667
-tmu_bank,power_mw,18.3024
-tmu_bank,setup_slack_ns,0.02905
+tmu_bank,power_mw,18.3119
+tmu_bank,setup_slack_ns,0.017439
 tmu_bank,synth_cells,12427
 tmu_bank,timed_endpoints,10548
-tmu_bank,wire_length_um,151128
+tmu_bank,wire_length_um,151385
 tmu_bank_respin,bench_activity_from_ns,5242.2
 tmu_bank_respin,bench_activity_to_ns,8242.2
 tmu_bank_respin,bench_all_miss_mlps,698.12
 tmu_bank_respin,bench_latency_max_cycles,12
 tmu_bank_respin,bench_lookup_mlps,781.23
-tmu_bank_respin,cell_area_um2,2231.47
+tmu_bank_respin,cell_area_um2,2261.52
 tmu_bank_respin,core_area_um2,17341.1
 tmu_bank_respin,die_area_um2,17341.1
 tmu_bank_respin,excepted_endpoints,0
 tmu_bank_respin,exceptions,2
-tmu_bank_respin,hold_slack_ns,0.006591
+tmu_bank_respin,hold_slack_ns,0.007869
 tmu_bank_respin,period_ns,1.0667
-tmu_bank_respin,power_mw,18.3029
-tmu_bank_respin,setup_slack_ns,0.024547
+tmu_bank_respin,power_mw,18.3123
+tmu_bank_respin,setup_slack_ns,0.009204
 tmu_bank_respin,synth_cells,12386
 tmu_bank_respin,timed_endpoints,10550
-tmu_bank_respin,wire_length_um,151322
+tmu_bank_respin,wire_length_um,151580
 tmu_respin,bench_activity_from_ns,5242.2
 tmu_respin,bench_activity_to_ns,8242.2
 tmu_respin,bench_all_miss_mlps,698.12
 tmu_respin,bench_latency_max_cycles,12
 tmu_respin,bench_lookup_mlps,781.23
-tmu_respin,cell_area_um2,2252.17
+tmu_respin,cell_area_um2,2316.79
 tmu_respin,core_area_um2,89616.8
 tmu_respin,die_area_um2,89616.8
 tmu_respin,excepted_endpoints,836
 tmu_respin,exceptions,14
-tmu_respin,hold_slack_ns,0.003166
+tmu_respin,hold_slack_ns,0.010137
 tmu_respin,max_delays_ns,11.0667
 tmu_respin,period_ns,1.0667
-tmu_respin,power_mw,89.200
-tmu_respin,setup_slack_ns,0.13088
+tmu_respin,power_mw,89.1063
+tmu_respin,setup_slack_ns,0.112714
 tmu_respin,synth_cells,8289
 tmu_respin,timed_endpoints,17729
-tmu_respin,wire_length_um,185465
+tmu_respin,wire_length_um,188022
 tmu_wild,bench_activity_from_ns,5242.2
 tmu_wild,bench_activity_to_ns,8242.2
 tmu_wild,bench_all_miss_mlps,698.12
 tmu_wild,bench_latency_max_cycles,12
 tmu_wild,bench_lookup_mlps,781.23
-tmu_wild,cell_area_um2,6378.84
+tmu_wild,cell_area_um2,6326.51
 tmu_wild,core_area_um2,10391.2
 tmu_wild,die_area_um2,10391.2
 tmu_wild,excepted_endpoints,0
 tmu_wild,exceptions,2
-tmu_wild,hold_slack_ns,0.006108
+tmu_wild,hold_slack_ns,0.007699
 tmu_wild,period_ns,1.0667
-tmu_wild,power_mw,10.3637
-tmu_wild,setup_slack_ns,0.013577
+tmu_wild,power_mw,10.118
+tmu_wild,setup_slack_ns,0.019297
 tmu_wild,synth_cells,27750
-tmu_wild,timed_endpoints,42188
-tmu_wild,wire_length_um,285540
+tmu_wild,timed_endpoints,42190
+tmu_wild,wire_length_um,285526
