@@ -142,19 +142,19 @@ Sign-off measured the drop at the workload's power (see Power at the workload),
 feeding each level's nets over its supply pins (M7 at the top, M6 in a
 partition):
 
-.. table:: Static IR drop at sign-off, run 19 (estimates)
+.. table:: Static IR drop at sign-off, run 20 (estimates)
 
    ===================  ==========  ===============
    Level                Budget      Drop
    ===================  ==========  ===============
-   ``tmu``, top grid    2% (14 mV)  0.39% (2.75 mV)
+   ``tmu``, top grid    2% (14 mV)  0.42% (2.96 mV)
    ``tmu_bank``         1% (7 mV)   0.13% (0.91 mV)
    ``tmu_wild``         1% (7 mV)   0.13% (0.89 mV)
    ===================  ==========  ===============
 
 Added as the plan adds them, the worst case, through the top's grid to a cell
-in a partition, comes to 0.52% of the 3%. The respin's top and bank read the
-same figures (run 19).
+in a partition, comes to 0.55% of the 3%. The respin's top and bank read the
+same figures (run 20).
 
 
 Clocks
@@ -177,15 +177,15 @@ and SRAM clock pins (21 of the ``clk`` pins are SRAMs), flat across the
 levels. They are late arrivals with the constraints' 5% on-chip variation, so
 they lean to the pessimistic side.
 
-.. table:: Clock arrival at the registers, run 19 (``make check-clock``)
+.. table:: Clock arrival at the registers, run 20 (``make check-clock``)
 
    ===========  ======  ==========  ============  =========  ============  =========
    Clock        Corner  Clock pins  Minimum (ps)  Mean (ps)  Maximum (ps)  Skew (ps)
    ===========  ======  ==========  ============  =========  ============  =========
-   ``clk``      SS      22,393      283.6         331.0      357.9         74.3
-   ``clk``      FF      22,393      164.1         196.8      223.4         59.3
-   ``hst_clk``  SS      216         68.7          99.2       100.5         31.8
-   ``hst_clk``  FF      216         38.3          60.0       62.0          23.7
+   ``clk``      SS      22,393      286.1         334.8      366.0         79.8
+   ``clk``      FF      22,393      165.8         199.3      228.0         62.2
+   ``hst_clk``  SS      216         60.4          92.5       94.3          33.9
+   ``hst_clk``  FF      216         34.4          57.6       58.9          24.5
    ===========  ======  ==========  ============  =========  ============  =========
 
 The respin reads the same. The earliest ``hst_clk`` pins are the host port registers,
@@ -277,7 +277,7 @@ Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz.
 released. Both are held at 0 in functional use. Only shift is constrained,
 and no capture mode is timed.
 
-.. table:: Scan chains, run 19 (``make check-scan``)
+.. table:: Scan chains, run 20 (``make check-scan``)
 
    ======  ============================  ===========  ==========  ===================
    Chain   Level                         Clock        Flops       Returns the pattern
@@ -288,7 +288,7 @@ and no capture mode is timed.
    7       top                           ``hst_clk``  214         as shifted in
    ======  ============================  ===========  ==========  ===================
 
-The shift simulation in run 19 moved a pattern through each chain of the final
+The shift simulation in run 20 moved a pattern through each chain of the final
 netlists and found all 22,582 scan flops on a chain. A scan flop passes its
 data on inverted, so a chain of odd length returns the pattern inverted. Chain
 6 holds the record FIFO's 1,536 storage flops. The reset synchronizers' flops
@@ -306,21 +306,21 @@ throughput run (``+test=workload``). That run offers a lookup in five of every
 six cycles against receives posted ahead, posts new receives continuously and
 holds both ready inputs at 1, and it reaches 781.23 M lookups/s at 937.5 MHz.
 
-.. table:: Power on the workload at TT, run 19
+.. table:: Power on the workload at TT, run 20
 
    ===========================  ==========  ==================================
    Part                         Power (mW)  SRAMs (mW, estimate)
    ===========================  ==========  ==================================
-   ``tmu``, top's cells         5.62        none
-   ``tmu_bank``, each of four   18.30       15.64 (five ``fakeram_256x128``)
-   ``tmu_wild``                 10.36       0.58 (one ``fakeram7_64x28``)
-   Whole block                  89.20       63.16
+   ``tmu``, top's cells         5.74        none
+   ``tmu_bank``, each of four   18.31       15.64 (five ``fakeram_256x128``)
+   ``tmu_wild``                 10.12       0.58 (one ``fakeram7_64x28``)
+   Whole block                  89.10       63.16
    ===========================  ==========  ==================================
 
-In the top's report ``power_mw`` is 89.20 and ``macro_power_mw`` is 83.57,
-the partitions' power as their runs measured it. The top's cells draw 3.43 mW
-internal, 2.17 mW switching and 0.02 mW leakage power, of which 1.32 mW is in
-the clock network. The respin reads the same power within 0.01 mW (run 19).
+In the top's report ``power_mw`` is 89.10 and ``macro_power_mw`` is 83.37,
+the partitions' power as their runs measured it. The top's cells draw 3.54 mW
+internal, 2.18 mW switching and 0.02 mW leakage power, of which 1.41 mW is in
+the clock network. The respin reads the same power within 0.01 mW (run 20).
 Release 1.0 drew 133.60 mW at the same workload (run 18). Most of the
 difference is the SRAMs' clock charge, which the clock gates in front of the
 SRAMs now leave to the cycles that use a macro, and the rest is the banks'

@@ -422,3 +422,48 @@ clock tree and routes again.
      - 0
      - 0
      - 2,252
+   * - `20 <20-release.rst>`_
+     - tmu_bank
+     - release sign-off, PASS
+     - 0 (+16.0)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,262
+   * - `20 <20-release.rst>`_
+     - tmu_wild
+     - release sign-off, PASS (patience 6)
+     - 0 (+16.5)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,327
+   * - `20 <20-release.rst>`_
+     - tmu
+     - release sign-off, PASS
+     - 0 (+117.8)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,317
+   * - `20 <20-release.rst>`_
+     - tmu_bank, respin
+     - release sign-off, PASS; XOR below M1 empty
+     - 0 (+5.3) in the flow's report, +9.2 at sign-off
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,262
+   * - `20 <20-release.rst>`_
+     - tmu, respin
+     - release sign-off, PASS; XOR below M1 empty
+     - 0 (+116.8)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 2,317
