@@ -16,11 +16,21 @@ beside each other and the tops after them, and all five gave SIGNOFF PASS.
 Their ``runs/signoff.csv`` is commit ``36d3f57``, which also adds ``make
 record`` for that pass and runs ``make signoff`` with ``--release`` alone. A
 second clean clone, of ``36d3f57``, then ran ``make -j3 signoff
-SIGNOFF_JOBS=8`` from an empty ``build/``, as a new user would:
+SIGNOFF_JOBS=8`` from an empty ``build/``, as a new user would. It took 163
+minutes:
 
 .. code-block:: text
 
-   RELEASE_STEPS
+   build               444 s  exit 0  make[1]: Leaving directory '/work/release20b'
+   tmu_bank            482 s  exit 0  SIGNOFF PASS tmu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   tmu_wild           4635 s  exit 0  SIGNOFF PASS tmu_wild: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   tmu                1534 s  exit 0  SIGNOFF PASS tmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   tmu_bank_respin     454 s  exit 0  SIGNOFF PASS tmu_bank_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   tmu_respin         1394 s  exit 0  SIGNOFF PASS tmu_respin: 31 passed; not applicable: antenna, rebuilt, faults
+   checks               51 s  exit 0  87 PASS, 0 FAIL
+   respin-checks        52 s  exit 0  87 PASS, 0 FAIL
+   check-handoff       194 s  exit 0  60 PASS, 0 FAIL
+   port-slack            0 s  exit 0  make[1]: Leaving directory '/work/release20b'
 
 The record pass, on the build of ``bba151e``:
 
@@ -32,7 +42,11 @@ The record pass, on the build of ``bba151e``:
    tmu 1381 s exit 0 SIGNOFF PASS tmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    tmu_respin 1525 s exit 0 SIGNOFF PASS tmu_respin: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-RELEASE_NOTE
+Every configuration passed the release sign-off with nothing pending, the
+own checks of both revisions passed, and all 60 hand-off items agreed. The
+release pass's build gave final DEFs byte-identical to the record pass's and
+to the session's own build, so its figures equal the record's and the
+``record`` check passed in every configuration.
 
 Tests for the survivors
 -----------------------
@@ -135,7 +149,48 @@ on the release build):
 
 .. code-block:: text
 
-   PORT_SLACK
+   configuration     corner  check       flow  sign-off     gap
+   tmu_bank          SS      setup in    50.6      49.2    +1.4
+   tmu_bank          SS      setup out    16.0      17.4    -1.4
+   tmu_bank          SS      hold in     19.7      20.0    -0.3
+   tmu_bank          SS      hold out    69.3      68.5    +0.8
+   tmu_bank          FF      setup in   107.5     107.3    +0.2
+   tmu_bank          FF      setup out    98.2      99.0    -0.8
+   tmu_bank          FF      hold in     16.8      16.8    -0.0
+   tmu_bank          FF      hold out    17.6      17.3    +0.3
+   tmu_wild          SS      setup in    20.1      20.3    -0.2
+   tmu_wild          SS      setup out    16.5      19.3    -2.8
+   tmu_wild          SS      hold in     20.2      19.1    +1.1
+   tmu_wild          SS      hold out    68.1      69.2    -1.1
+   tmu_wild          FF      setup in    98.2      99.1    -0.9
+   tmu_wild          FF      setup out    98.1      98.2    -0.1
+   tmu_wild          FF      hold in      8.1       8.5    -0.4
+   tmu_wild          FF      hold out    22.6      21.8    +0.8
+   tmu               SS      setup in   117.8     112.7    +5.1
+   tmu               SS      setup out   139.6     125.2   +14.4
+   tmu               SS      hold in     30.5      30.3    +0.2
+   tmu               SS      hold out   117.0     115.8    +1.2
+   tmu               FF      setup in   299.1     297.0    +2.1
+   tmu               FF      setup out   314.4     306.5    +7.9
+   tmu               FF      hold in     13.1      12.8    +0.3
+   tmu               FF      hold out    50.0      49.5    +0.5
+   tmu_bank_respin   SS      setup in    50.5      49.2    +1.3
+   tmu_bank_respin   SS      setup out     5.3       9.2    -3.9
+   tmu_bank_respin   SS      hold in     19.7      20.0    -0.3
+   tmu_bank_respin   SS      hold out    69.3      68.5    +0.8
+   tmu_bank_respin   FF      setup in   107.6     107.4    +0.2
+   tmu_bank_respin   FF      setup out    97.5      98.9    -1.4
+   tmu_bank_respin   FF      hold in     16.9      16.8    +0.1
+   tmu_bank_respin   FF      hold out    17.7      17.4    +0.3
+   tmu_respin        SS      setup in   117.8     112.7    +5.1
+   tmu_respin        SS      setup out   139.6     125.2   +14.4
+   tmu_respin        SS      hold in     30.5      30.3    +0.2
+   tmu_respin        SS      hold out   117.0     115.8    +1.2
+   tmu_respin        FF      setup in   299.1     297.0    +2.1
+   tmu_respin        FF      setup out   314.4     306.5    +7.9
+   tmu_respin        FF      hold in     13.1      12.8    +0.3
+   tmu_respin        FF      hold out    50.0      49.5    +0.5
+   largest gap 14.4 ps
 
 The partitions agree within 2.8 ps. The larger gaps are the flow's own
 extraction, which reads long nets a little faster than sign-off's: with the
@@ -169,8 +224,8 @@ The hand-off constraints are written for each mode at each corner,
 ``LEVEL_MODE_CORNER.sdc``, each in a session that loads that corner alone,
 so their reference register is the one that sign-off picks there. ``make
 check-handoff`` reads each corner's file: all 60 items agree at the 2.5 ps
-tolerance, the largest difference HANDOFF_MAX (the top's TT setup, 2.78 ps in
-run 19, now TOP_TT).
+tolerance, the largest difference 1.52 ps (the top's setup at FF); the top's TT setup,
+2.78 ps apart in run 19, is now 0.50 ps apart.
 
 The exception audit of ``tmu_wild``
 -----------------------------------
@@ -345,8 +400,9 @@ the top's 2% share.
 Not done or not checked
 -----------------------
 
-* The release pass's own step times are above. The record pass ran the
-  partitions two at a time, the tops after them, on 15 cores.
+* The record pass ran the partitions two at a time and the tops after them,
+  on 15 cores, with ``signoff run`` called directly; ``make record`` runs the
+  same five runs one at a time.
 * ``designs/tmu_wild.json`` does not run the four new tests, so
   ``tmu_wild``'s draw is that of 1.1 (26 of 30, bar passed).
 * The flat timing check runs in the flow's timer. The clock-gate path above
