@@ -35,9 +35,10 @@ EQUIV_EXTRA_tmu = control_rule: off
 # synthesis
 synth: build/$(LEVEL)/synth.v build/$(LEVEL)/synth.sdc
 
-build/%/synth.v: $$(call rtl_files,$$*) constraints/%_func.sdc tools/synth.tcl designs/%.json
+# Every speed grade lays out the base's netlist, synthesized at the base's period.
+build/%/synth.v: $$(call rtl_files,$$*) constraints/%_func.sdc constraints/grades.tcl tools/synth.tcl designs/%.json
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
+	TMU_GRADE= SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
 		$(call rtl_files,$*) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]|SDC-00' $(@D)/synth.log || true
 	@cat $(@D)/reports/threshold.txt
@@ -49,9 +50,9 @@ build/%/synth.sdc: constraints/%_func.sdc
 # synthesis of the respin's patched RTL, the reference for its equivalence
 respin_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/respin/$(1).json)
 
-build/respin/%/synth.v: build/respin/%.json constraints/%_func.sdc tools/synth.tcl
+build/respin/%/synth.v: build/respin/%.json constraints/%_func.sdc constraints/grades.tcl tools/synth.tcl
 	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
+	TMU_GRADE= SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc "$(BLACK_BOXES_$*)" \
 		$(call respin_rtl_files,$*) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]|SDC-00' $(@D)/synth.log || true
 	@cat $(@D)/reports/threshold.txt
