@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 # hand-off files, here since the respin's rules name them too
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LAYOUT := gds odb def v
 HANDOFF_VIEWS = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(1)/$(2)$(view))
 
@@ -77,21 +77,21 @@ ci-early: synth-all build/tmu_bank/place.def
 # hand-off views of every level, under build/handoff/LEVEL: the layout and its
 # routed database, netlist, parasitics extracted as sign-off extracts them,
 # abstract, timing views at three corners and the constraints of each mode
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level) $(if $(GRADE),$(BUILD)/$(level).json))
 
 define handoff_rule
-handoff-$(1): $(foreach file,$(HANDOFF_LAYOUT),build/$(1)/final.$(file)) $(call HANDOFF_VIEWS,build/$(1),$(1)) \
-  $(call HANDOFF_SDCS,build/$(1)) build/$(1)/handoff.spef
+handoff-$(1): $(foreach file,$(HANDOFF_LAYOUT),$(BUILD)/$(1)/final.$(file)) $(call HANDOFF_VIEWS,$(BUILD)/$(1),$(1)) \
+  $(call HANDOFF_SDCS,$(BUILD)/$(1)) $(BUILD)/$(1)/handoff.spef
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	for file in $(HANDOFF_LAYOUT); do cp build/$(1)/final.$$$$file $(HANDOFF_DIR)/$(1)/$(1).$$$$file || exit 1; done
-	cp build/$(1)/handoff.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp $(call HANDOFF_VIEWS,build/$(1),$(1)) $(HANDOFF_DIR)/$(1)/
-	for sdc in $(notdir $(call HANDOFF_SDCS,build/$(1))); do cp build/$(1)/$$$$sdc $(HANDOFF_DIR)/$(1)/$(1)_$$$${sdc#handoff_} || exit 1; done
+	for file in $(HANDOFF_LAYOUT); do cp $(BUILD)/$(1)/final.$$$$file $(HANDOFF_DIR)/$(1)/$(1).$$$$file || exit 1; done
+	cp $(BUILD)/$(1)/handoff.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(call HANDOFF_VIEWS,$(BUILD)/$(1),$(1)) $(HANDOFF_DIR)/$(1)/
+	for sdc in $(notdir $(call HANDOFF_SDCS,$(BUILD)/$(1))); do cp $(BUILD)/$(1)/$$$$sdc $(HANDOFF_DIR)/$(1)/$(1)_$$$${sdc#handoff_} || exit 1; done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
 # DEF and netlist are written with the database
-build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 # Every level from a clean checkout to GDS and its hand-off views, and the respin
 # from the base's databases, then the release sign-off of each configuration, one
@@ -100,6 +100,8 @@ build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 # flow's port slacks against sign-off's follow.
 # Each step's verdict and wall time go to build/signoff-steps.txt. Outside CI.
 SIGNOFF_CONFIGS := $(LEVELS) tmu_bank_respin tmu_respin
+SIGNOFF_GRADE := 1g
+GRADE_CONFIGS := $(addsuffix _$(SIGNOFF_GRADE),$(LEVELS))
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_STEPS := build/signoff-steps.txt
 
@@ -116,7 +118,7 @@ timed_step = start=$$(date +%s); $(2) > $(3) 2>&1; rc=$$?; \
 # writes no record in a release run, so these come first and are committed.
 record:
 	@mkdir -p build
-	@for level in $(SIGNOFF_CONFIGS); do \
+	@for level in $(SIGNOFF_CONFIGS) $(GRADE_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/record-$$level.log 2>&1 \
 	    || { tail -20 build/record-$$level.log; exit 1; }; \
 	  tail -1 build/record-$$level.log; \
@@ -126,11 +128,15 @@ signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_STEPS)
 	@status=0; \
 	$(call timed_step,build,$(MAKE) handoff respin-handoff,build/signoff-build.log); \
-	for level in $(SIGNOFF_CONFIGS); do \
+	$(call timed_step,build-$(SIGNOFF_GRADE),$(MAKE) GRADE=$(SIGNOFF_GRADE) handoff,build/signoff-build-$(SIGNOFF_GRADE).log); \
+	for level in $(SIGNOFF_CONFIGS) $(GRADE_CONFIGS); do \
 	  $(call timed_step,$$level,$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),build/signoff-$$level.log); \
 	done; \
 	$(call timed_step,checks,$(MAKE) -k checks CHECK_STAGE=final,build/signoff-checks.log,counts); \
 	$(call timed_step,respin-checks,$(MAKE) -k respin-checks,build/signoff-respin-checks.log,counts); \
+	$(call timed_step,checks-$(SIGNOFF_GRADE),$(MAKE) -k GRADE=$(SIGNOFF_GRADE) checks CHECK_STAGE=final,build/signoff-checks-$(SIGNOFF_GRADE).log,counts); \
 	$(call timed_step,check-handoff,$(MAKE) -k check-handoff,build/signoff-handoff.log,counts); \
+	$(call timed_step,check-handoff-$(SIGNOFF_GRADE),$(MAKE) -k GRADE=$(SIGNOFF_GRADE) check-handoff,build/signoff-handoff-$(SIGNOFF_GRADE).log,counts); \
 	$(call timed_step,port-slack,$(MAKE) port-slack,build/signoff-port-slack.log); \
+	$(call timed_step,port-slack-$(SIGNOFF_GRADE),$(MAKE) GRADE=$(SIGNOFF_GRADE) port-slack,build/signoff-port-slack-$(SIGNOFF_GRADE).log); \
 	exit $$status

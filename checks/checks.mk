@@ -78,7 +78,9 @@ define reset_x_run
 	  $(call verdicts,$(1)/sim.log,reset-x $(2)) || status=1; exit $$status
 endef
 
-design_field = $$(tclsh $(CHECKS_DIR)/design.tcl designs/$(1).json $(2))
+# a grade's design files give its own period
+design_file = $(if $(GRADE),$(BUILD)/$(1).json,designs/$(1).json)
+design_field = $$(tclsh $(CHECKS_DIR)/design.tcl $(call design_file,$(1)) $(2))
 
 # stage database of each level
 stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
@@ -145,8 +147,8 @@ check-timing: check-views
 STA ?= sta
 SIGNOFF_OUT ?= build/signoff
 HANDOFF_TOLERANCE_PS := 2.5
-HANDOFF_RUNS := tmu_bank tmu_wild tmu tmu_bank_respin tmu_respin
-handoff_level = $(patsubst %_respin,%,$(1))
+HANDOFF_RUNS := $(if $(GRADE),$(addsuffix _$(GRADE),$(LEVELS)),$(LEVELS) tmu_bank_respin tmu_respin)
+handoff_level = $(patsubst %_$(or $(GRADE),respin),%,$(patsubst %_respin,%,$(1)))
 handoff_folder = $(HANDOFF_DIR)/$(call handoff_level,$(1))$(if $(filter %_respin,$(1)),/respin)
 handoff_partitions = $(if $(filter $(CHECK_TOP),$(call handoff_level,$(1))),$(foreach p,$(PARTITIONS),$(p) \
   $(abspath $(HANDOFF_DIR)/$(p)$(if $(filter %_respin,$(1)),/respin))))
@@ -186,7 +188,8 @@ breakdown:
 # The flow's final report against sign-off on the paths through the ports,
 # each configuration from its own layout folder. It judges no limit.
 PORT_SLACK_OUT ?= $(BUILD)/port_slack.txt
-PORT_SLACK_RUNS = tmu_bank tmu_wild tmu tmu_bank_respin=respin/tmu_bank tmu_respin=respin/tmu
+PORT_SLACK_RUNS = $(if $(GRADE),$(foreach level,$(LEVELS),$(level)_$(GRADE)=$(level)),\
+  tmu_bank tmu_wild tmu tmu_bank_respin=respin/tmu_bank tmu_respin=respin/tmu)
 
 .PHONY: port-slack
 port-slack:
@@ -215,17 +218,17 @@ with_partitions = $(if $(filter $(CHECK_TOP),$(1)),$(foreach p,$(PARTITIONS),$(2
 # scan shift through every chain of the netlist written from the stage database
 check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 
-check-scan-%: $(CELL_MODELS) check-views
+check-scan-%: $(CELL_MODELS) check-views $$(call design_file,$$*)
 	$(call scan_run,$(CHECK_BUILD)/scan/$*,$*,$(call design_field,$*,clock_ports),$(call design_field,$*,resets),\
 	  $(call with_partitions,$*,$(CHECK_VIEWS),.v))
 
 # four-state run of the synthesized netlist through reset
 check-reset-x: $(foreach level,$(CHECK_LEVELS),check-reset-x-$(level))
 
-check-reset-x-%: $(CELL_MODELS)
-	$(call need_files,$(foreach level,$(call with_partitions,$*,$(BUILD),),$(level)/synth.v),reset-x $*)
+check-reset-x-%: $(CELL_MODELS) $$(call design_file,$$*)
+	$(call need_files,$(foreach level,$(call with_partitions,$*,$(SYNTH_BUILD),),$(level)/synth.v),reset-x $*)
 	$(call reset_x_run,$(CHECK_BUILD)/reset_x/$*,$*,$(call design_field,$*,clocks),$(call design_field,$*,resets),\
-	  $(call design_field,$*,files),$(foreach level,$(call with_partitions,$*,$(BUILD),),$(level)/synth.v))
+	  $(call design_field,$*,files),$(foreach level,$(call with_partitions,$*,$(SYNTH_BUILD),),$(level)/synth.v))
 
 # Every check must refuse its bad input with a FAIL line, not pass it or stop
 # before judging.

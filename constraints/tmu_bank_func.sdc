@@ -1,7 +1,7 @@
 # Sokoto-TMU match bank, functional mode (ps, fF)
 
-# clock
-set clk_period 1066.7
+# clock, by speed grade
+source [file join [file dirname [info script]] grades.tcl]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -1,7 +1,7 @@
 # Sokoto-TMU top level, functional mode (ps, fF)
 
-# clocks
-set clk_period 1066.7
+# clocks, the core clock's period by speed grade
+source [file join [file dirname [info script]] grades.tcl]
 set hst_period 1428.6
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hst_clk -period $hst_period [get_ports hst_clk]
@@ -63,12 +63,13 @@ set_input_delay {*}$host_clock -min 0 [get_ports hst_rec_ready]
 set_output_delay {*}$host_clock -max 571 $host_out
 set_output_delay {*}$host_clock -min 0 $host_out
 
-# scan ports, 40% of their clock's period outside
+# scan ports: on the core clock the grade's budget for any other port, on the
+# host clock 40% of its period
 set core_scan_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock -max [expr {0.40 * $clk_period}] $core_scan_in
+set_input_delay {*}$core_clock -max $other_port_budget $core_scan_in
 set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max [expr {0.40 * $clk_period}] $core_scan_out
+set_output_delay {*}$core_clock -max $other_port_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_input_delay {*}$host_clock -max [expr {0.40 * $hst_period}] [get_ports {scan_in[7]}]
 set_input_delay {*}$host_clock -min 0 [get_ports {scan_in[7]}]
@@ -76,7 +77,7 @@ set_output_delay {*}$host_clock -max [expr {0.40 * $hst_period}] [get_ports {sca
 set_output_delay {*}$host_clock -min 0 [get_ports {scan_out[7]}]
 
 # resets
-set_input_delay {*}$core_clock -max [expr {0.40 * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$core_clock -max $other_port_budget [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$host_clock -max 571 [get_ports hst_rst_n]
 set_input_delay {*}$host_clock -min 0 [get_ports hst_rst_n]

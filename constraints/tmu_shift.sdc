@@ -1,6 +1,7 @@
 # Sokoto-TMU top level, scan shift mode (ps, fF)
 
-# clocks
+# clocks: shift at 100 MHz in every speed grade
+source [file join [file dirname [info script]] grades.tcl]
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name hst_clk -period $shift_period [get_ports hst_clk]
@@ -61,9 +62,9 @@ set_false_path -hold -from [get_ports {rst_n hst_rst_n}]
 # record FIFO crossings
 # Each clock domain has chains of its own, so no shift path crosses. The record FIFO's
 # functional crossings keep the bound of functional mode, one core period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hst_clk] 1066.7
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hst_clk] $clk_period
 # read pointer and host reset state back to the core
-set_max_delay -ignore_clock_latency -from [get_clocks hst_clk] -to [get_clocks clk] 1066.7
+set_max_delay -ignore_clock_latency -from [get_clocks hst_clk] -to [get_clocks clk] $clk_period
 # no hold check between edges of unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hst_clk]
 # no hold check between edges of unrelated clocks

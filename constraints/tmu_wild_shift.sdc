@@ -1,6 +1,7 @@
 # Sokoto-TMU wildcard and merge partition, scan shift mode (ps, fF)
 
-# clock
+# clock: shift at 100 MHz in every speed grade
+source [file join [file dirname [info script]] grades.tcl]
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -40,7 +41,7 @@ set outside [expr {0.80 * $shift_period}]
 set_input_delay {*}$core_clock -max $outside [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -max $outside [all_outputs]
 
-# outputs held as in functional mode, 2% of the core period
-set held 21.3
+# outputs held as in functional mode, 2% of the core period, to 0.1 ps
+set held [format %.1f [expr {0.02 * $clk_period}]]
 set_input_delay {*}$core_clock -min $held [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -min [expr {-$held}] [all_outputs]

@@ -53,8 +53,10 @@ define respin_rules
 $(RESPIN)/$(1)/route.odb: $(BUILD)/$(1)/final.odb $(ECO_DIR)/$(1).tcl $(ECO_SCRIPTS) $(STAGE_SETTINGS_$(1)) $(RESPIN_VIEWS_$(1))
 	$$(call run_respin,$(1),$(ECO_DIR)/$(1),BASE_DB=$(abspath $(BUILD)/$(1)/final.odb),change)
 
-$(RESPIN)/$(1)/final.odb: $(RESPIN)/$(1)/route.odb $(FLOW_DIR)/finish.tcl
+$(RESPIN)/$(1)/final.odb: $(RESPIN)/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/final_report.tcl $(FLOW_DIR)/handoff_spef.tcl
 	$$(call run_respin,$(1),$(FLOW_DIR)/finish)
+	$$(call extract_spef,$(RESPIN)/$(1),$(RESPIN_MACRO_LEFS_$(1)))
+	$$(call run_respin,$(1),$(FLOW_DIR)/final_report)
 
 $(RESPIN)/$(1)/final.gds: $(RESPIN)/$(1)/final.odb $(FLOW_DIR)/gds.py $(RESPIN_GDS_BLOCKS_$(1))
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \

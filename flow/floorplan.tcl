@@ -74,6 +74,18 @@ if {$level eq "tmu"} {
   set die [list 0 0 [microns $die_width] [microns $die_height]]
   puts [format "outline: spine %.3f um, channels %.3f um, column at %.3f %.3f" \
     [expr {$spine_high - $spine_low}] [microns $channel] [microns $wild_x] [microns $wild_y]]
+} elseif {[info exists ::env(OUTLINE_FROM)] && $::env(OUTLINE_FROM) ne ""} {
+  # a speed grade's partition keeps the base's die, not one sized again
+  set base_def [open $::env(OUTLINE_FROM)]
+  set text [read $base_def]
+  close $base_def
+  if {![regexp -line {^UNITS DISTANCE MICRONS ([0-9]+) ;$} $text -> units] ||
+      ![regexp -line {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;$} $text -> width height]} {
+    error "outline: no units or no DIEAREA from the origin in $::env(OUTLINE_FROM)"
+  }
+  set die [list 0 0 [expr {double($width) / $units}] [expr {double($height) / $units}]]
+  puts [format "outline: the base's, %.3f x %.3f um, where this netlist would size %.3f um" [lindex $die 2] \
+    [lindex $die 3] [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $width_step) * $width_step}]]
 } else {
   set width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
   set width [expr {ceil($width / $width_step) * $width_step}]

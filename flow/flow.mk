@@ -2,23 +2,50 @@
 # which names the place-and-route program in PNR.
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Speed grade: empty for the 937.5 MHz base, 1g for the 1 GHz grade. A grade
+# builds under a folder of its own from the base's netlists, with each level's
+# outline taken from the base's floorplan, and its constraints from the same
+# files, which read the grade's period from constraints/grades.tcl.
+GRADE ?=
+SYNTH_BUILD := build
+ifeq ($(GRADE),)
 BUILD ?= build
+export TMU_GRADE :=
+else
+BUILD := build/$(GRADE)
+export TMU_GRADE := $(GRADE)
+endif
+GRADES_TCL := constraints/grades.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= 8
 LEVELS := tmu_bank tmu_wild tmu
 PARTITIONS := tmu_bank tmu_wild
 
 # inputs by level
-NETLIST_tmu_bank ?= $(BUILD)/tmu_bank/synth.v
-NETLIST_tmu_wild ?= $(BUILD)/tmu_wild/synth.v
-NETLIST_tmu ?= $(BUILD)/tmu/synth.v
+NETLIST_tmu_bank ?= $(SYNTH_BUILD)/tmu_bank/synth.v
+NETLIST_tmu_wild ?= $(SYNTH_BUILD)/tmu_wild/synth.v
+NETLIST_tmu ?= $(SYNTH_BUILD)/tmu/synth.v
 SDC_tmu_bank ?= constraints/tmu_bank_func.sdc
 SDC_tmu_wild ?= constraints/tmu_wild_func.sdc
 SDC_tmu ?= constraints/tmu_func.sdc
 ABSTRACT_STAGE ?= final
-EXTRA_SETTINGS_tmu_bank ?=
-EXTRA_SETTINGS_tmu_wild ?=
-EXTRA_SETTINGS_tmu ?=
+GRADE_SETTINGS := $(if $(GRADE),$(FLOW_DIR)/grade_$(GRADE).tcl)
+EXTRA_SETTINGS_tmu_bank ?= $(GRADE_SETTINGS)
+EXTRA_SETTINGS_tmu_wild ?= $(GRADE_SETTINGS)
+EXTRA_SETTINGS_tmu ?= $(GRADE_SETTINGS)
+
+# a grade's outline is the base's: its floorplan reads the base's die
+OUTLINE_OF = $(if $(GRADE),$(SYNTH_BUILD)/$(1)/floorplan.def)
+ifneq ($(GRADE),)
+$(SYNTH_BUILD)/%/floorplan.def:
+	$(MAKE) GRADE= floorplan-$*
+
+# the grade's design files, which sign-off's bench runs at the grade's period
+$(BUILD)/%.json: designs/%.json $(GRADES_TCL) $(FLOW_DIR)/grade_design.py
+	mkdir -p $(@D)
+	python3 $(FLOW_DIR)/grade_design.py $< $(GRADES_TCL) $@
+endif
 
 # Stages after placement follow their own script and the level's settings;
 # make -o with an earlier stage's database restarts from the one after it.
@@ -42,8 +69,11 @@ define run_layout
 endef
 
 define level_rules
-$(BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS) $(FLOW_DIR)/$(1).tcl $(EXTRA_SETTINGS_$(1)) $(2)
-	$$(call run_layout,$(1),floorplan)
+$(BUILD)/$(1)/floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(GRADES_TCL) $(FLOW_SCRIPTS) $(FLOW_DIR)/$(1).tcl \
+  $(EXTRA_SETTINGS_$(1)) $(call OUTLINE_OF,$(1)) $(2)
+	$$(call run_layout,$(1),floorplan,$(if $(GRADE),OUTLINE_FROM=$(abspath $(call OUTLINE_OF,$(1)))))
+	$(if $(GRADE),python3 $(FLOW_DIR)/same_outline.py $(call OUTLINE_OF,$(1)) $(BUILD)/$(1)/floorplan.def \
+	  > $(BUILD)/$(1)/outline.txt || { cat $(BUILD)/$(1)/outline.txt; rm -f $$@; exit 1; })
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/floorplan.odb
 	$$(call run_layout,$(1),place)
@@ -57,9 +87,12 @@ $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb $(FLOW_DIR)/grt.tcl $(STAGE_SETTING
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb $(FLOW_DIR)/route.tcl $(STAGE_SETTINGS_$(1))
 	$$(call run_layout,$(1),route)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/eco.tcl $(STAGE_SETTINGS_$(1))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/final_report.tcl \
+  $(FLOW_DIR)/handoff_spef.tcl $(STAGE_SETTINGS_$(1))
 	$$(call run_layout,$(1),finish)
 	$$(call run_layout,$(1),eco)
+	$$(call extract_spef,$(BUILD)/$(1),$(MACRO_LEFS_$(1)))
+	$$(call run_layout,$(1),final_report)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(GDS_BLOCKS_$(1))
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -123,9 +156,10 @@ handoff_corner = $(word 2,$(subst _, ,$(1)))
 # for the top, and the top's own for the chip; and the hand-off constraints of
 # each mode, written from the final layout
 define view_rules
-$(BUILD)/$(1)/views.sdc: $(SDC_$(1))
+$(BUILD)/$(1)/views.sdc: $(SDC_$(1)) $(GRADES_TCL)
 	mkdir -p $$(@D)
 	sed -e '/set_driving_cell/d' $$< > $$@
+	cp $(GRADES_TCL) $$(@D)/
 
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib &: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(BUILD)/$(1)/views.sdc
 	$$(call run_layout,$(1),abstract,STAGE=$(ABSTRACT_STAGE) CORNERS=slow SDC=$(abspath $(BUILD)/$(1)/views.sdc),abstract_slow)
@@ -140,7 +174,7 @@ $(BUILD)/$(1)/handoff.spef: $(BUILD)/$(1)/final.odb $(FLOW_DIR)/handoff_spef.tcl
 	$$(call extract_spef,$(BUILD)/$(1),$(MACRO_LEFS_$(1)))
 
 $(call HANDOFF_SDCS,$(BUILD)/$(1)): $(BUILD)/$(1)/handoff_%.sdc: $(BUILD)/$(1)/final.odb \
-  constraints/$(1)_$$$$(call handoff_mode,$$$$*).sdc $(FLOW_DIR)/handoff_sdc.tcl $(STAGE_SETTINGS_$(1))
+  constraints/$(1)_$$$$(call handoff_mode,$$$$*).sdc $(GRADES_TCL) $(FLOW_DIR)/handoff_sdc.tcl $(STAGE_SETTINGS_$(1))
 	$$(call run_layout,$(1),handoff_sdc,MODE=$$(call handoff_mode,$$*) CORNERS=$$(call handoff_corner,$$*) \
 	  SDC=$$(abspath constraints/$(1)_$$(call handoff_mode,$$*).sdc) OUTPUT=$$(abspath $$@),handoff_sdc_$$*)
 endef

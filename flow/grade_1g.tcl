@@ -1,0 +1,1 @@
+# 1 GHz speed grade: settings over each level's own
