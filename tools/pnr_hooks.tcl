@@ -16,3 +16,14 @@ proc route_with_metal_only {bottom_layer top_layer drc_file} {
   detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -bridge_antennas
 }
+
+# Hold repair. By default the router's repair also pads ends that already meet
+# the margin, out of their setup slack; with missed_only it mends only the ends
+# below the margin.
+proc repair_hold {margin missed_only} {
+  if {$missed_only} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
