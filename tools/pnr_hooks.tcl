@@ -5,9 +5,14 @@ proc use_extraction_rules {rules_file} {
   set_extraction_rules_file $rules_file
 }
 
-# setup and hold repair on extracted wires, rerouting the nets that it changes
-proc repair_on_routes {setup_margin hold_margin} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# setup and hold repair on extracted wires, rerouting the nets that it changes;
+# missed_only as in repair_hold
+proc repair_on_routes {setup_margin hold_margin {missed_only 0}} {
+  if {$missed_only} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only}
+  } else {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  }
 }
 
 # Detailed routing that cures antennas with metal alone: the router's own cure
