@@ -18,7 +18,7 @@ include checks/checks.mk
 include eco/eco.mk
 -include model/murphi/murphi.mk
 
-.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early signoff record handoff \
+.PHONY: help synth-all bench sim-% early early-% ci ci-bench ci-bench-% ci-flow ci-early ci-grade signoff record handoff \
   $(foreach level,$(LEVELS),handoff-$(level))
 
 help:
@@ -42,11 +42,13 @@ synth-all: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 EARLY_INPUT_tmu_bank = build/tmu_bank/place.def
 EARLY_INPUT_tmu_wild = build/tmu_wild/synth.v
 EARLY_INPUT_tmu = build/tmu/synth.v
+EARLY_INPUT_tmu_bank_1g = build/1g/tmu_bank/place.def
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # placement writes its DEF beside the database
 build/tmu_bank/place.def: build/tmu_bank/place.odb ;
+build/1g/tmu_bank/place.def: build/1g/tmu_bank/place.odb ;
 
 early-%: $$(EARLY_INPUT_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $< --out build/ci/$*.early > build/ci/$*.early.log 2>&1 \
@@ -54,10 +56,11 @@ early-%: $$(EARLY_INPUT_$$*)
 	@tail -3 build/ci/$*.early.log
 
 # CI: bench, coverage and mutants by sign-off on every level; the bank through placement,
-# its floorplan check and its equivalence; early sign-off on every level
+# its floorplan check and its equivalence; early sign-off on every level; the 1 GHz
+# grade's bank through placement and its early sign-off
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-flow ci-early
+ci: ci-bench ci-flow ci-early ci-grade
 
 ci-bench: $(foreach level,$(LEVELS),ci-bench-$(level))
 
@@ -73,6 +76,11 @@ ci-flow: build/tmu_bank/check.txt check-floorplan-bad checks-bad
 ci-early: synth-all build/tmu_bank/place.def
 	@mkdir -p build/ci
 	$(MAKE) early
+
+ci-grade: build/tmu_bank/place.def
+	@mkdir -p build/ci
+	$(MAKE) GRADE=$(SIGNOFF_GRADE) place-tmu_bank build/$(SIGNOFF_GRADE)/tmu_bank.json
+	$(MAKE) early-tmu_bank_$(SIGNOFF_GRADE)
 
 # hand-off views of every level, under build/handoff/LEVEL: the layout and its
 # routed database, netlist, parasitics extracted as sign-off extracts them,

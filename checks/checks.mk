@@ -111,10 +111,21 @@ check-outline:
 # netlist and parasitics of each level at the checked stage, written afresh
 check-views: $(foreach level,$(FLAT_PARTITIONS) $(FLAT_TOP),$(CHECK_VIEWS)/$(level).spef)
 
+# A routed stage's parasitics come from the open extractor, as sign-off's do: the
+# router's own extraction read tmu_wild's short nets about 20% heavier, and
+# run 20's flat setup 37 ps short on a chain of them.
+routed_stage = $(filter route final,$(call stage_of,$(1)))
+
 $(CHECK_VIEWS)/%.spef: FORCE
 	$(call need_files,$(call stage_file,$*,odb),views $*)
 	@mkdir -p $(@D)
+	@rm -f $(@D)/$*.extracted.spef
+	$(if $(call routed_stage,$*),@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(abspath $(MACRO_LEFS_$*))" \
+	  DESIGN_DEF=$(abspath $(call stage_file,$*,def)) OUTPUT=$(abspath $(@D))/$*.extracted.spef \
+	  $(EXTRACTOR) -exit -no_init -no_splash $(FLOW_DIR)/handoff_spef.tcl > $(@D)/$*.extract.log 2>&1 \
+	  || { tail -20 $(@D)/$*.extract.log; exit 1; })
 	@LEVEL=$* DATABASE=$(abspath $(call stage_file,$*,odb)) OUT=$(abspath $(@D)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  EXTRACTED=$(if $(call routed_stage,$*),$(abspath $(@D))/$*.extracted.spef) \
 	  $(PNR) -exit -no_init -log $(@D)/$*.log $(CHECKS_DIR)/export.tcl > /dev/null
 
 FORCE:

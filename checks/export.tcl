@@ -23,10 +23,13 @@ foreach net [[ord::get_db_block] getNets] {
     incr routed
   }
 }
+set extracted [expr {[info exists ::env(EXTRACTED)] ? $::env(EXTRACTED) : ""}]
+if {($routed > 0) != ($extracted ne "")} {
+  error "export $level: $routed routed nets, and the open extractor's parasitics are '$extracted'"
+}
 if {$routed > 0} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$level.spef
-  set source "extracted from $routed routed nets"
+  file copy -force $extracted $out/$level.spef
+  set source "extracted by the open extractor from $routed routed nets"
 } elseif {![catch {estimate_parasitics -global_routing -spef_file $out/$level.spef}]} {
   set source "estimated from the global routes"
 } else {

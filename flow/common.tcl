@@ -16,6 +16,9 @@ source $flow_dir/$level.tcl
 if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
   source $::env(EXTRA_SETTINGS)
 }
+if {![info exists hold_missed_only]} {
+  set hold_missed_only 0
+}
 
 # libraries by corner
 proc cell_libraries {process} {

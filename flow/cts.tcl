@@ -278,7 +278,7 @@ foreach inst [block_instances] {
 # setup at the slow corner, hold at both
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_missed_only
 detailed_placement
 check_placement -verbose
 

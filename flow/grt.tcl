@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_missed_only
 detailed_placement
 tee -variable congestion "global_route -end_incremental -allow_congestion -verbose"
 check_placement -verbose

@@ -17,7 +17,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on extracted wires, rerouting what it changes
-repair_on_routes $routed_setup_margin $routed_hold_margin
+repair_on_routes $routed_setup_margin $routed_hold_margin $hold_missed_only
 
 extract_parasitics
 
