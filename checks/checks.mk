@@ -13,6 +13,7 @@
 #   make checks-bad                every check refuses its bad input
 #   make breakdown                 power, cell area and clock gating of each sign-off level by kind (SIGNOFF_OUT=DIR)
 #   make port-slack                the flow's port-path slacks beside sign-off's, for the run record (SIGNOFF_OUT=DIR)
+#   make path-classes              setup and hold by path class and the worst paths' stages on sign-off's runs (SIGNOFF_OUT=DIR)
 #
 # The checks read the latest stage that every level has reached, or the one
 # that CHECK_STAGE names; CHECK_STAGE_<level> sets another for one level
@@ -205,6 +206,24 @@ PORT_SLACK_RUNS = $(if $(GRADE),$(foreach level,$(LEVELS),$(level)_$(GRADE)=$(le
 .PHONY: port-slack
 port-slack:
 	@python3 $(CHECKS_DIR)/port_slack.py $(BUILD) $(SIGNOFF_OUT) $(PORT_SLACK_OUT) $(PORT_SLACK_RUNS)
+
+# Setup and hold by path class, the worst paths stage by stage and the port
+# registers' clock spread, on a sign-off run's netlists and parasitics, for the
+# run records. It judges no limit. GRADE=1g times the grade's own runs, and
+# TMU_GRADE=1g alone times the base's runs at the grade's period.
+PATH_CLASS_DIR = $(CHECK_BUILD)/path_classes
+
+.PHONY: path-classes
+path-classes:
+	@rm -rf $(PATH_CLASS_DIR) && mkdir -p $(PATH_CLASS_DIR)/layouts
+	@for level in $(LEVELS); do \
+	  ln -s $(abspath $(SIGNOFF_OUT))/$$level$(if $(GRADE),_$(GRADE)) $(PATH_CLASS_DIR)/layouts/$$level; done
+	@status=0; for level in $(LEVELS) flat; do for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUTS=$(abspath $(PATH_CLASS_DIR))/layouts PARTITION_VIEWS=$(abspath $(BUILD)) \
+	    LEVEL=$$level CORNER=$$corner REPORT=$(abspath $(PATH_CLASS_DIR))/$${level}_$$corner.txt \
+	    $(EXTRACTOR) -exit -no_init $(CHECKS_DIR)/path_classes.tcl > $(PATH_CLASS_DIR)/$${level}_$$corner.log 2>&1 \
+	    || { echo "path-classes: $$level $$corner failed, see $(PATH_CLASS_DIR)/$${level}_$$corner.log"; status=1; }; \
+	done; done; exit $$status
 
 # cell models for the simulator, one copy for each threshold flavour
 STDCELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
