@@ -518,3 +518,106 @@ are those of the draw in ``mutants.csv`` (``all`` unless marked control).
        the mutant is proved equivalent, since a way that does not hit never
        reports a correction.
      - none
+
+
+Plan review of the 1 GHz speed grade
+====================================
+
+The grade's plan and its three limits files were read against the budgets and
+the release 1.2 records before the work began, and five findings were
+corrected in them. The grade's own risks, found while closing it, follow as
+rows 50 to 53. Runs are the grade's run 21 and its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The outline is fixed by the locked die-area goals, and release 1.2
+       fills 54.9% of ``tmu_wild``'s core and 51.7% of the bank's at
+       synthesis. Sized again from a grade netlist that buys speed with area,
+       ``tmu_wild`` would step to 10,472 um2 against 10,392 and the bank to
+       17,513 against 17,342.
+     - serious
+     - The grade lays out the base's netlists, takes each level's die, rows,
+       pins and macro sites from the base's floorplan and closes with the
+       flow's repair, which swaps flavours first. Sizing and buffering may
+       spend 1% of a level's standard-cell area. The grade spent none: a
+       bank and ``tmu_wild`` each ended 36.6 um2 under the base.
+     - ``flow/same_outline.py`` at each grade floorplan, the die-area goals
+       of ``tmu_bank_1g`` and ``tmu_wild_1g``, run 21
+   * - 46
+     - Useful skew was listed as a fix for the loops, but the 16-entry list's
+       valid bits launch and capture on the same pins, so an offset gains
+       0 ps, and any later capture elsewhere costs hold at the fast corner.
+     - serious
+     - No fix rests on skew. The trees are the base's, and the grade's flat
+       hold at the fast corner shows every offset.
+     - ``make GRADE=1g check-clock check-timing``
+   * - 47
+     - The top's catch-all functional port budget was 40% of the period,
+       400 ps at 1.0 ns, not the post port's 427 ps.
+     - minor
+     - ``constraints/grades.tcl`` gives the grade 427 ps for every other
+       functional port.
+     - ``signoff validate``, the sdc check of ``tmu_1g``
+   * - 48
+     - The grade's workload offers five lookups in six cycles, 833 M/s at
+       1 GHz, so its power in mW cannot be compared with the base's at
+       781 M/s.
+     - minor
+     - Energy per lookup is given beside power.
+     - the grade's table in the README and run 21
+   * - 49
+     - An RTL fix for the grade would rebuild the base, which is asked to keep
+       its 1.2 figures.
+     - minor
+     - No class needed one (run 21), so the base and the respin keep their
+       RTL and layouts.
+     - run 21; the base rebuilds byte-identical
+   * - 50
+     - The layout's hold repair also pads ends that already meet its margin,
+       out of their setup slack. At the grade it put seven buffers, 240 ps at
+       the slow corner, on ``res_data[2]``, which had 70 ps of hold slack.
+     - serious
+     - The grade repairs only the ends below the margin
+       (``hold_missed_only``). Its hold buffers fell from 300 to 16 in a
+       bank and from 632 to 150 in ``tmu_wild``.
+     - run 21, the grade's hold at sign-off and flat
+   * - 51
+     - The top's port budgets count from the register nearest the mean clock
+       arrival of the top's own registers, as sign-off and the hand-off
+       constraints take it, while flat timing counts from the mean of all
+       22,393 registers, 8.4 ps earlier at the fast corner. Without padding,
+       the post port's registers read -1.8 ps of hold flat.
+     - serious
+     - The grade's top keeps 15 ps of hold in hand on the global routes and
+       12 ps on the routed wires.
+     - ``make GRADE=1g check-timing``
+   * - 52
+     - The router's extraction holds 11.5% more capacitance than sign-off's
+       in ``tmu_wild``, most on short nets, and reads the top's long nets 2%
+       fast. The own flat checks read it, and run 20's worst flat path, a
+       record clock gate's enable at +12.4 ps, reads +52.1 ps on sign-off's
+       parasitics. The top's final flow report read output setup 14 ps better
+       than sign-off.
+     - minor
+     - The flow's final reports and the own flat checks read the open
+       extractor's parasitics, as sign-off does. Run 20's layout then reads
+       within 1.8 ps of sign-off at every port of the top.
+     - ``make port-slack``, ``make check-timing``
+   * - 53
+     - The own flat checks run in the router's timer, which counts an output
+       delay with ``-reference_pin`` from the register's early arrival for
+       setup and its late one for hold, the reverse of sign-off's. Flat
+       output setup is then pessimistic and flat output hold optimistic, by
+       the register's early-to-late spread (about 30 ps at the slow corner).
+     - minor
+     - Not changed. Output hold at the top has over 40 ps in hand at both
+       grades, and output setup errs on the safe side.
+     - none

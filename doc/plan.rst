@@ -1230,3 +1230,143 @@ same limits, and the base and respin GDS must be identical below M1. The
 changes are scripts in ``eco/`` that start from each level's final database
 (``make respin``), with the RTL and bench changes as patches that are applied
 to a copy under ``build/respin``.
+
+1 GHz speed grade
+=================
+
+The adapter's faster bin runs the core clock at 1.0 GHz. The grade is the same
+design hardened again at that clock: the RTL, the synthesized netlists, the
+SRAMs, every level's die, rows, pins and macro sites, the host clock at
+700 MHz, scan shift at 100 MHz, the uncertainties and on-chip variation, and
+the top's port budgets in picoseconds are the base's. Only the period and
+what follows from it change. ``constraints/grades.tcl`` holds each grade's
+period and the budgets that do not scale with it, and every constraint file
+reads it, so the two grades cannot drift apart. ``make GRADE=1g`` builds the
+grade under ``build/1g`` from the base's netlists, and its floorplan takes
+the base's die and is checked line by line against the base's floorplan
+(``flow/same_outline.py``). The partitions keep the 20% share of the period
+on each side of a top net, which is 200 ps inside and 800 ps outside at
+1.0 ns.
+
+Starting gap
+------------
+
+Run 21 timed the released 1.2 layouts at 1.0 ns on sign-off's parasitics
+before any change. Only the partitions miss, and only in setup. Hold at the
+fast corner and the whole top pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 14 14 12
+
+   * - Level
+     - Path class
+     - Worst (ps)
+     - TNS (ps)
+     - Failing
+   * - ``tmu_bank``
+     - SRAM read through the SEC-DED check to ``way_hit_q``
+     - -36.4
+     - -87.5
+     - 3
+   * - ``tmu_bank``
+     - oldest-hit selection, forwarding loop, valid groups, ports
+     - +4.1
+     - 0
+     - 0
+   * - ``tmu_wild``
+     - list compare-select-clear loop
+     - -24.6
+     - -694.2
+     - 64
+   * - ``tmu_wild``
+     - merge, most of it record clock-gate enables
+     - -18.7
+     - -378.0
+     - 55
+   * - ``tmu_wild``
+     - handle SRAM and its buffer
+     - -5.6
+     - -20.1
+     - 7
+   * - ``tmu_wild``
+     - ports
+     - +6.0
+     - 0
+     - 0
+   * - ``tmu``
+     - ingress and hash, arbiter, partition nets, ports
+     - +44.4
+     - 0
+     - 0
+   * - flat
+     - the banks' SRAM reads
+     - -36.4
+     - -1445.4 (all)
+     - 127 in ``tmu_wild``, 12 in the banks
+
+The bank's misses start at the SRAM's derated 240 ps clock to output and spend
+about 400 ps in RVT cells of the decoder and compare, against 120 to 190 ps in
+SLVT. The list loop's worst paths run 20 to 22 standard cells from the lookup
+register, with about 345 ps in RVT, 316 ps in LVT and 242 ps in SLVT. Both
+are logic depth in slow flavours, not wire (under 35 ps on every path of the
+20 worst), so a faster flavour of the same cells is the cheapest fix.
+
+Fixes and what each should gain
+-------------------------------
+
+Threshold swaps first. A cell's LVT or SLVT flavour has the same footprint, so
+a swap costs no area. The 1.2 layout uses 3.87% SLVT of the 28% that the
+specification allows. At the slow corner an RVT gate is about 24% slower than
+its LVT flavour and LVT about 18% slower than SLVT (``NAND2x1`` across its
+delay table), so moving a third of the RVT delay on the bank's miss to LVT
+gains about 26 ps, and a third of the RVT delay on the list loop to LVT with a
+quarter of its LVT delay to SLVT about 34 ps. The layout flow's own repair
+makes these swaps when it meets the grade's constraints, so the grade keeps
+the flow and its margins and changes only the period.
+
+Area budget. The outline is fixed, and release 1.2 fills 51.7% of the bank's
+core and 54.9% of ``tmu_wild``'s at synthesis, which leaves about 52 and
+10 um2 of growth before a width step of the sizing rule. The grade's netlists
+are the base's, so synthesis spends nothing. Sizing and buffering in layout
+may spend at most 1% of each level's placed and routed standard-cell area
+(22 um2 in a bank, 63 um2 in ``tmu_wild``, 23 um2 at the top). The spares stay
+at 3% of the grade's own final area.
+
+Hold repair. The layout's hold repair normally pads ends that already meet
+its margin, out of their setup slack. At the grade that put seven buffers,
+240 ps at the slow corner, on ``res_data[2]``, which had 70 ps of hold slack,
+and the top's flat output setup fell below zero. The grade repairs only the
+ends below the margin (``hold_missed_only``). The grade's top then keeps
+15 ps of hold margin on the global routes and 12 ps on the routed wires. Its
+port budgets count from the register nearest the mean clock arrival of the
+top's own registers, as the hand-off constraints name it, and flat timing
+counts from the one nearest the mean of all 22,393 registers, 8.4 ps earlier
+at the fast corner. The post port's registers therefore read up to 11 ps less
+hold flat than alone, and the larger margin covers both.
+
+Clock. No attempt rests on useful skew for the one-cycle loops, since launch
+and capture are the same pins. The trees and the ports' 20 ps (30 ps at the
+top) early clocking of the input registers are the base's. Skew at SS was
+79.8 ps of the 100 ps limit in release 1.2, and every clock offset is checked
+by the grade's flat hold at the fast corner. A clock gate's clock pin is not
+a flop or SRAM pin, so its early arrival is outside the 600 and 100 ps bounds.
+
+Port budget split. At 1.0 ns the partitions' port paths still pass in the 1.2
+layout (bank +4.1 ps, ``tmu_wild`` +6.0 ps, the top's partition nets +80 ps),
+so the 20%/80% split stays. Moving 1% of the period from the top's share to a
+partition's would give the partition's port paths 10 ps and take 10 ps from
+the top's partition nets, and neither side needs it.
+
+Routing. The repaired cells crowd two corners: the south-east corner of the
+bank's last SRAM (M3) and ``tmu_wild``'s east edge just south of the spine
+(M3 and M5). The grade's bank keeps 0.2 of each layer in hand instead of 0.25,
+and ``tmu_wild`` 0.10 on every layer.
+
+RTL. No class needs an RTL change: every class met 1.0 ns with threshold
+swaps and the flow's repair (run 21), and the latency is at its bound of 12
+cycles, so no stage can be added. The base and the respin are therefore not
+rebuilt for the grade.
+
+The settings that differ from the base are in ``flow/grade_1g.tcl``, each with
+its reason. The figures of the grade are in the README and in run 21.

@@ -29,11 +29,9 @@ if {$level eq "tmu_bank"} {
 # In the wildcard partition the repair adds cells where the east pins pass
 # from the bank slice to the operation bus, just south of the spine. Three
 # gcells of M5 and one of M3 there read one track over with 0.15, and one of
-# each with 0.10 above M3, so every layer keeps 0.10 in hand. The last gcell
-# at the east edge, where pins and straps leave 11 tracks of M5, stays one
-# over and is left to the detailed router.
+# each with 0.10 above M3, so every layer keeps 0.10 in hand. Without the
+# hold padding none overflows.
 if {$level eq "tmu_wild"} {
   set routing_adjustment 0.10
   set upper_routing_adjustment 0.10
-  set overflow_limit 1
 }

@@ -467,3 +467,39 @@ clock tree and routes again.
      - 0
      - 0
      - 2,317
+   * - `21 <21-grade.rst>`_
+     - the 1.2 layouts at 1 GHz
+     - timed on sign-off's parasitics, no change
+     - bank -36.4, wild -24.6, top +45.7, flat -36.4
+     - -87.5, -1,096.7, 0, -1,445.4
+     - +7.9, +7.1, +10.1, +7.7
+     - 0
+     - 0
+     - 2,262, 6,327, 2,317
+   * - `21 <21-grade.rst>`_
+     - tmu_bank, 1 GHz
+     - final; global route after the bank's adjustment of 0.2
+     - 0 (+14.1)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,225
+   * - `21 <21-grade.rst>`_
+     - tmu_wild, 1 GHz
+     - final, every layer with 0.10 in hand
+     - 0 (+14.2)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 6,290
+   * - `21 <21-grade.rst>`_
+     - tmu, 1 GHz
+     - final, 15/12 ps of hold in hand
+     - 0 (+7.6)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,264
