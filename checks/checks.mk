@@ -217,7 +217,7 @@ PATH_CLASS_DIR = $(CHECK_BUILD)/path_classes
 path-classes:
 	@rm -rf $(PATH_CLASS_DIR) && mkdir -p $(PATH_CLASS_DIR)/layouts
 	@for level in $(LEVELS); do \
-	  ln -s $(abspath $(SIGNOFF_OUT))/$$level$(if $(GRADE),_$(GRADE)) $(PATH_CLASS_DIR)/layouts/$$level; done
+	  ln -s $(abspath $(SIGNOFF_OUT))/$${level}$(if $(GRADE),_$(GRADE)) $(PATH_CLASS_DIR)/layouts/$$level; done
 	@status=0; for level in $(LEVELS) flat; do for corner in slow fast; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUTS=$(abspath $(PATH_CLASS_DIR))/layouts PARTITION_VIEWS=$(abspath $(BUILD)) \
 	    LEVEL=$$level CORNER=$$corner REPORT=$(abspath $(PATH_CLASS_DIR))/$${level}_$$corner.txt \

@@ -592,9 +592,9 @@ rows 50 to 53. Runs are the grade's run 21 and its sign-off runs.
    * - 51
      - The top's port budgets count from the register nearest the mean clock
        arrival of the top's own registers, as sign-off and the hand-off
-       constraints take it, while flat timing counts from the mean of all
-       22,393 registers, 8.4 ps earlier at the fast corner. Without padding,
-       the post port's registers read -1.8 ps of hold flat.
+       constraints take it, while flat timing counts from the mean of every
+       register of the flat design, 8.4 ps earlier at the fast corner.
+       Without padding, the post port's registers read -1.8 ps of hold flat.
      - serious
      - The grade's top keeps 15 ps of hold in hand on the global routes and
        12 ps on the routed wires.

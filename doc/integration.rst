@@ -391,3 +391,38 @@ Liberty, SDC   Written again from the respin layout. The top's setup slack
 
 A chip that reads ``sts_ecc_corr`` sees 0 on base parts, so anything that
 depends on it works only with the respin.
+
+
+1 GHz speed grade
+=================
+
+The grade runs the core clock at 1.0 ns. Its hand-off files have the same
+names and contents as the base's, under ``build/1g/handoff`` (``make GRADE=1g
+handoff``). The outline, the pins, the supply pins and straps, the port budgets
+in picoseconds, the host clock, scan, the resets and the behaviour at the
+ports are the base's. The LEFs are the same. What differs:
+
+===========================  ====================================================
+View or figure               Grade against base
+===========================  ====================================================
+Liberty                      Written again from the grade's layouts, with the
+                             grade's arcs. A chip must read the grade's views
+                             with the grade's netlists.
+Constraints                  ``clk`` at 1000 ps. The ports without a budget of
+                             their own in functional mode (``rst_n``, the core
+                             clock's scan ports) have the post port's 427 ps
+                             outside, not 40% of the period (400 ps).
+Clock arrival, flat, SS      390.4 ps latest and 85.4 ps skew (base 367.3 and
+                             83.0 ps), run 21.
+Clock arrival, flat, FF      236.5 ps latest and 48.3 ps skew (base 230.7 and
+                             65.1 ps), run 21.
+Power at the workload        92.36 mW at 833 M lookups/s, 110.8 pJ a lookup
+                             (base 89.10 mW at 781 M/s, 114.1 pJ), run 21.
+SLVT                         7.24% of the cells (base 3.87%).
+Static IR drop               top 0.41%, bank 0.19%, ``tmu_wild`` 0.14%, run 21.
+===========================  ====================================================
+
+The grade's hand-off constraints count the port budgets from the register
+nearest the mean clock arrival of the top's own registers, as the base's do.
+Flat across the levels, the mean of all registers lies 8.4 ps earlier at the
+fast corner, and the grade keeps its inputs' hold against both.

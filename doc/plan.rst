@@ -1341,9 +1341,9 @@ ends below the margin (``hold_missed_only``). The grade's top then keeps
 15 ps of hold margin on the global routes and 12 ps on the routed wires. Its
 port budgets count from the register nearest the mean clock arrival of the
 top's own registers, as the hand-off constraints name it, and flat timing
-counts from the one nearest the mean of all 22,393 registers, 8.4 ps earlier
-at the fast corner. The post port's registers therefore read up to 11 ps less
-hold flat than alone, and the larger margin covers both.
+counts from the one nearest the mean of every register of the flat design,
+8.4 ps earlier at the fast corner. The post port's registers therefore read up
+to 11 ps less hold flat than alone, and the larger margin covers both.
 
 Clock. No attempt rests on useful skew for the one-cycle loops, since launch
 and capture are the same pins. The trees and the ports' 20 ps (30 ps at the

@@ -9,10 +9,10 @@ set hold_missed_only 1
 
 # The top's port budgets count from the register nearest the mean clock
 # arrival of the top's own registers, and flat timing from the one nearest
-# the mean of all 22,393, which lies 8.4 ps earlier at the fast corner. With
-# no padding beyond the margin, the post port's registers then read up to
-# 11 ps less hold flat than alone. The top keeps 15 ps of hold in hand on the
-# global routes and 12 ps on the routed wires.
+# the mean of the flat design's, which lies 8.4 ps earlier at the fast
+# corner. With no padding beyond the margin, the post port's registers then
+# read up to 11 ps less hold flat than alone. The top keeps 15 ps of hold in
+# hand on the global routes and 12 ps on the routed wires.
 if {$level eq "tmu"} {
   set hold_margin 15
   set routed_hold_margin 12

@@ -17,6 +17,24 @@ tmu,setup_slack_ns,0.112714
 tmu,synth_cells,8310
 tmu,timed_endpoints,17721
 tmu,wire_length_um,187970
+tmu_1g,bench_activity_from_ns,5165.5
+tmu_1g,bench_activity_to_ns,8165.5
+tmu_1g,bench_all_miss_mlps,700
+tmu_1g,bench_latency_max_cycles,12
+tmu_1g,bench_lookup_mlps,833.33
+tmu_1g,cell_area_um2,2264.23
+tmu_1g,core_area_um2,89616.8
+tmu_1g,die_area_um2,89616.8
+tmu_1g,excepted_endpoints,836
+tmu_1g,exceptions,14
+tmu_1g,hold_slack_ns,0.00981
+tmu_1g,max_delays_ns,11
+tmu_1g,period_ns,1
+tmu_1g,power_mw,92.36
+tmu_1g,setup_slack_ns,0.007559
+tmu_1g,synth_cells,8310
+tmu_1g,timed_endpoints,17721
+tmu_1g,wire_length_um,188158
 tmu_bank,bench_activity_from_ns,5242.2
 tmu_bank,bench_activity_to_ns,8242.2
 tmu_bank,bench_all_miss_mlps,698.12
@@ -34,6 +52,23 @@ tmu_bank,setup_slack_ns,0.017439
 tmu_bank,synth_cells,12427
 tmu_bank,timed_endpoints,10548
 tmu_bank,wire_length_um,151385
+tmu_bank_1g,bench_activity_from_ns,5165.5
+tmu_bank_1g,bench_activity_to_ns,8165.5
+tmu_bank_1g,bench_all_miss_mlps,700
+tmu_bank_1g,bench_latency_max_cycles,12
+tmu_bank_1g,bench_lookup_mlps,833.33
+tmu_bank_1g,cell_area_um2,2224.86
+tmu_bank_1g,core_area_um2,17341.1
+tmu_bank_1g,die_area_um2,17341.1
+tmu_bank_1g,excepted_endpoints,0
+tmu_bank_1g,exceptions,2
+tmu_bank_1g,hold_slack_ns,0.005991
+tmu_bank_1g,period_ns,1
+tmu_bank_1g,power_mw,18.8937
+tmu_bank_1g,setup_slack_ns,0.014246
+tmu_bank_1g,synth_cells,12427
+tmu_bank_1g,timed_endpoints,10548
+tmu_bank_1g,wire_length_um,150839
 tmu_bank_respin,bench_activity_from_ns,5242.2
 tmu_bank_respin,bench_activity_to_ns,8242.2
 tmu_bank_respin,bench_all_miss_mlps,698.12
@@ -86,3 +121,20 @@ tmu_wild,setup_slack_ns,0.019297
 tmu_wild,synth_cells,27750
 tmu_wild,timed_endpoints,42190
 tmu_wild,wire_length_um,285526
+tmu_wild_1g,bench_activity_from_ns,5165.5
+tmu_wild_1g,bench_activity_to_ns,8165.5
+tmu_wild_1g,bench_all_miss_mlps,700
+tmu_wild_1g,bench_latency_max_cycles,12
+tmu_wild_1g,bench_lookup_mlps,833.33
+tmu_wild_1g,cell_area_um2,6289.93
+tmu_wild_1g,core_area_um2,10391.2
+tmu_wild_1g,die_area_um2,10391.2
+tmu_wild_1g,excepted_endpoints,0
+tmu_wild_1g,exceptions,2
+tmu_wild_1g,hold_slack_ns,0.003614
+tmu_wild_1g,period_ns,1
+tmu_wild_1g,power_mw,10.8456
+tmu_wild_1g,setup_slack_ns,0.013626
+tmu_wild_1g,synth_cells,27750
+tmu_wild_1g,timed_endpoints,42190
+tmu_wild_1g,wire_length_um,289319
