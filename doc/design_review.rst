@@ -526,7 +526,7 @@ Plan review of the 1 GHz speed grade
 The grade's plan and its three limits files were read against the budgets and
 the release 1.2 records before the work began, and five findings were
 corrected in them. The grade's own risks, found while closing it, follow as
-rows 50 to 53. Runs are the grade's run 21 and its sign-off runs.
+rows 50 to 54. Runs are the grade's run 21 and its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -621,3 +621,14 @@ rows 50 to 53. Runs are the grade's run 21 and its sign-off runs.
      - Not changed. Output hold at the top has over 40 ps in hand at both
        grades, and output setup errs on the safe side.
      - none
+   * - 54
+     - The grade top's input hold at SS reads 7.4 ps lower in the flow's final
+       report than at sign-off. The router's timer reads the ``AO32x1`` in
+       front of ``u_post_ingress.head_data[55]`` 14.7 ps faster than OpenSTA,
+       and the flow's session picks another reference register than the
+       hand-off constraints, 2.8 ps apart in early arrival.
+     - minor
+     - Not changed. The flow errs on the safe side, and hold at SS has over
+       38 ps in hand. Every other port figure of the grade lies within
+       1.0 ps of sign-off.
+     - ``make GRADE=1g port-slack``

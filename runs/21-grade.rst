@@ -438,13 +438,19 @@ in ps:
    tmu_1g            SS      hold in      38.5      45.9    -7.4
    tmu_1g            FF      hold in       9.2      11.4    -2.2
 
-Every other row lies within 0.6 ps. The top's input hold at SS is 7.4 ps apart.
-The flow's worst input hold path there ends at
-``u_post_ingress.head_data[55]`` at +38.5 ps; OpenSTA, timing the hand-off
-netlist, SPEF and constraints of the same layout, reads that endpoint's worst
-path from an input at +56.6 ps, and sign-off's report lists no input path to
-it. The flow errs on the safe side there, and hold at SS has over 38 ps in
-hand, but the cause is not found.
+Every other row lies within 1.0 ps. The top's input hold at SS is 7.4 ps apart.
+The flow's worst input hold path there runs from ``pst_data[55]`` to
+``u_post_ingress.head_data[55]`` at +38.5 ps, and sign-off's report lists no
+input path to that register, whose worst hold path starts inside the top.
+Timed by OpenSTA on the hand-off netlist, SPEF and constraints, the same path
+reads +56.6 ps. Of the 18.1 ps, 14.7 ps is the ``AO32x1`` in front of the
+register (21.6 ps in the router's timer, 36.3 ps in OpenSTA; its input
+pin, slew and load were not compared), and 2.8 ps the reference register: the hand-off
+constraints were written in a session that chose ``u_lookup_ingress.head_data[91]``
+and the flow's session ``u_record_fifo.gen_row[14].entry[15]``, both at the
+mean arrival to 0.3 ps but 2.8 ps apart in their early arrival. The flow
+errs on the safe side there, and hold at SS has over 38 ps in hand. Neither
+difference was removed.
 
 The starting gap's classes on the grade's sign-off runs (``make GRADE=1g
 path-classes``), setup at SS in ps, before and after:
@@ -499,7 +505,8 @@ Not done
   1.3).
 * The base's sign-off was not run again; its layouts are byte-identical to
   run 20's.
-* The top's input hold at SS, 7.4 ps apart between flow and sign-off, above.
+* The top's input hold at SS, 7.4 ps apart between flow and sign-off, from a
+  cell arc that the two timers read 14.7 ps apart, above.
 * The clock-skew and gate-clock fixes of the starting gap were not needed and
   not tried.
 * The grade's hold at sign-off is +3.6 ps in ``tmu_wild`` and flat +3.6 ps,
