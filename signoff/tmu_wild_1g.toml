@@ -1,13 +1,9 @@
 include = "signoff/tmu_wild_1g.limits.toml"
 design = "build/1g/tmu_wild.json"
-# The exception audit times each of the 1,591 ports on its own, twice. A query
-# from an input sweeps every endpoint, and its time follows the arrivals that
-# the endpoints hold, about 1.7 us each. Within the common-clock credit (about
-# 32 ps) the timer keeps each launching register's arrival apart, and since
-# the 1.1 repairs left the candidate sequence registers' paths to the record
-# and list registers close to their valid paths, 5,083 endpoints hold 100
-# arrivals or more. That took a query from 0.35 s to 1.5 s (run 20), so the
-# audit runs about 65 minutes, over the hour that the default allows.
+# The exception audit times each of the 1,591 ports on its own, twice, and a
+# query's time follows the arrivals that the endpoints hold (run 20). The
+# base's audit runs about 65 minutes, and the grade's
+# took 36 (run 21). The grade keeps the base's allowance.
 patience = 6
 
 # The grade lays out the base's netlist.
