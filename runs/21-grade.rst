@@ -498,6 +498,14 @@ capacitance than sign-off's in ``tmu_wild``, most on short nets, and put
 timer agreed within 0.1 ps, so no budget changed. The own checks of the base
 pass all 87 verdicts.
 
+Rebuilt from a clean clone
+--------------------------
+
+A clean clone of ``05773ed`` with an empty ``build/`` ran ``make -j3 handoff``
+and then ``make GRADE=1g -j3 handoff`` in 11 minutes in all. Every final DEF of
+both grades came out byte-identical to the session's build that was signed
+off above.
+
 Not done
 --------
 
