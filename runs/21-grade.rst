@@ -504,7 +504,17 @@ Rebuilt from a clean clone
 A clean clone of ``05773ed`` with an empty ``build/`` ran ``make -j3 handoff``
 and then ``make GRADE=1g -j3 handoff`` in 11 minutes in all. Every final DEF of
 both grades came out byte-identical to the session's build that was signed
-off above.
+off above. On that build the grade's three configurations then ran with
+``--release``, one at a time, ahead of the release run:
+
+.. code-block:: text
+
+   tmu_bank_1g    565 s  SIGNOFF PASS tmu_bank_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   tmu_wild_1g   2120 s  SIGNOFF PASS tmu_wild_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   tmu_1g        1507 s  SIGNOFF PASS tmu_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check compared each run's figures with the grade's rows of
+``runs/signoff.csv`` and passed.
 
 Not done
 --------
