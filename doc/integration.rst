@@ -365,9 +365,9 @@ Behaviour            Base          Respin
 Bank conflict        The lookup    An exact post that has lost its bank to a lookup
                      always wins.  in eight cycles in a row wins the next cycle,
                                    and that lookup waits.
-``sts_ecc_corr[b]``  Constant 0.   Sticky. Set when bank *b* reads a live way whose
-                                   word needed correction, and cleared only by a
-                                   core reset.
+``sts_ecc_corr[b]``  Constant 0.   Sticky. Set by a corrected read in bank *b*
+                                   (the interface, section Revisions), and
+                                   cleared only by a core reset.
 ===================  ============  ================================================
 
 Both changes are built from spare cells on the routed base, 5 gates in each

@@ -347,7 +347,8 @@ Result word
      - A receive was matched.
    * - 18
      - wildcard
-     - The match was a wildcard list entry.
+     - The match was an entry of the wildcard list, a spilled exact entry
+       included.
    * - 17
      - ECC corrected
      - The matched entry's bank word or handle word held a corrected
@@ -505,8 +506,7 @@ when the block accepts it, whether it is later kept or rejected. The sequence is
 entry *b* when (*b* - *a*) mod 2^24 < 2^23.
 
 An exact post is stored in the bank and set that its key hashes to, in the
-lowest free way. Each set has five ways. When all five hold live entries, the
-post goes to the wildcard list as an exact entry instead, and it matches just as
+lowest free way. Each set has five ways. When all five are taken, the post goes to the wildcard list as an exact entry instead, and it matches just as
 it would in its bank. A wildcard post goes to the wildcard list, which holds 16
 entries. An entry is live from the time its post is kept until it is matched,
 flushed or found uncorrectable.
@@ -594,7 +594,8 @@ one resync and accepted after a later one is therefore ignored, and software
 answers the later resync when it reads its record.
 
 A configuration write is accepted on its own, after 16 cycles in which no
-operation has been accepted. While it waits at the head of the post port, no
+operation has been accepted, counted from the last accepted operation, so a
+write to an idle block is accepted at once. While it waits at the head of the post port, no
 lookup is accepted either. Every operation accepted before the write has
 therefore finished in the block when it takes effect (its result or record may
 still be queued at a port), and the write applies to every operation accepted
@@ -766,7 +767,8 @@ These are the consequences that a user sees:
   edge *t* (a lookup that matches a wildcard entry, or a wildcard post that is
   rejected or dropped) is free for a wildcard post accepted at edge *t* + 8 or
   later. A post accepted earlier may find it taken, and which of the two
-  happens is free. Exact entries that spilled into the list hold no credit.
+  happens is free. The same holds for the list place that a lookup accepted
+  at edge *t* frees by matching a spilled exact entry. Exact entries that spilled into the list hold no credit.
 * Lookups stop when 127 records are unacknowledged. Software must keep
   acknowledging, with its posts or with a configuration write with ack.
 
@@ -783,8 +785,9 @@ result's, so it is 12 cycles, and the limit is 12.
 The block accepts one lookup and one post in a cycle unless they need the same
 bank. Records leave at most one a host cycle (700 M/s), so a stream of lookups
 that all miss is held to about that rate, and further by how quickly software
-acknowledges. Wildcard receives that are matched and posted again at once are
-held to one match every two cycles by the handle memory.
+acknowledges. Wildcard receives that are matched and posted again at once share the handle
+memory's one port between a match's handle read and a repost's handle write,
+which allows at least one match every two cycles.
 
 The throughput target is 781 M lookups/s, which is five lookups in six cycles.
 It is measured on this workload:
@@ -846,8 +849,10 @@ We give the outcome below wherever requests meet on one entry or resource.
    * - An exact post to a full set
      - It is placed in the wildcard list as an exact entry and matches in
        sequence order like any other entry. If the list is full, the post is
-       rejected with reason 2. A way freed by a match becomes free for posts a
-       few cycles later, so a post in between may still find the set full.
+       rejected with reason 2. A way freed by a match, or taken by an exact
+       post that the block then rejects or drops, is free for a post accepted
+       at edge *t* + 6 or later, where *t* is the edge at which that lookup or
+       post was accepted. A post accepted before then finds the way taken.
    * - A wildcard post to a full list
      - The post is accepted and rejected with reason 2, whether the list is
        full of wildcard receives, live or in flight (see Flow control), or
@@ -875,8 +880,7 @@ We give the outcome below wherever requests meet on one entry or resource.
    * - A lookup's record and a post's record from the same cycle
      - The lookup's record comes first and has the lower generation number.
    * - A win from the wildcard list and a new handle write
-     - The win reads the handle memory first and the write waits. This is what
-       limits repeated wildcard matching to one match every two cycles. Nothing
+     - The win reads the handle memory first and the write waits. This can slow repeated wildcard matching to one match every two cycles. Nothing
        else is visible.
 
 
@@ -920,7 +924,8 @@ comes before every reject reason.
 The block forgets *r* once a generation acknowledges record *r*, because
 software has then read it, and the generation of its later posts never goes
 back. A post or fence write whose generation is behind the acknowledged value
-breaks that rule. It is not dropped, and it is judged by the stale rules and
+breaks that rule. Once *r* is forgotten, such a post is not dropped, and it
+is judged by the stale rules and
 the fence rule as if no record *r* existed, so an exact post of this kind that
 has record *r* among its unread records is rejected as stale.
 
@@ -1010,20 +1015,20 @@ A handle word with two flipped bits also sets bit 16 and ``sts_ecc_fatal``.
 The lookup's result still has hit and wildcard set, but its handle field holds
 the uncorrected bits and must not be used.
 
-Only words that the bank holds are checked. This includes, for a few cycles, the
-word of an exact post that the bank has stored and the block then rejects: a
+Only words that the bank holds are checked. This includes, for a few cycles, the word of an exact post that the bank has stored and the block then rejects or drops: a
 lookup of that bank and set accepted within three cycles of the post reads the
 word before its entry is removed, and reports it with bit 16 and
 ``sts_ecc_fatal`` although the receive was never live. Which of those lookups
 sees it depends on timing, so a testbench must accept bit 16 there.
 ``sts_ecc_fatal`` is raised no later
-than the result that carries bit 16 and stays at 1 until a flush, a resync or
-a core reset.
+than the result that carries bit 16 and stays at 1 until a flush, a resync or a core reset. A flush write accepted at
+edge *t*, or a resync issued at edge *t*, clears it after edge *t* + 7.
 
 Error injection flips bits of the next word written into the target memory:
 
 * for a bank, the next exact post that the bank stores, in any set and way,
-  even one that the block then rejects,
+  even one that the block then rejects or drops (a post that finds its set
+  full is not stored),
 * for the handle memory, the next handle written for a list entry.
 
 Bit indices count in the memory word (see Memory words). An index above 117 in
@@ -1106,8 +1111,8 @@ records that described them. Like a core reset's resync, it returns
 every resync record alike whatever its cause. Only an armed injection is kept.
 ``hst_rec_valid`` stays 0 until the resync record arrives, and that is always
 the first record after a host reset, so a ready in the first host cycle after
-the reset ends finds nothing. Lookups are accepted again as soon as the ports
-open, and they miss until software has resumed and posted again. Posts are
+the reset ends finds nothing. Once the ports open, lookups wait until
+software sets ``enable`` again. Posts are
 dropped until the resume write.
 
 Both resets together
@@ -1115,7 +1120,10 @@ Both resets together
 
 When the two resets overlap, the block waits until both have ended and issues a
 single resync. Its cause is 1 if the core was reset at all, and its resync
-number is then 0.
+number is then 0. A reset that begins before the resync of an earlier reset has
+been issued makes no resync of its own. The one resync has cause 1 and number 0
+if either was a core reset, and otherwise cause 2 and the number one more than
+the last resync's.
 
 Resume
 ------
@@ -1159,5 +1167,8 @@ Both revisions behave as described above, with two differences in the respin.
        row, it wins the next cycle and that lookup waits.
    * - ``sts_ecc_corr[b]``
      - Constant 0.
-     - Set when bank *b* reads a live way whose word needed correction,
-       whether or not that way matched. It stays at 1 until a core reset.
+     - Set when bank *b* reads a way whose word needed correction, whether
+       or not that way matched, including the word of an exact post that the
+       block then rejects or drops (see Memory errors). It is set no later
+       than the result of the lookup that made the read and stays at 1 until
+       a core reset.

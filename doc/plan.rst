@@ -480,7 +480,7 @@ Two further bounds are stated rather than designed away:
 * records leave at one a host cycle (700 M/s), so lookups that all miss are
   held to about that rate,
 * the handle SRAM has one port, so wildcard receives that are matched and
-  reposted at once run at one match every two cycles.
+  reposted at once run at one match every two cycles or faster.
 
 The testbench measured these figures at ``1d86ee5``, with its clocks at
 exactly 937.5 MHz and 700 MHz.
