@@ -3,7 +3,7 @@
 #
 #   make checks                    every check on the current databases (make -k to see them all)
 #   make check-slvt                SLVT share of each level and of the whole design
-#   make check-spares              spare groups' share of each level's cell area
+#   make check-spares              spare groups' share of each level's cell area, and their reach from every flop
 #   make check-outline             outline, layers and the top's channels
 #   make check-clock               insertion delay and skew, flat across the levels (LEVEL=NAME: one level alone)
 #   make check-timing              setup and hold, flat, at the slow and fast corners (LEVEL=NAME likewise)
@@ -33,6 +33,7 @@ CORNERS_CHECKED ?= slow fast
 MODES_CHECKED ?= func shift
 SLVT_LIMIT_PCT := 28
 SPARE_LIMIT_PCT := 3
+SPARE_REACH_UM := 25
 CASES := tests/cases
 
 .PHONY: checks check-slvt check-spares check-outline check-views check-clock check-timing check-scan check-reset-x checks-bad FORCE
@@ -98,10 +99,10 @@ check-slvt:
 	$(call need_files,$(foreach level,$(LEVELS),$(call stage_file,$(level),def)),slvt)
 	$(call judged,tclsh $(CHECKS_DIR)/slvt.tcl $(SLVT_LIMIT_PCT) $(CHECK_TOP) $(stage_defs),$(CHECK_BUILD)/slvt.txt,slvt)
 
-# spare share of each level, counted on the checked stage after every repair
+# spare share and reach of each level, measured on the checked stage after every repair
 check-spares:
 	$(call need_files,$(foreach level,$(LEVELS),$(call stage_file,$(level),def)),spares)
-	$(call judged,tclsh $(CHECKS_DIR)/spares.tcl $(SPARE_LIMIT_PCT) $(CELL_LEFS) -- $(stage_defs),$(CHECK_BUILD)/spares.txt,spares)
+	$(call judged,tclsh $(CHECKS_DIR)/spares.tcl $(SPARE_LIMIT_PCT) $(SPARE_REACH_UM) $(CELL_LEFS) -- $(stage_defs),$(CHECK_BUILD)/spares.txt,spares)
 
 # outline, layers and channels
 check-outline:
@@ -267,7 +268,7 @@ refused = @if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1)
 	  grep -q '^FAIL' $(CHECK_BUILD)/bad/$(1).log || { echo "checks-bad: $(1) stopped before judging"; exit 1; }; \
 	  grep '^FAIL' $(CHECK_BUILD)/bad/$(1).log | sed 's/^/checks-bad: $(1) refused: /'
 
-BAD_CHECKS := bad-slvt bad-spares bad-outline bad-clock bad-timing bad-scan bad-reset-x bad-handoff
+BAD_CHECKS := bad-slvt bad-spares bad-spare-reach bad-outline bad-clock bad-timing bad-scan bad-reset-x bad-handoff
 .PHONY: $(BAD_CHECKS) $(addprefix refuse-,$(BAD_CHECKS))
 
 checks-bad: $(addprefix refuse-,$(BAD_CHECKS))
@@ -280,7 +281,11 @@ bad-slvt:
 	$(call judged,tclsh $(CHECKS_DIR)/slvt.tcl $(SLVT_LIMIT_PCT) slvt_bad slvt_bad=$(CASES)/slvt_bad.v,$(CHECK_BUILD)/bad/slvt.txt,slvt)
 
 bad-spares:
-	$(call judged,tclsh $(CHECKS_DIR)/spares.tcl $(SPARE_LIMIT_PCT) $(CELL_LEFS) -- tmu_bank=$(CASES)/floorplan_bad.def,$(CHECK_BUILD)/bad/spares.txt,spares)
+	$(call judged,tclsh $(CHECKS_DIR)/spares.tcl $(SPARE_LIMIT_PCT) $(SPARE_REACH_UM) $(CELL_LEFS) -- tmu_bank=$(CASES)/floorplan_bad.def,$(CHECK_BUILD)/bad/spares.txt,spares)
+
+# Enough spare area, but the group beside one flop was moved to the far corner.
+bad-spare-reach:
+	$(call judged,tclsh $(CHECKS_DIR)/spares.tcl $(SPARE_LIMIT_PCT) $(SPARE_REACH_UM) $(CELL_LEFS) -- tmu_bank=$(CASES)/spare_reach_bad.def,$(CHECK_BUILD)/bad/spare_reach.txt,spares)
 
 bad-outline:
 	$(call judged,tclsh $(CHECKS_DIR)/outline.tcl $(CHECK_TOP) $(CHECK_TOP)=$(CASES)/outline_bad/outline_bad.def \
