@@ -27,6 +27,7 @@ help:
 	@echo "make place-NAME         floorplan and placement of one level"
 	@echo "make gds-NAME           clock tree, routing, fill and GDS of a partition"
 	@echo "make equiv LEVEL=NAME   equivalence of the synthesized netlist with the RTL"
+	@echo "make equiv-place LEVEL=NAME  equivalence of the placed netlist with the RTL"
 	@echo "make check-floorplan    floorplan and scan targets on every placed level"
 	@echo "make early              early sign-off of every level"
 	@echo "make checks             own checks of the targets that sign-off does not measure"
@@ -71,7 +72,8 @@ ci-bench-%:
 	@tail -3 build/ci/$*.log
 
 ci-flow: build/tmu_bank/check.txt check-floorplan-bad checks-bad
-	$(MAKE) equiv LEVEL=tmu_bank
+	$(MAKE) equiv-place LEVEL=tmu_bank
+	$(MAKE) equiv-place-bad
 
 ci-early: synth-all build/tmu_bank/place.def
 	@mkdir -p build/ci
