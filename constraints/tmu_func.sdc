@@ -82,9 +82,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$host_clock -max 571 [get_ports hst_rst_n]
 set_input_delay {*}$host_clock -min 0 [get_ports hst_rst_n]
 
-# Both resets assert asynchronously and reach only their reset synchronizers, which
-# release them on the local clock. Bound the raw resets to one core period instead of
-# timing recovery against an edge that the pins do not follow.
+# rst_n reaches only the core's reset synchronizer. hst_rst_n reaches only the host
+# port's reset synchronizer and the first flop of the core's two-flop synchronizer,
+# which samples it as data on both edges. Bound the raw resets to one core period
+# instead of timing recovery against an edge that the pins do not follow.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n hst_rst_n}] $clk_period
 # no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n hst_rst_n}]
@@ -94,7 +95,7 @@ set_false_path -hold -from [get_ports {rst_n hst_rst_n}]
 # only after the write pointer has crossed. Bound each direction to one core period so
 # that at most one pointer bit is in flight.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hst_clk] $clk_period
-# read pointer and host reset state back to the core
+# read pointer back to the core
 set_max_delay -ignore_clock_latency -from [get_clocks hst_clk] -to [get_clocks clk] $clk_period
 # no hold check between edges of unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hst_clk]

@@ -63,7 +63,7 @@ set_false_path -hold -from [get_ports {rst_n hst_rst_n}]
 # Each clock domain has chains of its own, so no shift path crosses. The record FIFO's
 # functional crossings keep the bound of functional mode, one core period.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hst_clk] $clk_period
-# read pointer and host reset state back to the core
+# read pointer back to the core
 set_max_delay -ignore_clock_latency -from [get_clocks hst_clk] -to [get_clocks clk] $clk_period
 # no hold check between edges of unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hst_clk]

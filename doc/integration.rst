@@ -238,9 +238,11 @@ The constraints drive all inputs, clocks included, with a
 ``BUFx4_ASAP7_75t_R`` and load all outputs with 5 fF.
 
 Both resets assert asynchronously and reach only their synchronizers, so no
-recovery check is made against a clock. Instead the path from each reset pin
-to its synchronizers is held to one core period (1066.7 ps, without clock
-latency) by ``set_max_delay``, with no hold check. In shift mode the bound is
+recovery check is made against a clock. ``rst_n`` reaches the core's reset
+synchronizer. ``hst_rst_n`` reaches the host port's reset synchronizer and the
+first flop of the core's two-flop synchronizer, which samples it as data. The
+path from each reset pin to its synchronizers is held to one core period
+(1066.7 ps, without clock latency) by ``set_max_delay``, with no hold check. In shift mode the bound is
 one shift period.
 
 
@@ -248,11 +250,17 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``hst_rst_n`` the host side. Both are active low,
-asserted asynchronously and released inside the block through two-flop
-synchronizers on the domain's clock, so the release needs no timing relation
-to either clock. The registers take the reset from the synchronizers on their
-next clock edge. In shift mode ``scan_mode`` holds the synchronizers
-released.
+asserted asynchronously and released inside the block through synchronizers,
+so neither edge needs a timing relation to either clock. ``rst_n`` clears the
+core's reset synchronizer at once and is released on the second ``clk`` edge.
+The core keeps running through a host reset, so it sees ``hst_rst_n`` only
+through a two-flop synchronizer on ``clk``, on the fall as on the rise, and
+closes its input ports two edges after the fall. ``hst_rst_n`` must therefore
+stay low for at least two ``hst_clk`` cycles. The host side is reset from the
+core's view of either reset, and ``hst_rec_valid`` falls at once through a
+reset synchronizer of its own on ``hst_clk``. The registers take the reset
+from the synchronizers on their next clock edge. In shift mode ``scan_mode``
+holds the synchronizers released.
 
 A core reset clears the whole block, host side included, and drops every
 result and record not yet transferred. A host reset alone drops only the

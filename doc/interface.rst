@@ -47,7 +47,9 @@ Ports
      - in
      - 1
      -
-     - Host reset, active low, handled like ``rst_n``.
+     - Host reset, active low. It is asserted and released asynchronously
+       and must stay low for at least two ``hst_clk`` cycles. The core sees it
+       through a synchronizer on both edges (see Host reset).
    * - ``lkp_valid``
      - in
      - 1
@@ -1054,7 +1056,7 @@ software before it opens its input ports again.
      - While ``hst_rst_n`` is low
    * - ``lkp_ready``, ``pst_ready``
      - 0 at every ``clk`` edge
-     - 0 at every ``clk`` edge
+     - 0 at every ``clk`` edge from the third after the fall
    * - ``res_valid``
      - 0 at every ``clk`` edge
      - as usual
@@ -1091,9 +1093,13 @@ Host reset
 
 A host reset drops every record in the record FIFO and in the host side's
 output buffer. The core carries on with what it has accepted, and results are
-never lost by a host reset. Both input ports close as soon as ``hst_rst_n``
-falls. A word transferred before the ports closed either finishes before the
-resync, with its result as usual and its record (if any) dropped, or is
+never lost by a host reset. The core sees ``hst_rst_n`` through a two-flop
+synchronizer, so the input ports close two ``clk`` edges after it falls.
+Counting the first edge that samples ``hst_rst_n`` low as the first,
+``lkp_ready`` and ``pst_ready`` may still be 1 at the first and second edges
+and are 0 from the third. A fall too close to an edge for the synchronizer can
+add one edge. A word transferred before the ports closed, at those two edges
+included, either finishes before the resync, with its result as usual and its record (if any) dropped, or is
 accepted after the resync like a new operation. Which of the two happens is
 free.
 

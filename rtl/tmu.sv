@@ -42,8 +42,10 @@ module tmu
 
   // resets
   logic core_rst_n;
+  logic host_running;
   logic record_rst_n;
   logic host_rst_n;
+  logic host_port_rst_n;
 
   tmu_reset_sync u_core_reset_sync (
     .clk      (clk),
@@ -52,21 +54,36 @@ module tmu
     .rst_out_n(core_rst_n)
   );
 
-  // The record FIFO's write side is reset by either reset, and the host side
-  // is released only after it. A host side released first could still hold a
-  // stale write pointer in its synchronizers and read a record that was lost.
-  tmu_reset_sync u_record_reset_sync (
-    .clk      (clk),
-    .rst_in_n (rst_n & hst_rst_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(record_rst_n)
+  // The core keeps running through a host reset, so it takes hst_rst_n only
+  // through a two-flop synchronizer, on the fall as well as the rise. A fall
+  // that reached the grants directly could split a transfer or a credit
+  // between registers that see it at different times.
+  tmu_sync u_host_reset_core_sync (
+    .clk(clk),
+    .d  (hst_rst_n),
+    .q  (host_running)
   );
+
+  // The record FIFO's write side is reset by either reset, and the host side
+  // is reset and released only after it. A host side released first could
+  // still hold a stale write pointer in its synchronizers and read a record
+  // that was lost, and one reset first would send its cleared read pointer to
+  // a write side that still counts pops.
+  assign record_rst_n = core_rst_n & (host_running | scan_mode);
 
   tmu_reset_sync u_host_reset_sync (
     .clk      (hst_clk),
     .rst_in_n (record_rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(host_rst_n)
+  );
+
+  // hst_rec_valid falls at once with hst_rst_n, ahead of the host side's reset
+  tmu_reset_sync u_host_port_reset_sync (
+    .clk      (hst_clk),
+    .rst_in_n (hst_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(host_port_rst_n)
   );
 
   // pin buffers
@@ -516,6 +533,7 @@ module tmu
     .record_pops   (record_pops),
     .hst_clk       (hst_clk),
     .host_rst_n    (host_rst_n),
+    .host_port_rst_n(host_port_rst_n),
     .out_valid     (hst_rec_valid),
     .out_ready     (hst_rec_ready),
     .out_data      (hst_rec_data)

@@ -28,7 +28,7 @@ module tmu_ingress #(
   logic [WIDTH-1:0] spare_data;
   logic spare_valid_next;
 
-  // reset_clear comes from a reset synchronizer, so ready falls as soon as a reset is asserted
+  // reset_clear is low through a reset of either clock, so ready is low with it
   assign in_ready = ready_q & reset_clear;
   assign accept = in_valid & in_ready;
   assign head_free = !head_valid | head_take;

@@ -21,6 +21,7 @@ module tmu_record_fifo
 
   input  logic hst_clk,
   input  logic host_rst_n,
+  input  logic host_port_rst_n,
   output logic out_valid,
   input  logic out_ready,
   output logic [95:0] out_data
@@ -176,9 +177,12 @@ module tmu_record_fifo
   assign read_pointer_next = read_pointer + 1'b1;
   assign read_data = storage[read_pointer[INDEX_BITS-1:0]];
 
-  // host_rst_n comes from the reset synchronizer, so valid falls as soon as a reset is asserted
-  assign out_valid = head_valid & host_rst_n;
-  assign pop = out_valid & out_ready;
+  // Valid falls as soon as either reset asserts. The pop leaves out the host
+  // port's own reset, which would otherwise reach the read side while it still
+  // runs. A record taken from the buffer in that time is one that the host reset
+  // drops anyway.
+  assign out_valid = head_valid & host_rst_n & host_port_rst_n;
+  assign pop = head_valid & host_rst_n & out_ready;
 
   always_ff @(posedge hst_clk) begin
     if (!host_rst_n) begin
