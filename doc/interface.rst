@@ -698,7 +698,7 @@ these places as credits.
      - when it has finished without making a record, or when software
        acknowledges its record
    * - handle write
-     - 8
+     - 9
      - every post, including invalid ones
      - when its handle has been written, or when it has finished without
        needing a write

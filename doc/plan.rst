@@ -207,7 +207,7 @@ uncorrectable word the merge only sets bit 16 of the result and
 A list entry's handle lives in the 64x28 SRAM, in a slot taken from a free-slot
 mask. A slot is freed only after its handle has been read for a match or its
 entry has been flushed. The SRAM has one port. A read for a list match goes
-first, and new handles wait in an eight-entry write buffer that also answers
+first, and new handles wait in a nine-entry write buffer that also answers
 reads of slots it has not yet written.
 
 Results and records
@@ -435,11 +435,13 @@ interface specification. Here we derive the sizes.
        unread. With the 32 operations that the record credit admits in flight,
        the count stays below 160 and fits in 8 bits.
    * - Handle write buffer
-     - 8
-     - A post's credit comes back from the merge seven cycles after acceptance
-       when it needs no handle write, and eight when its write drains at once,
-       so eight credits carry about one post a cycle, more than the arbiter
-       can accept under the workload. When list matches hold the SRAM, the
+     - 9
+     - A post accepted at edge *a* whose handle write drains at once is
+       appended at *a* + 6 and leaves the buffer in the next cycle. The merge
+       registers the return at *a* + 7 and the arbiter counts it at *a* + 8,
+       so the credit serves a post accepted at *a* + 9. Nine credits therefore
+       carry one post a cycle, and a post that needs no handle write returns
+       its credit one edge earlier. When list matches hold the SRAM, the
        buffer also absorbs the writes that wait behind them.
    * - List
      - 16

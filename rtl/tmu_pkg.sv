@@ -43,7 +43,7 @@ package tmu_pkg;
   localparam int RESULT_BUFFER_DEPTH = 6;
   localparam int RECORD_QUEUE_DEPTH = 32;
   localparam int RECORD_FIFO_DEPTH = 16;
-  localparam int WBUF_DEPTH = 8;
+  localparam int WBUF_DEPTH = 9;
   localparam int ACK_CREDITS = 127;
   localparam int DRAIN_CYCLES = 16;
 
