@@ -7,17 +7,6 @@
 # slack, and left the top's output 0.8 ps short flat.
 set hold_missed_only 1
 
-# The top's port budgets count from the register nearest the mean clock
-# arrival of the top's own registers, and flat timing from the one nearest
-# the mean of the flat design's, which lies 8.4 ps earlier at the fast
-# corner. With no padding beyond the margin, the post port's registers then
-# read up to 11 ps less hold flat than alone. The top keeps 15 ps of hold in
-# hand on the global routes and 12 ps on the routed wires.
-if {$level eq "tmu"} {
-  set hold_margin 15
-  set routed_hold_margin 12
-}
-
 # routing
 # The grade's repair leaves more cells at the south-east corner of the last
 # way's SRAM, where two gcells of M3 read one track over at 0.25. With 0.2 the

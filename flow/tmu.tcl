@@ -77,7 +77,14 @@ set trunk_delay_buffer BUFx4_ASAP7_75t_R
 set trunk_delay_step 40.0
 set trunk_delay_limit 8
 set setup_margin 10
-set hold_margin 6
+# The port budgets count from the register nearest the mean clock arrival of
+# the top's own registers, and flat timing from the one nearest the mean of
+# the flat design's. The trunk delays leave the top's registers up to half a
+# step after the partitions', which moves the flat mean earlier: with them
+# 9.3 ps after, the post port's registers read 11.7 ps less hold flat than
+# alone, and 8.4 ps less in the 1 GHz grade. The top keeps 20 ps of hold in
+# hand on the global routes and 17 ps on the routed wires.
+set hold_margin 20
 
 # routing
 set routing_adjustment 0.25
@@ -91,7 +98,7 @@ set upper_routing_adjustment 0.10
 set overflow_limit 2
 set route_slack_limit 20
 set routed_setup_margin 5
-set routed_hold_margin 3
+set routed_hold_margin 17
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
