@@ -61,7 +61,15 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $loose] > 0} {
-  error "scan: [llength $loose] scan flops lie under no chain's clock, such as [lrange $loose 0 4]"
+  set first [$block findInst [lindex $loose 0]]
+  set clock_net [[$first findITerm CLK] getNet]
+  set drivers {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+    }
+  }
+  error "scan: [llength $loose] scan flops lie under no chain's clock, such as [lrange $loose 0 4]; the first is clocked by [$clock_net getName] from [join $drivers {, }]"
 }
 
 proc manhattan {a b} {
