@@ -15,7 +15,7 @@ proc scan_tree {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin eq "CLK"} {
       lappend flops $inst
-    } elseif {[regexp {^(BUF|INV|HB|ICG)} $master] && $pin in {A CLK}} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master] && $pin in {A CLK}} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend children [$output getNet]
@@ -61,15 +61,31 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $loose] > 0} {
-  set first [$block findInst [lindex $loose 0]]
-  set clock_net [[$first findITerm CLK] getNet]
-  set drivers {}
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+  # the first one's clock path back towards the port
+  set net [[[$block findInst [lindex $loose 0]] findITerm CLK] getNet]
+  set path {}
+  for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      lappend path "[$net getName] (ports: [lmap bterm [$net getBTerms] {$bterm getName}])"
+      break
+    }
+    set inst [$driver getInst]
+    lappend path "[$net getName] from [$inst getName] ([[$inst getMaster] getName])"
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend path "pin [[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+      }
     }
   }
-  error "scan: [llength $loose] scan flops lie under no chain's clock, such as [lrange $loose 0 4]; the first is clocked by [$clock_net getName] from [join $drivers {, }]"
+  error "scan: [llength $loose] scan flops lie under no chain's clock, such as [lrange $loose 0 4]; the first is clocked through [join $path {, }]"
 }
 
 proc manhattan {a b} {
