@@ -82,10 +82,11 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$host_clock -max 571 [get_ports hst_rst_n]
 set_input_delay {*}$host_clock -min 0 [get_ports hst_rst_n]
 
-# rst_n reaches only the core's reset synchronizer. hst_rst_n reaches only the host
-# port's reset synchronizer and the first flop of the core's two-flop synchronizer,
-# which samples it as data on both edges. Bound the raw resets to one core period
-# instead of timing recovery against an edge that the pins do not follow.
+# rst_n reaches only the core's and the input ports' reset synchronizers.
+# hst_rst_n reaches only the host port's reset synchronizer and the first flop of
+# the core's two-flop synchronizer, which samples it as data on both edges. Bound
+# the raw resets to one core period instead of timing recovery against an edge
+# that the pins do not follow.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n hst_rst_n}] $clk_period
 # no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports {rst_n hst_rst_n}]

@@ -238,8 +238,8 @@ The constraints drive all inputs, clocks included, with a
 ``BUFx4_ASAP7_75t_R`` and load all outputs with 5 fF.
 
 Both resets assert asynchronously and reach only their synchronizers, so no
-recovery check is made against a clock. ``rst_n`` reaches the core's reset
-synchronizer. ``hst_rst_n`` reaches the host port's reset synchronizer and the
+recovery check is made against a clock. ``rst_n`` reaches the core's and the input
+ports' reset synchronizers. ``hst_rst_n`` reaches the host port's reset synchronizer and the
 first flop of the core's two-flop synchronizer, which samples it as data. The
 path from each reset pin to its synchronizers is held to one core period
 (1066.7 ps, without clock latency) by ``set_max_delay``, with no hold check. In shift mode the bound is
@@ -252,8 +252,8 @@ Resets
 ``rst_n`` resets the core and ``hst_rst_n`` the host side. Both are active low,
 asserted asynchronously and released inside the block through synchronizers,
 so neither edge needs a timing relation to either clock. ``rst_n`` clears the
-core's reset synchronizer at once and is released on the second ``clk`` edge.
-The core keeps running through a host reset, so it sees ``hst_rst_n`` only
+core's reset synchronizers at once and is released on the second ``clk``
+edge. The core keeps running through a host reset, so it sees ``hst_rst_n`` only
 through a two-flop synchronizer on ``clk``, on the fall as on the rise, and
 closes its input ports two edges after the fall. ``hst_rst_n`` must therefore
 stay low for at least two ``hst_clk`` cycles. The host side is reset from the

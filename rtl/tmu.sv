@@ -46,6 +46,8 @@ module tmu
   logic record_rst_n;
   logic host_rst_n;
   logic host_port_rst_n;
+  logic port_rst_n;
+  logic ports_clear;
 
   tmu_reset_sync u_core_reset_sync (
     .clk      (clk),
@@ -77,6 +79,18 @@ module tmu
     .scan_mode(scan_mode),
     .rst_out_n(host_rst_n)
   );
+
+  // The input ports close on a reset synchronizer of their own, so that the
+  // path to lkp_ready and pst_ready does not start at the core reset's wide net.
+  // It asserts and releases with u_core_reset_sync.
+  tmu_reset_sync u_port_reset_sync (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(port_rst_n)
+  );
+
+  assign ports_clear = port_rst_n & (host_running | scan_mode);
 
   // hst_rec_valid falls at once with hst_rst_n, ahead of the host side's reset
   tmu_reset_sync u_host_port_reset_sync (
@@ -116,7 +130,7 @@ module tmu
   ) u_lookup_ingress (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .reset_clear(record_rst_n),
+    .reset_clear(ports_clear),
     .open_next  (open_next),
     .in_valid   (lkp_valid),
     .in_ready   (lkp_ready),
@@ -131,7 +145,7 @@ module tmu
   ) u_post_ingress (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .reset_clear(record_rst_n),
+    .reset_clear(ports_clear),
     .open_next  (open_next),
     .in_valid   (pst_valid),
     .in_ready   (pst_ready),

@@ -48,7 +48,7 @@ model = ["ip/fakeram7_64x28.sv"]
 scheme = "reset"
 from = ["rst_n", "hst_rst_n", "u_core_reset_sync.stage[*", "u_host_reset_core_sync.q*"]
 modes = ["func"]
-reason = "rst_n clears the core's reset synchronizer; hst_rst_n clears the host port's and is sampled by the core's two-flop synchronizer, so the core sees a host reset only as a clk level; the two synchronized core levels clear the host side's synchronizer, so the host side is reset after the record FIFO's write side and released after it"
+reason = "rst_n clears the core's and the input ports' reset synchronizers; hst_rst_n clears the host port's and is sampled by the core's two-flop synchronizer, so the core sees a host reset only as a clk level; the two synchronized core levels clear the host side's synchronizer, so the host side is reset after the record FIFO's write side and released after it"
 
 [[crossing]]
 scheme = "other"
