@@ -632,3 +632,42 @@ rows 50 to 54. Runs are the grade's run 21 and its sign-off runs.
        38 ps in hand. Every other port figure of the grade lies within
        1.0 ps of sign-off.
      - ``make GRADE=1g port-slack``
+   * - 55
+     - ``hst_rst_n`` falls 30 ps before a ``clk`` edge with lookups and posts
+       offered every cycle. The core took the host reset from a reset
+       synchronizer's asynchronous output as a level, so the fall reached the
+       grants, the pin buffers' take and the credit counters through paths
+       that nothing timed. With 100 ps more on one branch of the lookup grant
+       an accepted lookup was never issued and its result was lost. With
+       60 ps on the result credit the credit stuck at 15 and the block never
+       resynced. ``lkp_ready`` and ``pst_ready`` fell at the pins
+       asynchronously.
+     - serious
+     - The core samples ``hst_rst_n`` in a two-flop synchronizer on ``clk``
+       and closes the ports two edges after the fall. The host side is reset
+       from the core's synchronized levels, and ``hst_rec_valid`` falls at
+       once through its own synchronizer. The reset crossing entry names the
+       synchronizers' own flops only.
+     - ``+test=host_reset_phase``, sign-off crossings
+   * - 56
+     - Fifteen wildcard posts offered back to back after a flush were
+       accepted in 16 cycles. A post's handle write credit came back for a
+       post accepted nine edges after it, and there were eight.
+     - minor
+     - Nine handle write credits and buffer entries.
+     - ``+test=post_rate``
+   * - 57
+     - A placement script that miswires the scan-swapped, stitched bank
+       netlist or its spare groups lands with CI green, because CI proved the
+       synthesized netlist only.
+     - minor
+     - CI proves the placed bank netlist with scan enable at 0, and sees the
+       proof refuse a copy with one connection changed.
+     - ``make ci``
+   * - 58
+     - A spare group moved away from its flops in the wildcard partition or
+       the top goes unseen, since the reach was measured on the placed bank
+       alone.
+     - minor
+     - The own checks measure the reach of every level on its final layout.
+     - ``make checks``, ``make checks-bad``
