@@ -19,6 +19,9 @@ if {[info exists ::env(EXTRA_SETTINGS)] && $::env(EXTRA_SETTINGS) ne ""} {
 if {![info exists hold_missed_only]} {
   set hold_missed_only 0
 }
+if {![info exists kept_port_nets]} {
+  set kept_port_nets {}
+}
 
 # libraries by corner
 proc cell_libraries {process} {

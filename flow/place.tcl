@@ -27,6 +27,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     odb::dbNet_destroy $dead
   }
 }
+
+# Repair keeps off the nets from the reset ports to their buffers. At the top
+# it rebuffered hst_rst_n and left two reset synchronizer clears on the port's
+# own net, with no buffer between.
+foreach name $kept_port_nets {
+  [[[ord::get_db_block] findBTerm $name] getNet] setDoNotTouch 1
+}
+
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

@@ -65,6 +65,7 @@ set respin_groups 4
 # placement
 set place_density 0.55
 set max_fanout 24
+set kept_port_nets {rst_n hst_rst_n}
 
 # clock tree and repair after it (ps)
 set clock_max_skew 30
@@ -93,9 +94,10 @@ set routing_adjustment 0.25
 # eight gcells on M2, M4 and M6 with 0.25 everywhere, and in 19 with 0.15 once
 # the operation bus entered u_wild from the sides.
 set upper_routing_adjustment 0.10
-# A gcell or two over by one track at the corners of the north end are left
-# to the detailed router, which still has the capacity held back above.
-set overflow_limit 2
+# A few gcells over by one track, at the corners of the north end and beside
+# the west trunk, are left to the detailed router, which still has the
+# capacity held back above.
+set overflow_limit 3
 set route_slack_limit 20
 set routed_setup_margin 5
 set routed_hold_margin 17
