@@ -58,12 +58,12 @@
       "+test=workload",
       "+test=ordering,ordering_directed",
       "+test=wildcard_repost,wildcard_slots,wild_steady_miss",
-      "+test=long_lived,removal_ages,seed_stale,list_credit,bank_slots",
+      "+test=long_lived,removal_ages,seed_stale,list_credit,bank_slots,post_rate",
       "+test=record_backpressure,record_queue,fatal_groups",
       "+test=reject_order,reject_drop,credit_hang,reject_removal,reused_way",
       "+test=generation,ack_behind",
       "+test=window",
-      "+test=host_reset,resync_number,resync_result_drain,fence_number",
+      "+test=host_reset,resync_number,resync_result_drain,fence_number,host_reset_phase",
       "+test=core_reset,resume_drop,fence",
       "+test=ecc,handle_ecc,fatal_sets",
       "+test=result_backpressure,flush_clear,corr_ways"

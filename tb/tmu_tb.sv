@@ -155,6 +155,15 @@ module tmu_tb;
   int host_reset_cycles = 0;
   bit initial_resync = 1'b1;
 
+  // The core sees hst_rst_n through a two-flop synchronizer, so the ports may still take a word
+  // at the first two clk edges that sample it low, and the arbiter may still grant at them.
+  localparam int HOST_RESET_OPEN_EDGES = 2;
+
+  // first edge and ready at the open edges of the latest host reset
+  int host_reset_first_edge = -1;
+  bit [HOST_RESET_OPEN_EDGES-1:0] host_reset_lkp_open;
+  bit [HOST_RESET_OPEN_EDGES-1:0] host_reset_pst_open;
+
   // host software
   int host_reads = 0;
   int records_read = 0;
@@ -239,9 +248,12 @@ module tmu_tb;
     rst_prev = rst_n;
 
     if (!hst_rst_n) begin
-      if (host_reset_cycles == 0 && running && (lkp_pending.size() != 0 || pst_pending.size() != 0))
-        fail("host reset while operations wait at the ports");
       host_reset_cycles++;
+      if (host_reset_cycles == 1) host_reset_first_edge = cycle;
+      if (host_reset_cycles <= HOST_RESET_OPEN_EDGES) begin
+        host_reset_lkp_open[host_reset_cycles - 1] = lkp_ready === 1'b1;
+        host_reset_pst_open[host_reset_cycles - 1] = pst_ready === 1'b1;
+      end
     end else begin
       if (host_reset_cycles != 0 && running && rst_n) begin
         board.host_reset_resync();
@@ -280,13 +292,18 @@ module tmu_tb;
   endtask
 
   task automatic monitor_ports();
-    bit closed = core_reset_cycles >= 1 || host_reset_cycles >= 1;
+    bit host_closed = host_reset_cycles > HOST_RESET_OPEN_EDGES;
+    bit closed = core_reset_cycles >= 1 || host_closed;
+
+    if (rst_n && host_closed && (lkp_ready !== 1'b0 || pst_ready !== 1'b0))
+      fail($sformatf("lkp_ready %b and pst_ready %b at clk edge %0d of a host reset", lkp_ready, pst_ready,
+                     host_reset_cycles));
 
     if (!rst_n) begin
       if (closed && (lkp_valid && lkp_ready === 1'b1 || pst_valid && pst_ready === 1'b1))
         fail("transfer accepted while the core is in reset");
     end else if (lkp_valid && lkp_ready === 1'b1) begin
-      if (closed) fail("lookup accepted while the block is in reset");
+      if (closed) fail($sformatf("lookup accepted at clk edge %0d of a host reset", host_reset_cycles));
       lkp_pending.push_back('{cycle, lkp_data});
       lkp_handshake_cycle.push_back(cycle);
       lookup_handshakes++;
@@ -296,7 +313,7 @@ module tmu_tb;
     end
 
     if (rst_n && pst_valid && pst_ready === 1'b1) begin
-      if (closed) fail("post accepted while the block is in reset");
+      if (closed) fail($sformatf("post accepted at clk edge %0d of a host reset", host_reset_cycles));
       pst_pending.push_back('{cycle, pst_data});
       if (pst_data[PST_OPC_MSB -: 2] != OPC_CONFIG) begin
         post_info_t p;
@@ -350,6 +367,14 @@ module tmu_tb;
     bit take_post = 0;
     bit [1:0] lookup_bank = '0;
     bit lost_bank = 0;
+
+    // From the third edge of a host reset the arbiter grants nothing until the resync, and the
+    // words still waiting at the ports are accepted after it.
+    if (!hst_rst_n && host_reset_cycles > HOST_RESET_OPEN_EDGES) begin
+      idle_cycles = 0;
+      post_losses = 0;
+      return;
+    end
 
     if (lkp_head && m.enable && !head_config
         && (lookups_fed - results_seen < RESULT_FIFO_DEPTH && acknowledge_credits_used() < ACK_CREDITS
@@ -448,6 +473,16 @@ module tmu_tb;
 
   // ---------------------------------------------------------------------------
   // host clock: software reads records
+
+  // the block needs hst_rst_n low for at least two hst_clk cycles
+  realtime host_reset_fall = 0;
+
+  always @(negedge hst_rst_n) host_reset_fall = $realtime;
+
+  always @(posedge hst_rst_n) begin
+    if (running && $realtime - host_reset_fall < 2.0 * host_period_ns)
+      fail($sformatf("hst_rst_n released %0.3f ns after it fell", $realtime - host_reset_fall));
+  end
 
   always @(posedge hst_clk) begin
     if (!hst_rst_n) host_reset_host_cycles++;
@@ -648,7 +683,8 @@ module tmu_tb;
   // A word offered while the block is in reset is taken once ready rises at the 19th clk edge
   // after the reset ends, or the 20th when the release is close to an edge.
   task automatic wait_port_open(bit lookup_port, int released);
-    while (lookup_port ? lkp_showing : pst_showing) begin
+    int taken = lookup_port ? lookup_handshakes : post_handshakes;
+    while ((lookup_port ? lookup_handshakes : post_handshakes) == taken) begin
       if (cycle - released > 22) fail($sformatf("%s port still closed 22 cycles after the reset", lookup_port ? "lookup" : "post"));
       step();
     end
@@ -1748,6 +1784,112 @@ module tmu_tb;
     wait_quiet();
     mixed_traffic(150);
     wait_quiet();
+  endtask
+
+  // Host resets that fall at a chosen time before a clk edge while a lookup and a post are offered
+  // in every cycle. The ports still take a word at the first two clk edges that sample hst_rst_n
+  // low and are closed from the third. The lookup taken at the first edge is granted before the
+  // arbiter stops and gets its result as usual, and the one taken at the second waits for the
+  // resync and misses after the resume. In every second round the lookups taken just before and at
+  // the first edge miss and the post before them is rejected, and the reset drops their records.
+  task automatic test_host_reset_phase();
+    real before_edge[3];
+    bit [63:0] key[$];
+    int hits_before;
+
+    before_edge[0] = 0.030;
+    before_edge[1] = period_ns / 2.0;
+    before_edge[2] = period_ns - 0.001;
+    start_up(10'h0d3);
+    for (int round = 0; round < 6; round++)
+      host_reset_round(before_edge[round / 2], round % 2 == 1, 10'h0d4 + 10'(round));
+
+    // the block runs on
+    for (int i = 0; i < 40; i++) begin
+      key.push_back(fresh_key(CTX_POOL, 2'(i % BANKS), 8'(i)));
+      send_exact(key[i], new_handle());
+    end
+    wait_quiet();
+    hits_before = board.main().lookups_hit;
+    foreach (key[i]) send_lookup(key[i]);
+    wait_quiet();
+    if (board.main().lookups_hit - hits_before != 40)
+      fail($sformatf("%0d of 40 lookups hit after the host resets", board.main().lookups_hit - hits_before));
+  endtask
+
+  task automatic host_reset_round(real before_edge_ns, bit with_records, bit [9:0] next_seed);
+    localparam int LEAD = 30;
+    localparam int OFFERED = LEAD + 4;
+    bit [63:0] target[$];
+    int first_msg = next_msg;
+    int base;
+    int fall_edge;
+    int lookups_before;
+    int posts_before;
+    int released;
+    realtime release_at;
+
+    // receives for the lookups in banks 0 and 1, with the posts in banks 2 and 3 so that neither port waits
+    for (int i = 0; i < OFFERED; i++) begin
+      target.push_back(fresh_key(CTX_POOL, 2'(i % 2), 8'(i)));
+      send_exact(target[i], new_handle());
+    end
+    wait_quiet();
+    acknowledge();
+
+    // a lookup and a post in every cycle, word i taken at edge base + i + 1
+    base = cycle + 4;
+    fall_edge = base + LEAD;
+    for (int i = 0; i < OFFERED; i++) begin
+      bit [63:0] post_key = fresh_key(CTX_DIRECT, 2'(2 + i % 2), 8'(i));
+      if (with_records && i >= LEAD - 2 && i < LEAD) begin
+        send_lookup(fresh_key(CTX_MISS, 2'(i % 2), 8'h80 + 8'(i)), base + i);
+        send_post_word(post_word(OPC_INVALID, 0, post_key, new_handle(), '1), 1, base + i);
+      end else begin
+        send_lookup(target[i], base + i);
+        send_exact(post_key, new_handle(), base + i);
+      end
+    end
+
+    // hst_rst_n falls before_edge_ns ahead of fall_edge and stays low for three hst_clk cycles
+    while (cycle < fall_edge - 2) step();
+    lookups_before = lookup_handshakes;
+    posts_before = post_handshakes;
+    @(posedge clk);
+    #(period_ns - before_edge_ns);
+    hst_rst_n = 1'b0;
+    release_at = $realtime + 3.0 * host_period_ns;
+    while (cycle < fall_edge + HOST_RESET_OPEN_EDGES) step();
+    if (host_reset_first_edge != fall_edge)
+      fail($sformatf("host reset %0.3f ns before edge %0d first seen at edge %0d", before_edge_ns, fall_edge,
+                     host_reset_first_edge));
+    if (host_reset_lkp_open != '1 || host_reset_pst_open != '1)
+      fail($sformatf("lkp_ready %b and pst_ready %b at the first two clk edges of a host reset %0.3f ns before an edge",
+                     host_reset_lkp_open, host_reset_pst_open, before_edge_ns));
+    if (lookup_handshakes - lookups_before != 1 + HOST_RESET_OPEN_EDGES
+        || post_handshakes - posts_before != 1 + HOST_RESET_OPEN_EDGES)
+      fail($sformatf("%0d lookups and %0d posts taken at the edge before a host reset and its first three",
+                     lookup_handshakes - lookups_before, post_handshakes - posts_before));
+    if (release_at > $realtime) #(release_at - $realtime);
+    hst_rst_n = 1'b1;
+    released = cycle;
+    fork
+      wait_port_open(1, released);
+      wait_port_open(0, released);
+    join
+    wait_resync();
+
+    // software resumes, and the words left at the ports are taken after the resync
+    hash_seed = next_seed;
+    send_config(config_resume(host_reads[7:0], next_seed, resync_read));
+    wait_quiet();
+    for (int msg = first_msg; msg < next_msg; msg++)
+      if (!result_by_msg.exists(msg)) fail($sformatf("no result for message %0h after a host reset", msg));
+    if (results_seen != lookup_handshakes)
+      fail($sformatf("%0d results for %0d lookups taken around a host reset", results_seen, lookup_handshakes));
+    $display("host_reset_phase: fall %0.3f ns before an edge, lookups taken at its first two edges: %s and %s",
+             before_edge_ns, show_result(result_by_msg[first_msg + LEAD - 1]), show_result(result_by_msg[first_msg + LEAD]));
+    acknowledge();
   endtask
 
   task automatic test_core_reset();
@@ -3517,6 +3659,77 @@ module tmu_tb;
     wait_quiet();
   endtask
 
+  // Posts that write the handle memory are taken one a cycle. After a flush, with the list empty and
+  // every record read and acknowledged, fifteen posts offered back to back must be taken at fifteen
+  // edges in a row: exact receives stored in their banks, wildcard receives with and without
+  // lookups of bank entries beside them, exact receives that spill from full sets into the list,
+  // and streams with every second or third post a wildcard.
+  task automatic test_post_rate();
+    start_up(10'h2c9);
+    post_stream("exact", 0, 0, 0);
+    post_stream("wildcard", 1, 0, 0);
+    post_stream("wildcard beside bank hits", 1, 0, 1);
+    post_stream("spilled exact", 0, 1, 0);
+    post_stream("every second wildcard", 2, 0, 0);
+    post_stream("every third wildcard", 3, 0, 0);
+    post_stream("every second wildcard, spilled exact", 2, 1, 0);
+    post_stream("every third wildcard, spilled exact", 3, 1, 0);
+  endtask
+
+  // Every wild_every-th post is a wildcard one (none for 0), and with spill the exact posts go to full sets.
+  task automatic post_stream(string name, int wild_every, bit spill, bit with_lookups);
+    localparam int STREAM = 15;
+    bit [63:0] lookup_keys[$];
+    bit [63:0] bank_keys[$];
+    bit [21:0] handle[STREAM];
+    int hits_before;
+    int taken;
+
+    // an empty list, and full sets in banks 0 to 2 for the spilled posts
+    send_config(config_flush());
+    if (spill) begin
+      for (int i = 0; i < 3 * WAYS; i++) send_exact(fresh_key(CTX_DIRECT, 2'(i % 3), 8'h60), new_handle());
+    end
+    if (with_lookups) begin
+      for (int i = 0; i < STREAM; i++) begin
+        bank_keys.push_back(fresh_key(CTX_POOL, 2'(i % BANKS), 8'h70 + 8'(i)));
+        send_exact(bank_keys[i], new_handle());
+      end
+    end
+    wait_quiet();
+    acknowledge();
+    wait_quiet();
+
+    // the stream, with lookups of the bank entries offered in the same cycles
+    for (int i = 0; i < STREAM; i++) begin
+      bit wild = wild_every != 0 && i % wild_every == 0;
+      bit [63:0] key;
+      handle[i] = new_handle();
+      if (wild) begin
+        key_serial++;
+        key = {CTX_FAMILY + 16'h60, 16'h0, 32'(key_serial)};
+        send_wild(key, handle[i], 1, '1);
+        lookup_keys.push_back({key[63:48], 16'h9, key[31:0]});
+      end else begin
+        key = spill ? fresh_key(CTX_DIRECT, 2'(i % 3), 8'h60) : fresh_key(CTX_DIRECT, 2'(i % BANKS), 8'h50 + 8'(i));
+        send_exact(key, handle[i]);
+        lookup_keys.push_back(key);
+      end
+    end
+    foreach (bank_keys[i]) send_lookup(bank_keys[i]);
+    wait_quiet();
+    taken = post_info[int'(handle[STREAM - 1])].handshake - post_info[int'(handle[0])].handshake + 1;
+    $display("post_rate: %s, %0d posts taken in %0d cycles", name, STREAM, taken);
+    if (taken != STREAM) fail($sformatf("%s: %0d posts taken in %0d cycles", name, STREAM, taken));
+
+    // every receive of the stream is stored
+    hits_before = board.main().lookups_hit;
+    foreach (lookup_keys[i]) send_lookup(lookup_keys[i]);
+    wait_quiet();
+    if (board.main().lookups_hit - hits_before != STREAM)
+      fail($sformatf("%s: %0d of %0d receives found", name, board.main().lookups_hit - hits_before, STREAM));
+  endtask
+
   // ---------------------------------------------------------------------------
 
   task automatic run_test(string name);
@@ -3531,6 +3744,7 @@ module tmu_tb;
       "generation": test_generation();
       "window": test_window();
       "host_reset": test_host_reset();
+      "host_reset_phase": test_host_reset_phase();
       "core_reset": test_core_reset();
       "ecc": test_ecc();
       "result_backpressure": test_result_backpressure();
@@ -3557,6 +3771,7 @@ module tmu_tb;
       "seed_stale": test_seed_stale();
       "ack_behind": test_ack_behind();
       "list_credit": test_list_credit();
+      "post_rate": test_post_rate();
       default: fail($sformatf("no test named %s", name));
     endcase
     wait_quiet();
