@@ -57,8 +57,8 @@ early-%: $$(EARLY_INPUT_$$*)
 	@tail -3 build/ci/$*.early.log
 
 # CI: bench, coverage and mutants by sign-off on every level; the bank through placement,
-# its floorplan check and its equivalence; early sign-off on every level; the 1 GHz
-# grade's bank through placement and its early sign-off
+# its floorplan check and the equivalence of its placed netlist with the RTL; early
+# sign-off on every level; the 1 GHz grade's bank through placement and its early sign-off
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-bench ci-flow ci-early ci-grade
