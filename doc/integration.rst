@@ -177,23 +177,23 @@ and SRAM clock pins (21 of the ``clk`` pins are SRAMs), flat across the
 levels. They are late arrivals with the constraints' 5% on-chip variation, so
 they lean to the pessimistic side.
 
-.. table:: Clock arrival at the registers, run 20 (``make check-clock``)
+.. table:: Clock arrival at the registers, run 22 (``make check-clock``)
 
    ===========  ======  ==========  ============  =========  ============  =========
    Clock        Corner  Clock pins  Minimum (ps)  Mean (ps)  Maximum (ps)  Skew (ps)
    ===========  ======  ==========  ============  =========  ============  =========
-   ``clk``      SS      22,393      286.1         334.8      366.0         79.8
-   ``clk``      FF      22,393      165.8         199.3      228.0         62.2
-   ``hst_clk``  SS      216         60.4          92.5       94.3          33.9
-   ``hst_clk``  FF      216         34.4          57.6       58.9          24.5
+   ``clk``      SS      22,430      353.7         399.5      423.3         69.6
+   ``clk``      FF      22,430      198.3         224.5      245.0         46.7
+   ``hst_clk``  SS      218         68.8          99.4       102.4         33.6
+   ``hst_clk``  FF      218         40.0          60.2       61.9          22.0
    ===========  ======  ==========  ============  =========  ============  =========
 
 The respin reads the same. The earliest ``hst_clk`` pins are the host port registers,
 which the tree clocks 30 ps ahead of the others so that they take no hold
 buffers behind the host pins.
 
-The ``clk`` tree passes 277 clock gates (``ICGx1`` cells): 39 in each bank,
-105 in ``tmu_wild`` and 16 in the top's record FIFO. The figures above count
+The ``clk`` tree passes 278 clock gates (``ICGx1`` cells): 39 in each bank,
+106 in ``tmu_wild`` and 16 in the top's record FIFO. The figures above count
 every register and SRAM behind them. In functional use ``scan_mode`` is 0 and
 each gate opens only in the cycles in which its registers or its SRAM load;
 in scan shift ``scan_mode`` opens them all.
@@ -285,19 +285,20 @@ Shift runs with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz.
 released. Both are held at 0 in functional use. Only shift is constrained,
 and no capture mode is timed.
 
-.. table:: Scan chains, run 20 (``make check-scan``)
+.. table:: Scan chains, run 22 (``make check-scan``)
 
    ======  ============================  ===========  ==========  ===================
    Chain   Level                         Clock        Flops       Returns the pattern
    ======  ============================  ===========  ==========  ===================
    0 to 3  ``u_bank0`` to ``u_bank3``    ``clk``      2,179 each  inverted
-   4, 5    ``u_wild``                    ``clk``      5,240 each  as shifted in
-   6       top                           ``clk``      3,172       as shifted in
+   4       ``u_wild``                    ``clk``      5,257       inverted
+   5       ``u_wild``                    ``clk``      5,258       as shifted in
+   6       top                           ``clk``      3,174       as shifted in
    7       top                           ``hst_clk``  214         as shifted in
    ======  ============================  ===========  ==========  ===================
 
-The shift simulation in run 20 moved a pattern through each chain of the final
-netlists and found all 22,582 scan flops on a chain. A scan flop passes its
+The shift simulation in run 22 moved a pattern through each chain of the final
+netlists and found all 22,619 scan flops on a chain. A scan flop passes its
 data on inverted, so a chain of odd length returns the pattern inverted. Chain
 6 holds the record FIFO's 1,536 storage flops. The reset synchronizers' flops
 have no scan twin and stay off the chains.

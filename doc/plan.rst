@@ -634,8 +634,10 @@ held to the same 600 ps and 100 ps.
 The two clocks cross only in the record FIFO and in the reset paths. The FIFO's
 Gray pointers cross through two-flop synchronizers (``tmu_sync``), and each
 crossing is bounded to one core period so that at most one pointer bit is in
-flight. A core reset reaches the host side, and a host reset the core, through
-``tmu_reset_sync``.
+flight. A core reset reaches the host side through ``tmu_reset_sync``, which
+the core's synchronized reset levels clear. The core keeps running through a
+host reset, so it takes ``hst_rst_n`` through a ``tmu_sync`` on ``clk``, on the
+fall as on the rise, and never as an asynchronous clear.
 
 In ``shift`` mode ``scan_mode`` opens every clock gate and holds the reset
 synchronizers released, and both clocks run at 10 ns.
