@@ -142,19 +142,19 @@ Sign-off measured the drop at the workload's power (see Power at the workload),
 feeding each level's nets over its supply pins (M7 at the top, M6 in a
 partition):
 
-.. table:: Static IR drop at sign-off, run 20 (estimates)
+.. table:: Static IR drop at sign-off, run 22 (estimates)
 
    ===================  ==========  ===============
    Level                Budget      Drop
    ===================  ==========  ===============
-   ``tmu``, top grid    2% (14 mV)  0.42% (2.96 mV)
-   ``tmu_bank``         1% (7 mV)   0.13% (0.91 mV)
-   ``tmu_wild``         1% (7 mV)   0.13% (0.89 mV)
+   ``tmu``, top grid    2% (14 mV)  0.39% (2.75 mV)
+   ``tmu_bank``         1% (7 mV)   0.13% (0.93 mV)
+   ``tmu_wild``         1% (7 mV)   0.17% (1.20 mV)
    ===================  ==========  ===============
 
 Added as the plan adds them, the worst case, through the top's grid to a cell
-in a partition, comes to 0.55% of the 3%. The respin's top and bank read the
-same figures (run 20).
+in a partition, comes to 0.56% of the 3%. The respin's top and bank read the
+same figures (run 22).
 
 
 Clocks
@@ -315,21 +315,21 @@ throughput run (``+test=workload``). That run offers a lookup in five of every
 six cycles against receives posted ahead, posts new receives continuously and
 holds both ready inputs at 1, and it reaches 781.23 M lookups/s at 937.5 MHz.
 
-.. table:: Power on the workload at TT, run 20
+.. table:: Power on the workload at TT, run 22
 
    ===========================  ==========  ==================================
    Part                         Power (mW)  SRAMs (mW, estimate)
    ===========================  ==========  ==================================
-   ``tmu``, top's cells         5.74        none
-   ``tmu_bank``, each of four   18.31       15.64 (five ``fakeram_256x128``)
-   ``tmu_wild``                 10.12       0.58 (one ``fakeram7_64x28``)
-   Whole block                  89.10       63.16
+   ``tmu``, top's cells         5.86        none
+   ``tmu_bank``, each of four   18.27       15.61 (five ``fakeram_256x128``)
+   ``tmu_wild``                 10.38       0.58 (one ``fakeram7_64x28``)
+   Whole block                  89.30       63.01
    ===========================  ==========  ==================================
 
-In the top's report ``power_mw`` is 89.10 and ``macro_power_mw`` is 83.37,
-the partitions' power as their runs measured it. The top's cells draw 3.54 mW
-internal, 2.18 mW switching and 0.02 mW leakage power, of which 1.41 mW is in
-the clock network. The respin reads the same power within 0.01 mW (run 20).
+In the top's report ``power_mw`` is 89.30 and ``macro_power_mw`` is 83.44,
+the partitions' power as their runs measured it. The top's cells draw 3.64 mW
+internal, 2.19 mW switching and 0.02 mW leakage power, of which 1.46 mW is in
+the clock network. The respin reads the same power within 0.01 mW (run 22).
 Release 1.0 drew 133.60 mW at the same workload (run 18). Most of the
 difference is the SRAMs' clock charge, which the clock gates in front of the
 SRAMs now leave to the cycles that use a macro, and the rest is the banks'
@@ -421,17 +421,19 @@ Constraints                  ``clk`` at 1000 ps. The ports without a budget of
                              their own in functional mode (``rst_n``, the core
                              clock's scan ports) have the post port's 427 ps
                              outside, not 40% of the period (400 ps).
-Clock arrival, flat, SS      390.4 ps latest and 85.4 ps skew (base 367.3 and
-                             83.0 ps), run 21.
-Clock arrival, flat, FF      236.5 ps latest and 48.3 ps skew (base 230.7 and
-                             65.1 ps), run 21.
-Power at the workload        92.36 mW at 833 M lookups/s, 110.8 pJ a lookup
-                             (base 89.10 mW at 781 M/s, 114.1 pJ), run 21.
-SLVT                         7.24% of the cells (base 3.87%).
-Static IR drop               top 0.41%, bank 0.19%, ``tmu_wild`` 0.14%, run 21.
+Clock arrival, flat, SS      350.1 ps latest and 67.0 ps skew (base 423.3 and
+                             69.6 ps), run 22.
+Clock arrival, flat, FF      215.3 ps latest and 37.4 ps skew (base 245.0 and
+                             46.7 ps), run 22.
+Power at the workload        91.91 mW at 833 M lookups/s, 110.3 pJ a lookup
+                             (base 89.30 mW at 781 M/s, 114.3 pJ), run 22.
+SLVT                         5.67% of the cells (base 5.13%).
+Static IR drop               top 0.40%, bank 0.19%, ``tmu_wild`` 0.18%, run 22.
 ===========================  ====================================================
 
 The grade's hand-off constraints count the port budgets from the register
 nearest the mean clock arrival of the top's own registers, as the base's do.
-Flat across the levels, the mean of all registers lies 8.4 ps earlier at the
-fast corner, and the grade keeps its inputs' hold against both.
+Flat across the levels the mean of all registers can lie some picoseconds
+away from it, by how the trunk delays fall, so the top keeps 17 ps of input
+hold in hand at both grades, and both grades keep their inputs' hold against
+either mean.

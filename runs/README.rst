@@ -503,3 +503,57 @@ clock tree and routes again.
      - 0
      - 0
      - 2,264
+   * - `22 <22-repairs.rst>`_
+     - tmu_bank, host reset synchronizer and nine handle write credits
+     - final, unchanged from 1.2
+     - 0 (+17.4)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,262
+   * - `22 <22-repairs.rst>`_
+     - tmu_wild, the same
+     - final; the tree came out later than 1.2's
+     - 0 (+13.8)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 6,425
+   * - `22 <22-repairs.rst>`_
+     - tmu, the same, ports on their own reset synchronizer
+     - final, 20/17 ps of hold in hand, reset port nets kept, 3 gcells one track over at global route
+     - 0 (+98.4)
+     - 0
+     - +17.8
+     - 3
+     - 0
+     - 2,394
+   * - `22 <22-repairs.rst>`_
+     - tmu_bank, 1 GHz
+     - final
+     - 0 (+14.2)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,225
+   * - `22 <22-repairs.rst>`_
+     - tmu_wild, 1 GHz
+     - final
+     - 0 (+27.0)
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 6,287
+   * - `22 <22-repairs.rst>`_
+     - tmu, 1 GHz
+     - final
+     - 0 (+103.1)
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 2,362
